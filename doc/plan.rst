@@ -1,0 +1,769 @@
+RCN reduction node plan
+=======================
+
+The reduction node (``rcn_node``) serves one group of four compute dies on
+the switch chiplet. It sums BF16 chunks of one collective from the four local
+dies, sends the partial sum to its parent node, and multicasts the parent's
+result back to the member dies. At the root of a reduction the node hands its
+sums to the multicast instead. The node is built in ASAP7 for 1.0 GHz at
+the SS corner.
+
+The node has two levels. The top, ``rcn_node``, holds the ports, the queues,
+the configuration and the slot allocator in a strip along the south side. One
+hardened partition, ``rcn_slice``, is placed four times above the strip as
+``u_slice0`` to ``u_slice3``. Chunk ``k`` of a collective is summed in
+slice ``k[1:0]``, so each slice takes one flit a cycle while the node takes
+four. There is one clock domain and one reset. The die-link adapters outside
+the node do all clock crossings.
+
+You find the flit format, the ports of both levels, the registers, the reset
+behaviour at the ports and the top-to-slice protocol in ``interface.rst``.
+Where the two documents differ, ``interface.rst`` holds. This plan gives the
+structure behind the ports and derives the sizes, budgets and margins.
+
+The slice's size is set by the parameter ``LANES``, its number of FP32 adder
+lanes. It is 16. A build with 8 lanes is accepted as an area fallback, but a
+flit then takes two cycles, throughput halves and the latency limit is missed
+(see Pipeline and latency).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - unit
+     - level
+     - function
+   * - reset pipeline
+     - top
+     - registers ``rst_n`` twice, gives each slice a registered copy, and
+       counts the credit holdoff and accept delays after release
+   * - die ingress (x4)
+     - top
+     - six-flit queue whose first entry is the port register, type decode
+       from the pin, credit return, wrong types dropped
+   * - upstream ingress
+     - top
+     - six-flit queue for RESULT flits from the parent
+   * - config decoder
+     - top
+     - CFG_WR and CFG_RD from any die in round robin, registers, descriptor
+       accesses, OPEN checks and initialization flits, CFG_RSP to the
+       requesting die
+   * - descriptor table
+     - top
+     - two ``rcn_ram_256x64``, half A read at OPEN and half B read by the
+       multicast
+   * - slot allocator
+     - top
+     - the open-collective table (OCT, 8 entries), range and member checks,
+       slot and generation, per-die ingress credits, slice input credits,
+       egress-buffer reservations, a round-robin scheduler for each slice and
+       the error counters. The one control-heavy unit
+   * - ingress crossbar
+     - top
+     - 4x4 crossbar of slice flits, registered at its output
+   * - egress merge
+     - top
+     - a two-entry queue for each slice, round robin, the 128-flit egress
+       buffer (five ``rcn_regfile_128x64``) bypassed when empty, upstream
+       credits, and root results to the multicast
+   * - multicast
+     - top
+     - half B lookup, RESULT flits to every die in the mask in order, egress
+       credits for each die
+   * - die egress (x4)
+     - top
+     - RESULT and CFG_RSP flits in turn
+   * - slice input
+     - slice
+     - four-entry input queue, the input register first, and ``xin_credit``
+   * - arrival bitmap
+     - slice
+     - 4 arrival bits and a 2-bit generation for each of 128 slots, in flops.
+       Read, set, member compare and completion in one cycle, back to back on
+       one slot. Duplicate and generation checks. Initialization of a whole
+       window in one cycle
+   * - accumulate lanes
+     - slice
+     - 16 FP32 adder lanes. The operand comes from the store or is forwarded
+       from every same-slot write still in flight
+   * - accumulation store
+     - slice
+     - eight ``rcn_regfile_128x64``, each holding two lanes of all 128 slots
+   * - round and output
+     - slice
+     - FP32 to BF16 with round to nearest even, output register with two
+       merge credits, ``ack_valid`` and ``busy``
+
+Each signal between the top and a slice is launched from a register at one
+level and captured by a register at the other, and flow control across the
+boundary is by registered credits in both directions.
+
+Pipeline and latency
+--------------------
+
+A DATA flit moves through these stages when nothing contends. Each stage is
+named by the cycle at whose end its register loads, so a flit that is on the
+die's ingress pins in cycle 1 is on the upstream pins in cycle 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - level
+     - stage
+   * - 1
+     - top
+     - die ingress port register, the queue's first entry (the pin's type
+       decode gates the data register)
+   * - 2
+     - top
+     - queue head, OCT lookup, range and member checks, slot computation
+   * - 3
+     - top
+     - slice scheduler grant and crossbar, registered at the crossbar output
+   * - 4
+     - slice
+     - input register (the input queue is bypassed when empty)
+   * - 5
+     - slice
+     - arrival bitmap read, set, member compare and completion flag, store
+       read address
+   * - 6
+     - slice
+     - store read data registered as the operand
+   * - 7
+     - slice
+     - FP32 accumulate, a one-cycle loop with forwarding
+   * - 8
+     - slice
+     - round to BF16 on completion, slice output register
+   * - 9
+     - top
+     - egress merge (the egress buffer is bypassed when empty)
+   * - 10
+     - top
+     - upstream egress port register
+
+A flit that completes its slot is on the upstream pins 10 cycles after it was
+on the die's pins, against the limit of 15. The worst case without contention
+from other chunks is all four contributions of one chunk on the pins in the
+same cycle. They go to one slice, which takes one flit a cycle, so the last
+one waits three cycles at its queue head and reaches the upstream pins 13
+cycles after it was on its die's pins, two inside the limit. With 8 lanes
+every flit holds the lanes for two cycles. The fourth contribution then
+starts six cycles after the first and needs one more cycle in the lanes,
+which gives 10 + 6 + 1 = 17 cycles and misses the limit. The latency run
+measures the 16-lane build with the contributions in one cycle and staggered.
+
+With four members and chunks spread over the slices, each slice completes one
+chunk every four cycles, so the node sends one reduced flit upstream a cycle.
+
+Queues and credits
+------------------
+
+Each queue is as deep as the credit loop that feeds it. The loop is counted
+from a flit on the sender's output to the earliest flit that the same credit
+lets the sender send.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - queue
+     - depth
+     - loop
+   * - die ingress, upstream ingress
+     - 6
+     - A flit on the pins in cycle 1 leaves the queue at the end of cycle 2
+       at the earliest, and its credit pulse is on the pin in cycle 3. A peer
+       with the turnaround of ``interface.rst`` (Credits) has the next flit
+       on the pins by cycle 6, a loop of five cycles. Six entries cover it
+       with one to spare
+   * - slice input
+     - 4
+     - A flit on ``xin`` in cycle 4 is taken by the arrival check in cycle 5,
+       ``xin_credit`` pulses in cycle 6, the top grants with that credit in
+       cycle 7 and the next flit is on ``xin`` in cycle 8. Four credits cover
+       the four-cycle loop
+   * - merge queue, one for each slice
+     - 2
+     - A reduced flit on ``red`` in cycle 9 enters the merge queue at the end
+       of that cycle and leaves it in cycle 10, ``red_credit`` pulses in
+       cycle 11 and the next flit can be on ``red`` in cycle 13. Two credits
+       give a slice one flit every two cycles, twice its share of the
+       upstream link
+   * - egress buffer
+     - 128
+     - see below
+
+The scheduler reserves one egress-buffer entry for each DATA flit that it
+sends to a slice. A flit that does not complete frees its entry when the
+slice acknowledges it, about four cycles after the grant, and a completing
+flit holds its entry until the reduced flit leaves, about seven cycles. At
+full rate with four members that keeps about 3 x 4 + 7 = 19 entries reserved.
+The buffer therefore fills only when the upstream link stalls, and it absorbs
+about 100 cycles of stall before the reservations stop the scheduler. The
+ingress queues then fill and stop their dies by credit, and no flit is lost.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - level
+     - macro
+     - count
+     - organisation
+   * - accumulation store
+     - slice
+     - fakeregfile_128x64 (1R1W)
+     - 8 in each slice
+     - 128 slots x 512 bits (16 FP32 sums)
+   * - egress buffer
+     - top
+     - fakeregfile_128x64 (1R1W)
+     - 5
+     - 128 flits x 320 bits (data, header, flags)
+   * - descriptor table
+     - top
+     - fakeram_256x64 (1RW)
+     - 2
+     - 256 collectives x 128 bits (half A, half B)
+
+Each macro sits behind a wrapper (``rcn_regfile_128x64``,
+``rcn_ram_256x64``), and its simulation model is in ``sim/``. Both clock pins
+of a register file (``rclk``, ``wclk``) take the wrapper's clock.
+
+Both macros read synchronously. The data is valid in the cycle after the read
+enable, and a register file reads before it writes, so a read and a write of
+one word in the same cycle return the old value. This is why the lanes
+forward from the same-slot writes still in flight.
+
+The macros have typical Liberty only, with 218 ps from clock to read data and
+50 ps of setup and hold at every corner. Sign-off derates them by 10%, which
+gives 240 ps of read delay. Their pins all lie on one vertical edge on M4.
+Figures that rest on these views are estimates, namely the store's read
+path, hold at the macro inputs and macro power.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock (SDC name)
+     - period
+     - ``scan_en``
+     - clock gates
+   * - func
+     - ``clk`` (``core_clk``)
+     - 1.0 ns
+     - held 0
+     - as their enables say
+   * - shift
+     - ``clk`` (``core_clk``)
+     - 10 ns
+     - held 1
+     - all open
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Cells and nets carry
+derates of 5% early and late, and the macros 10%. Setup and hold are signed
+off at SS (0.63 V, 100 C) and hold also at FF. Power and IR drop are taken at
+TT.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gating serves the idle power target. The gates are ASAP7 ICGs behind
+``rcn_clock_gate``, with the test enable on ``scan_en``. The top has a root
+gate for each slice, placed directly below that slice's clock pin, and one
+gate for each top group: die ingress data, allocator and crossbar, egress
+merge, multicast and config. All gates are held open while any reset stage is
+asserted.
+
+Each group gate takes an enable registered one cycle ahead of its work. A
+slice gate's enable is the OR of a grant to that slice, a flit on its ``xin``
+bus, its ``busy``, a ``red_credit`` pulse that the top will drive to it, and
+any reset stage (``interface.rst``, Top to slice protocol). Inside the slice,
+each pipeline stage register is gated on the stage's valid bit. In idle, only
+the header type registers, the credit logic and the gate enables are
+clocked.
+
+The five ingress port data registers are the exception. A registered enable
+opens one cycle late, so the first flit after idle would keep the old
+payload. These registers are therefore gated by the type decode taken
+straight from the pin. The decode is ready about 450 ps into the cycle and
+meets the gate's enable setup with about 500 ps to spare.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low, because ASAP7 scan flops have no
+asynchronous reset. Only control state is reset: valid bits, credits, the
+bitmap and generations, the OCT, counters and state machines. Data
+registers, macro contents and the descriptor table are not reset.
+
+A low ``rst_n`` passes this chain before a gated register is clocked in
+reset, one edge at each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges
+   * - the top's two reset registers
+     - 2
+   * - the slice's reset register
+     - 1
+   * - the gate enable register
+     - 1
+   * - the gate latch
+     - 1
+   * - each register held in reset
+     - 3
+
+The sum is the minimum reset length of 8 cycles. The same chain delays the
+release, and ``interface.rst`` (Reset) gives what the ports do from each
+edge.
+
+After release the node returns its initial credits 16 cycles late and counts
+the peer's credits from 4 cycles after release. The two ends of a link may
+leave reset up to 8 cycles apart. When the node leaves first, the peer counts
+from at most 8 + 4 = 12 cycles after the node's release, 4 cycles before the
+node's first credit. When the node leaves last, the peer's credits come at
+least 16 - 8 = 8 cycles after the node's release, 4 cycles after the node
+starts counting. Either way 4 cycles of margin remain.
+
+Scan
+~~~~
+
+All flops become SDFH scan flops after floorplan, and the chains are
+stitched by location after global placement. SDFH has only a QN output, so
+the chains invert. Each slice has four chains, declared as ports in its RTL,
+and the top has four more. On the top's ``scan_in`` and ``scan_out``,
+chain ``i`` of slice ``s`` is bit ``4*s + i`` and the top's chains are bits
+16 to 19.
+
+Clock distribution
+------------------
+
+``clk`` enters at the centre of the north edge. A trunk runs south through
+the channel between ``u_slice1`` and ``u_slice2`` to the middle of the strip,
+where a balanced tree feeds the four slice root gates and the top's group
+gates. Each slice builds a tree from its clock pin. Each sink lies behind one
+root or group gate, so the gates cost insertion but not skew. The stage gates
+inside a slice lie in the slice's tree, which balances them.
+
+The insertion and skew targets hold across both levels, macros included.
+This plan splits them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - insertion
+     - skew
+   * - port to the slice pins and the top's group gate outputs
+     - 250 ps
+     - 30 ps
+   * - slice pin to the slice's flops and macro clock pins
+     - 300 ps
+     - 50 ps
+   * - margin
+     - 50 ps
+     - 20 ps
+
+The top's sinks are balanced to the mean arrival at the slices' sinks.
+This matters most for the crossbar output registers, which launch into the
+slice input registers, and for the merge's queue registers, which capture
+the slice outputs, because those paths cross trees of unequal depth.
+
+The macro clock pins are hung on the register tree and stay within the
+flops' spread. An early macro clock would have to lead by about 65 ps at SS
+to cover the macros' hold, and that would leave only 35 ps of skew for five
+trees over two levels. Hold at the macro inputs is fixed with the kit's delay
+cells instead. At FF a macro input needs 50 ps of hold and 8 ps of
+uncertainty and gets about 26 ps from the driving flop, so each is about
+40 ps short. A slice has 640 clocked macro inputs (64 data, 14 address and 2
+enable bits for each of eight macros) and the top 548, about 3,100 in all.
+Two to three delay cells of about 0.08 um2 each come to about 0.2 um2 an
+input, about 650 um2 in all. That is about 130 um2 in a slice and 110 um2 at
+the top, against hold-buffer limits of about 360 and 570 um2 at the cell
+areas of the floorplan estimate.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle. The four slices stand in a row from west to
+east, ``u_slice0`` to ``u_slice3``, all in orientation N, with plain channels
+of 10 um between them. The top logic is a strip along the south side. Each
+level is sized at 54% utilization of its own area: a slice's cells and macros
+over its core, and the top's cells and macros over the strip.
+
+The outline is sized from the first estimates below, which the first
+synthesis corrects (see Sizes at first synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first estimate
+   * - scan flop (SDFHx1)
+     - 0.36 um2
+   * - other cell, average
+     - 0.08 um2
+   * - fakeregfile_128x64
+     - 8.36 x 33.6 um (281 um2)
+   * - fakeram_256x64
+     - 16.72 x 42.0 um (702 um2)
+   * - slice
+     - about 5,000 flops in 28,000 cells
+   * - top
+     - about 14,000 flops in 22,000 cells
+
+The slice's flops are its input queue (4 x 299 bits), the bitmap and
+generations (128 x 6), about 2,600 in the pipeline registers and the
+forwarding path, and the output register. Its cells take
+5,000 x 0.36 + 23,000 x 0.08 = 3,640 um2 and its macros 8 x 281 = 2,250 um2,
+so at 54% the slice needs about 10,900 um2.
+
+The top's flops are the five ingress queues (5 x 6 x 280 = 8,400), the merge
+queues (4 x 2 x 280 = 2,240), the crossbar output (4 x 299), the egress
+registers (5 x 280) and about 800 of control. Its cells take
+14,000 x 0.36 + 8,000 x 0.08 = 5,680 um2 and its macros
+5 x 281 + 2 x 702 = 2,810 um2, so at 54% the strip needs about 15,700 um2.
+The logic count is the least certain part. Each 1,000 cells of logic more add
+about 0.4 um to the strip height, and each 1,000 flops more about 1.9 um.
+
+Four slices and three 10 um channels make the die ``4w + 30`` wide, and the
+2:1 outline makes it ``(4w + 30) / 2`` tall. A slice of 81.5 x 134 um holds
+10,900 um2 and makes the die 356 um wide and 178 um tall. The strip then gets
+178 - 134 = 44 um, and 356 x 44 um = 15,700 um2 is what the top needs. So the
+first estimate is a slice of about 82 x 134 um, a strip of about 44 um and a
+die of about 356 x 178 um.
+
+The channels carry no signal, because all slice pins face the strip. The
+channel between ``u_slice1`` and ``u_slice2`` carries the clock trunk and its
+buffers, and the others keep the slices on one pitch. At the 12 um limit the
+channels would add 6 um to the die width.
+
+Slice
+~~~~~
+
+The eight macros stand in four columns of two along the north edge, 67.2 um
+deep, flush with the core edges so that no short row is left without taps.
+The columns are mirrored in pairs so that each pair's pins face a logic
+corridor: A(FN), corridor, B(N), C(FN), corridor, D(N). With 4 x 8.36 um of
+macros in 81.5 um, each corridor is about 19 x 67 um, and about 10 um of
+rows remain between B and C. A corridor holds only the registers that face
+its macros (read operand, write data, forwarding), because eight lanes of
+adders would fill it to about 88%. The adder lanes lie in the band south of
+the macros, lanes 0 to 7 under the west pair and 8 to 15 under the east
+pair. The bitmap, the input queue and the output register lie
+along the south edge.
+
+All 597 slice pins are on the south edge, towards the strip, with the clock
+pin at its middle. On M3 and M5 at every third track they take about 37 um
+of the 82 um edge.
+
+Strip
+~~~~~
+
+The die ports lie on the south edge in port order, die 0 at the west, across
+the middle 160 um or so. Each die has 562 pins, about 2,250 in all, on M5 at
+every third track and M7 at every second, which give about 2,360 places in
+160 um. Each die's ingress and egress logic sits above its pins, and the
+allocator, the crossbar, the merge and the multicast lie in the middle of the
+strip.
+
+The upstream pair lies on the north edge at the centre, on M7 at every second
+track, with ``clk`` at its centre. Its 562 pins take about 72 um, across the
+channel and over the inner parts of ``u_slice1`` and ``u_slice2``. The
+upstream buses run south on M7 over those slices to the middle of the strip.
+A 150 um run on M7 is about 1.9 kohm and 22 fF, about 20 ps of wire delay,
+so it needs no repeater.
+
+The descriptor macros sit at the ends of the strip, outside the die groups,
+with the config decoder beside them. They stand (N or FN) if the strip's
+rows give their 42 um, and otherwise lie flat with their pin edge towards the
+decoder. The five
+egress-buffer macros stand together beside the merge, with their pin edges
+towards it, but out of the centre cut. Pin access at the macros is checked
+at the first detailed route.
+
+The busiest vertical cuts of the strip are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - cut
+     - what crosses it
+     - wires
+   * - between two die groups
+     - one die's ingress and egress (562) and one slice's two buses with
+       credits, acks and ``busy`` (586)
+     - about 1,150
+   * - centre
+     - the four die queue heads of about 290 bits each, exchanged between the
+       halves for the crossbar (1,160), the merge's selected reduced flit
+       (280) and the multicast's RESULT flit to the far half (280)
+     - about 1,720
+
+A 44 um cut has 1,222 tracks on M2, 917 on M4 and 688 on M6, 2,827 in all
+before rails and straps. A die-group cut needs 41% of them. The centre cut
+needs 61%, which is more than M4 and M6 hold together (1,605), so it needs M2
+as well, where cell pins and rails compete. No macro stands in the centre cut
+or a die-group cut, because a macro blocks M2 and M4, and cell density is kept
+low in the centre cut. Global route of the first placed top judges the cuts.
+
+Layers
+~~~~~~
+
+Slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only. Over a slice the top uses M7 alone, and there the upstream buses
+take every other track to leave room for the supply stubs down to the slice's
+M6 pins.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross
+the macros' M4 supply pins, and the slice's supply pins are on M6. The top
+grid has the same rails and straps in the strip, and an M8 and M9 mesh over
+the whole die that joins the strip's M5 and M6 straps and the M6 pins of each
+slice through M7.
+
+For IR analysis each macro draws 3 mW at full load, 117 mW for the 39
+macros. That is 1.85 W/mm2 over the 0.063 mm2 die, and 2.2 W/mm2 over a
+slice. The plan assumes about 3.5 W/mm2 over the die with the cells. The
+standard-cell power comes from the workload run at sign-off.
+
+The drops of the two levels add, so the 3% limit for each rail is split. The
+top gets 2%, because it carries the whole node's current from the bumps to
+the slice pins. The slice gets 1% for spreading its current from its pins.
+
+The top's share sets the bump pitch. A strap-fed mesh in this kit has been
+seen to drop 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart (the
+sign-off command's help, "closing: tool traps between a stock flow and
+sign-off", section "asap7, at 20,000 cells and more"). A static drop scales
+with the power density and with the square of the pitch, so at 3.5 W/mm2 a
+50 um pitch gives about 2.8%. The plan assumes power bumps at a 35 um pitch
+for each rail, fed along the M9 straps under each bump, which gives
+1.3 x (3.5 / 1.6) x (35 / 50)^2 = 1.4%. That is about 50 bumps for each rail
+over the node, and ``integration.rst`` states it for the chip.
+
+Timing budgets
+--------------
+
+At SS, 1,000 ps less 30 ps of uncertainty leaves 970 ps. The 5% late derate
+turns that into 970 / 1.05 = 924 ps of path delay before derate, and a scan
+flop's clock-to-Q and setup take about 75 ps of it. A register-to-register path
+therefore has about 850 ps for logic and wire.
+
+Port budgets count from the node's mean register clock arrival. The
+die-link adapters and the parent must clock their port registers within
+25 ps of that arrival at every corner. The SDC widens each budget by those
+25 ps (die ports 425 ps, upstream 575 ps) and sets minimum delays of
+-25 ps, so that setup and hold are signed off over the whole window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - budget
+   * - register to register
+     - about 850 ps of logic and wire
+   * - die port to its register, register to die port
+     - 1,000 - 425 - 30 = 545 ps, about 520 ps after derate, for buffers
+       and the type decode
+   * - upstream port to its register, register to upstream port
+     - 1,000 - 575 - 30 = 395 ps, about 375 ps after derate, for buffers
+       and the 150 um run on M7
+   * - crossbar register to slice input register, slice output register to
+       merge queue
+     - one cycle. The slice ports start with half the cycle on each side,
+       against the mean arrival, and are rebudgeted from flat timing
+   * - store read into the operand register
+     - 240 ps from clock to data, so about 650 ps remain for wire and the
+       operand register's setup
+   * - accumulate loop
+     - one cycle: 2:1 operand mux, FP32 add with normalization and rounding,
+       register
+
+Each port is registered at the block edge, with only buffers and the header
+type decode between pin and register. With the -25 ps minimum delay an input
+can change 25 ps before the mean clock arrival, so hold buffers go in where a
+port path is shorter than that window plus the hold uncertainty.
+
+The accumulate loop is the hardest path. Its adder is split into near and far
+paths with leading-zero anticipation, and SLVT cells go only where the loop
+needs them. If placed timing cannot close the loop within 5% of the period,
+the fallback is a two-cycle loop with the scheduler spacing same-slot flits
+by one cycle. That changes the architecture and is reviewed before it is
+taken.
+
+Targets
+-------
+
+Sign-off is the installed ``signoff`` command, run on each level with the
+locked limits in ``signoff/rcn_node.limits.toml`` and
+``signoff/rcn_slice.limits.toml``. The project's own scripts cover what it
+does not measure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - target
+     - limit
+     - measured by
+   * - clocks, uncertainty and derates
+     - as in Clocks, resets and modes, at SS and FF
+     - sign-off timing at each level, both modes
+   * - die port delays
+     - 400 ps in and out
+     - sign-off timing (port budgets, port skew)
+   * - upstream port delays
+     - 550 ps in and out
+     - sign-off timing (port budgets, port skew)
+   * - shift port delays
+     - 40% of the period
+     - sign-off timing, shift mode
+   * - port drivers and loads
+     - BUFx4_ASAP7_75t_R driver, 4 fF load
+     - sign-off timing
+   * - slice port budgets
+     - rebudgeted from flat timing
+     - flat timing script
+   * - setup and hold across both levels
+     - no negative slack with extracted parasitics
+     - flat timing script
+   * - insertion delay
+     - at most 600 ps from the clock port to every flop and macro clock pin
+     - flat timing script, per sink group
+   * - skew
+     - at most 100 ps across both levels, macros included
+     - flat timing script, per sink group
+   * - hold buffers
+     - under 10% of cell area
+     - hold-buffer area script
+   * - idle power
+     - standard-cell power with only IDLE flits at most 15% of that of the
+       sustained workload
+     - idle power script on the idle and workload runs
+   * - SLVT share
+     - at most 32% of cells, LVT free
+     - SLVT share script
+   * - utilization at RTL freeze
+     - 54% of each level's own area
+     - floorplan check script
+   * - channels between slices
+     - at most 12 um
+     - floorplan check script
+   * - routing layers
+     - slices M1 to M6, top M1 to M7, M8 and M9 for power
+     - sign-off routing, floorplan check script
+   * - static IR drop
+     - 3% for each rail, split between the levels as in Power
+     - sign-off ir at each level
+   * - throughput
+     - at least 990 reduced flits upstream per 1,000 cycles
+     - sign-off goal on the workload run's figure
+   * - latency
+     - at most 15 cycles from the last contributing flit on a die's pins to
+       the reduced flit on the upstream pins
+     - the testbench's latency run, which asserts it
+   * - size
+     - synthesized cells at most 1.5 times the cells setting of the locked
+       limits
+     - sign-off size at each level
+   * - scan
+     - each chain shifts
+     - scan shift simulation through all chains
+   * - reset
+     - no control output unknown after reset
+     - four-state reset simulation
+   * - sign-off
+     - SIGNOFF PASS at both levels
+     - ``make signoff``
+
+Sizes at first synthesis
+------------------------
+
+The planned figures above are first estimates. The synthesized figures
+follow from the first synthesis run of each level, which is recorded in
+``runs/``, and the floorplan is then sized again from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesized cells
+   * - ``rcn_slice`` (one copy)
+     - 28,000
+     - to be measured
+   * - ``rcn_node`` (top cells only)
+     - 22,000
+     - to be measured
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned flops
+     - synthesized flops
+     - synthesized cells
+   * - die ingress (x4)
+     - 6,720
+     - to be measured
+     - to be measured
+   * - upstream ingress
+     - 1,680
+     - to be measured
+     - to be measured
+   * - ingress crossbar
+     - 1,196
+     - to be measured
+     - to be measured
+   * - egress merge (queues and upstream register)
+     - 2,520
+     - to be measured
+     - to be measured
+   * - die egress (x4)
+     - 1,120
+     - to be measured
+     - to be measured
+   * - slot allocator, config decoder, multicast, reset
+     - about 800
+     - to be measured
+     - to be measured
+   * - slice input
+     - 1,196
+     - to be measured
+     - to be measured
+   * - arrival bitmap
+     - 768
+     - to be measured
+     - to be measured
+   * - accumulate lanes
+     - about 2,600
+     - to be measured
+     - to be measured
+   * - round and output
+     - about 300
+     - to be measured
+     - to be measured
