@@ -1,0 +1,199 @@
+RCN reduction node design review
+================================
+
+The plan was reviewed against the requirements before any RTL was written,
+by working concrete cases through it and recomputing its budgets. Findings
+R1 to R13 come from the review of the plan, and S1 to S6 from a second
+review of the specification in ``interface.rst``. Each row gives the failing
+case, its severity, the fix that the specification or the plan now carries
+(or the reason for none) and the test or run that covers it.
+
+Testbench runs are named by their plusargs (``+test=NAME``). A row covered
+by a run in ``runs/`` stays open until that run is recorded there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Die 0 sends OPEN and, one cycle later, DATA of that collective. The
+       DATA looks up the OCT before the OPEN has filled its entry, is
+       dropped, and the collective hangs. The other dies have no order
+       against the OPEN at all.
+     - high
+     - OPEN is answered with a CFG_RSP only once the entry is valid, and
+       software rule 1 forbids DATA before that answer.
+     - ``+test=config``, with DATA in the cycle after the answer on every
+       die (accepted) and before it (dropped, counted in ERR_UNOPEN)
+   * - R2
+     - With ``rst_n`` low and no traffic the root gates are closed, so gated
+       registers never see reset and the egress headers are unknown. After
+       reset the stopped slice returns no credits, and a merge credit that
+       reaches an idle slice is lost.
+     - high
+     - All gates are held open while any reset stage is asserted, and the
+       minimum reset length counts the enable register and the gate latch.
+       A slice gate stays open while either side owes the other a credit,
+       and the slice credits start full at both ends.
+     - four-state reset simulation, and ``+test=reset_edges`` with repeated
+       idle periods and credits back at their reset value
+   * - R3
+     - A registered gate enable opens one cycle late, so the first flit
+       after idle loads its type but keeps the old payload, and 256 stale
+       bits are summed without an error.
+     - high
+     - The five ingress port data registers are gated by the type decode
+       taken straight from the pin.
+     - ``+test=reset_edges``, with single flits between idle gaps and a new
+       payload each, on every ingress port
+   * - R4
+     - A window of 16 here and 8 at the parent makes chunk 100 share a
+       parent slot with chunk 68. It is dropped there as a duplicate and
+       the dies stop.
+     - high
+     - Software rule 4 keeps a collective's slot count at a node at most its
+       slot count at the parent. No hardware can check it across two nodes,
+       and ``interface.rst`` says so.
+     - protocol model with a smaller parent window, which must fail, and
+       with the rule kept (``make model``)
+   * - R5
+     - With all four contributions of a chunk in one cycle, 8 lanes reach
+       the upstream port after 17 cycles and sustain half the throughput.
+     - medium
+     - Only 16 lanes meet the targets. The 8-lane build stays a sizing
+       fallback whose latency must be derived again.
+     - ``+test=latency``, with the contributions in one cycle and staggered
+   * - R6
+     - Four-flit ingress queues on a five-cycle credit loop give 800 flits
+       per 1,000 cycles.
+     - high
+     - Every ingress queue holds six flits with the port register first, the
+       peer's turnaround is stated in ``interface.rst``, and the slice input
+       queue is sized from its own loop.
+     - ``+test=workload`` with the link partners at the stated turnaround,
+       against the throughput goal
+   * - R7
+     - A resent chunk is taken by its cleared slot as a first arrival and
+       later returns a wrong sum. Overlapping windows hang both
+       collectives, and an OPEN of a busy entry closes the new collective
+       early.
+     - high
+     - Each slot keeps a two-bit generation, set by OPEN and advanced on
+       completion, and a mismatched arrival is dropped and counted. OPEN is
+       refused and counted for a busy entry, an open collective, an
+       overlapping window or one past slot 127. An entry closes only when
+       its completions have left the slices.
+     - ``+test=errors``
+   * - R8
+     - Resetting the node alone leaves the parent with stale credits, which
+       blocks the upstream link or overflows the upstream ingress queue.
+     - high
+     - The reset covers both ends of every link, the core side of each
+       die-link adapter and the parent's port.
+     - ``+test=reset_traffic``, with the link partners reset with the node
+       and a full collective on every port afterwards
+   * - R9
+     - The top's registers, port buffers, crossbar and queue muxes need far
+       more than the planned 15,000 cells and a strip far taller than
+       27 um.
+     - high
+     - The port register is the first queue entry and the merge's own stage
+       captures the slice outputs. The floorplan is sized with scan-flop
+       areas, and each level's size is corrected from its first synthesis,
+       unit by unit.
+     - cell count of each unit at first synthesis (``runs/``), against
+       ``plan.rst`` (Sizes at first synthesis)
+   * - R10
+     - At a die-group cut, a die's ingress and egress and a slice's two
+       buses cross the strip on M2, M4 and M6 alone. A 27 um strip has too
+       few tracks, and a flat macro in the cut leaves fewer still.
+     - high
+     - No macro stands in a die-group cut, the strip is sized as in
+       ``plan.rst``, and the cuts are judged at global route.
+     - global-route overflow and congestion map of the first placed top
+       (``runs/``)
+   * - R11
+     - With bumps 50 um apart the top drops well over its 2%, and upstream
+       buses on every M7 track over ``u_slice1`` and ``u_slice2`` leave no
+       room for the slices' supply stubs.
+     - high
+     - Power bumps at a 35 um pitch for each rail, fed along the M9 straps,
+       stated for integration. The upstream buses take every other M7 track
+       over a slice.
+     - ``signoff`` ir check at each level with the stated feed points
+   * - R12
+     - At FF a macro input is about 40 ps short of hold. An early macro
+       clock large enough to cover it leaves too little of the skew budget
+       for five trees over two levels.
+     - medium
+     - Macro clock pins stay within the flops' spread, and macro-input hold
+       is fixed with delay cells, counted against the hold-buffer limit.
+     - flat timing script (skew per sink group) and the hold-buffer area
+       script
+   * - R13
+     - Eight adder lanes would fill a slice corridor of about 19 x 67 um to
+       88%.
+     - medium
+     - The corridors keep only the registers that face the macros, and the
+       lanes lie in the band south of the macros.
+     - placed utilization map and placed timing at SS of the slice
+       (``runs/``)
+   * - S1
+     - OPEN cannot initialize the slot generations, because no slice port
+       serves it and the slice clock may be stopped.
+     - high
+     - An OPEN sends an initialization flit (``xin_init``, ``xin_slot`` set
+       to the base, ``xin_window_log2``) to all four slices through their
+       input queues. It sets generation 0 and clears the arrival bits over
+       the window in one cycle. The slice gate enable includes a grant to
+       the slice, so the clock runs. The OPEN is answered after all four
+       initializations are sent, which orders later DATA behind them.
+     - ``+test=config``, reopening a collective after the node went idle
+   * - S2
+     - Initial credits are lost when the two ends of a link leave reset at
+       different times.
+     - high
+     - Both ends return their initial credits 16 cycles after their own
+       release and count credits from 4 cycles after it. The two ends may
+       leave reset up to 8 cycles apart in either order.
+     - ``+test=reset_edges``, with the peer released first and last on
+       every link
+   * - S3
+     - Port budgets leave out clock insertion, and the neighbours' clock
+       latency is unspecified.
+     - high
+     - Fixed as an integration requirement. Budgets count from the node's
+       mean register clock arrival, and the adapters and the parent clock
+       their port registers within 25 ps of it at every corner. The SDC
+       widens each budget by 25 ps and sets -25 ps minimum delays, so that
+       setup and hold are signed off over that window.
+     - ``signoff`` timing (port budgets, port skew) and the flat timing
+       script
+   * - S4
+     - DATA from a die outside the member mask is summed and sets a bit that
+       the mask never completes, which corrupts the sum and locks the slot.
+     - high
+     - The flit is dropped before any reservation or grant and counted in
+       ERR_MEMBER.
+     - ``+test=errors``
+   * - S5
+     - Dropped flits leak egress-buffer reservations until the node stops.
+     - high
+     - The slice gives exactly one ``ack_valid`` for each DATA flit that it
+       checks, a dropped one with ``ack_complete`` 0. ``err_dup`` and
+       ``err_gen`` only count.
+     - ``+test=errors``, with more than 128 drops followed by an upstream
+       stall and a full recovery
+   * - S6
+     - The strip's centre cut needs about 1,720 wires, far more than a
+       die-group cut.
+     - medium
+     - Accepted. The cut is budgeted in ``plan.rst`` (Floorplan), the
+       egress-buffer macros stand out of it, and cell density is kept low
+       there.
+     - global route of the first placed top (``runs/``)
