@@ -85,13 +85,17 @@ ingress queue) holds six flits, the port register being the first entry. The
 node therefore returns six initial credits on each of ``d<d>_in_credit`` and
 ``up_in_credit``. The depth covers a credit loop of five cycles: a credit
 pulse that the node drives in cycle ``t`` must be able to bring a flit onto the
-node's ingress pins by cycle ``t + 3``. A peer with that turnaround, or a
-faster one, receives the full rate of one flit a cycle. A slower peer loses
-throughput and nothing else.
+node's ingress pins by cycle ``t + 3``. The node's own part of the loop is
+two cycles: a flit on the ingress pins in cycle ``t`` frees its entry, at the
+earliest, in time for the credit pulse in cycle ``t + 2``. A peer with that
+turnaround, or a faster one, receives the full rate of one flit a cycle. A
+slower peer loses throughput and nothing else.
 
 On its egress side the node sends a flit only while it holds a credit from the
 peer. It counts every credit pulse that it samples high after reset, from the
-point stated under Reset.
+point stated under Reset. A credit pulse sampled at one edge can carry a flit
+onto the egress pins in the next cycle, so a peer sizes its ingress queue for
+a node turnaround of one cycle.
 
 Ports of ``rcn_node``
 ---------------------
@@ -308,6 +312,9 @@ clear.
    * - 4
      - 0
      - ``base + window`` is over 128
+   * - 5
+     - 0
+     - half A is not valid: ``member`` is 0, or ``chunks`` is 0 or over 4096
 
 When several reasons apply, the lowest code is given. A refused OPEN changes
 nothing but ERR_OPEN.
@@ -427,6 +434,8 @@ Where requests meet
      - the configuration requests are carried out one at a time in arrival order; the OPEN copies half A as it stands when it is carried out
    * - configuration requests from several dies
      - carried out one at a time, in round robin among the dies
+   * - an OPEN's initialization flit and DATA flits want one slice
+     - the order between them is free; an initialization takes no egress buffer reservation and does not wait for one
    * - DATA for a collective that is not open
      - dropped, counted in ERR_UNOPEN
    * - DATA from a die that is not a member
@@ -648,7 +657,7 @@ Latency and throughput
 
 Without contention, a DATA flit that completes its slot reaches the upstream
 egress pins at most 15 cycles after it was on the die's ingress pins (10
-cycles as built: see ``plan.rst``). With all four dies sending at one flit a
+cycles as planned in ``plan.rst``). With all four dies sending at one flit a
 cycle to collectives whose chunks spread over the slices, and the parent
 returning credits at the stated turnaround, the node sends at least 990
 reduced flits upstream per 1,000 cycles in steady state.

@@ -47,5 +47,6 @@ package rcn_pkg;
   localparam logic [2:0] OPEN_ALREADY_OPEN = 3'd2;
   localparam logic [2:0] OPEN_OVERLAP = 3'd3;
   localparam logic [2:0] OPEN_PAST_END = 3'd4;
+  localparam logic [2:0] OPEN_BAD_DESCRIPTOR = 3'd5;
 
 endpackage
