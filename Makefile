@@ -1,0 +1,84 @@
+# rcn_node build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+THREADS := 8
+
+# ASAP7 views
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+corner_libs = $(foreach vt,RVT LVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(strip $(call corner_libs,SS))
+FAST_LIBS := $(strip $(call corner_libs,FF))
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+SIGNOFF_DIR := /opt/signoff
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS DONT_USE THREADS
+
+include tools/flow.mk
+-include model/model.mk
+-include tools/bench.mk
+
+.PHONY: all ci-flow check-floorplan clean-slice
+all: place-slice
+
+# Slice
+SLICE := $(BUILD)/rcn_slice
+SLICE_RTL := rtl/rcn_pkg.sv $(sort $(wildcard rtl/rcn_slice*.sv rtl/rcn_fp*.sv)) \
+  rtl/rcn_regfile_128x64.sv rtl/rcn_clock_gate.sv
+SLICE_SDC := flow/constraints/rcn_slice_func.sdc
+SLICE_MACROS := fakeregfile_128x64
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+SLICE_COMMON := flow/platform.tcl flow/checks.tcl flow/rcn_slice/settings.tcl $(SLICE_SDC)
+
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice image-slice
+synth-slice: $(SLICE)/1_synth.v
+floorplan-slice: $(SLICE)/2_floorplan.odb
+pdn-slice: $(SLICE)/3_pdn.odb
+scan-slice: $(SLICE)/4_scan.odb
+gpl-slice: $(SLICE)/5_gpl.odb
+place-slice: $(SLICE)/6_dpl.odb
+image-slice: $(SLICE)/6_dpl.png
+
+$(SLICE)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
+	$(call synthesize,rcn_slice,$(SLICE),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v flow/rcn_slice/floorplan.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/rcn_slice/floorplan.tcl,2_floorplan,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/rcn_slice/pdn.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/rcn_slice/pdn.tcl,3_pdn,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/4_scan.odb: $(SLICE)/3_pdn.odb flow/scan_insert.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/scan_insert.tcl,4_scan,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/5_gpl.odb: $(SLICE)/4_scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/place_global.tcl,5_gpl,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/6_dpl.odb: $(SLICE)/5_gpl.odb flow/place_detail.tcl flow/reports.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/place_detail.tcl,6_dpl,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/%.png: $(SLICE)/%.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(SLICE)/$*.def IMAGE_WIDTH=600 \
+	  IMAGE_FILE=$@ openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(SLICE)/$*_image.log 2>&1
+
+$(SLICE)/equivalence/passed: $(SLICE)/5_gpl.odb
+	$(call prove_equivalence,rcn_slice,$(SLICE),$(SLICE)/5_gpl.v,$(SLICE_RTL),$(SLICE_MACRO_LIBS))
+	touch $@
+
+# Floorplan and scan targets
+check-floorplan: $(SLICE)/5_gpl.odb flow/check_floorplan.tcl
+	MACROS="$(SLICE_MACROS)" CHECK_DEF=$(SLICE)/5_gpl.def CHECK_LEVEL=rcn_slice \
+	  openroad -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee $(SLICE)/check_floorplan.log
+
+# Continuous integration: the slice through global placement, its floorplan check and its proof
+ci-flow: $(SLICE)/5_gpl.odb check-floorplan $(SLICE)/equivalence/passed
+
+clean-slice:
+	rm -rf $(SLICE)

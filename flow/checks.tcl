@@ -1,0 +1,136 @@
+# Flow checks
+
+# Read constraints strictly
+# Every object query in the SDC must match something, so a renamed port or cell stops the run
+# instead of leaving its constraint out.
+proc read_constraints {sdc_file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query ::strict::$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::strict::QUERY {*}$args]]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::strict::$query ::$query
+  }
+  if {$failed} {
+    error "$sdc_file: $message"
+  }
+}
+namespace eval ::strict {}
+
+# Stop on unconstrained paths
+proc check_constraints {} {
+  with_output_to_variable findings {check_setup -verbose}
+  if {[string trim $findings] ne ""} {
+    puts $findings
+    error "check_setup found gaps in the constraints"
+  }
+  puts "check_setup: clean"
+}
+
+# Stop on misplaced macros
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach coordinate [lrange $corners 0 1] {
+      if {$coordinate % $grid} {
+        error "macro $name is off the manufacturing grid"
+      }
+    }
+    foreach {other box_other} $boxes {
+      lassign $box_other x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        error "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name $corners
+  }
+  puts "macros: [expr {[llength $boxes] / 2}] fixed inside the core, none overlapping"
+}
+
+# Stop on unconnected supplies
+# Before legalization the cells stand off their rails, so the grid is then checked as at the floorplan.
+proc check_supplies {{floorplanning 0}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {$floorplanning} {
+      check_power_grid -net $net -floorplanning
+    } else {
+      check_power_grid -net $net
+    }
+  }
+  puts "supplies: every supply pin connected, grid of VDD and VSS whole"
+}
+
+# Stop on an unbuffered scan enable
+# The tree is followed from the port through buffers and inverters down to the SE pins of every scan flop
+# and clock gate.
+proc check_enable_tree {port limit} {
+  set block [ord::get_db_block]
+  set frontier [list [[$block findBTerm $port] getNet]]
+  set reached 0
+  set widest 0
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+        incr reached
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$reached < $flops || $widest > $limit} {
+    error "$port reaches $reached SE pins for $flops scan flops, widest net $widest loads (at most $limit)"
+  }
+  puts "$port: tree to $reached SE pins, no net over $widest loads"
+}

@@ -1,0 +1,46 @@
+# rcn_slice settings
+
+# Views
+set macro_masters {fakeregfile_128x64}
+set sdc_file flow/constraints/rcn_slice_func.sdc
+
+# Floorplan
+set core_utilization 0.54
+set core_margin 1.08
+# The die is a 2:1 outline holding four slices in a row, 10 um channels between them and a 43 um strip of
+# top logic, so a slice W um wide stands 2W + 15 - 43 um tall.
+set channel_width 10.0
+set strip_height 43.0
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 24
+# Rows stop this far from a macro: a pin edge gets room for its M4 pin access, the south edge one row pair.
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+# Global placement leaves a strip beside each pin edge free, so that repair can put the hold buffers of the
+# macro inputs next to their pins.
+set hold_strip_width 3.24
+set pin_layers {M3 M5}
+set pin_corner_clearance 2.0
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# Scan
+set scan_chains 4
+set scan_enable scan_en
+
+# Placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set max_fanout 64
