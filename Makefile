@@ -24,6 +24,7 @@ export PLATFORM_DIR SLOW_LIBS FAST_LIBS DONT_USE THREADS
 include tools/flow.mk
 -include model/model.mk
 -include tools/bench.mk
+-include tools/node.mk
 
 .PHONY: all ci-flow check-floorplan clean-slice
 all: place-slice

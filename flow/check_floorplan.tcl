@@ -1,0 +1,262 @@
+# Floorplan and scan check
+
+source flow/platform.tcl
+set level $::env(CHECK_LEVEL)
+source flow/$level/settings.tcl
+read_physical_views $::env(MACROS)
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set misses 0
+
+proc result {passed text} {
+  if {$passed} {
+    puts "PASS $text"
+  } else {
+    puts "MISS $text"
+    incr ::misses
+  }
+}
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Targets
+# Utilization may stray 2 points from 54%: snapping the core to the row and track grids, taps, ties and the
+# sizing of timing-driven placement add up to about 1.5.
+set targets [dict create rcn_slice {
+  utilization 54.0 utilization_tolerance 2.0 chains 4 top_layer M6 supply_layer M6
+  orientations {MY R0 MY R0} min_corridor 15.0 pin_layers {M3 M5}
+}]
+set target [dict get $targets $level]
+
+# Check the utilization of the level's own area
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+result [expr {abs($utilization - [dict get $target utilization]) <= [dict get $target utilization_tolerance]}] \
+  [format "utilization %.1f%% (target %.0f%% +/- %.0f)" $utilization [dict get $target utilization] [dict get $target utilization_tolerance]]
+
+# Check the macro columns
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+  }
+}
+set macros [lsort -integer -index 2 [lsort -integer -index 1 $macros]]
+set columns [lsort -integer -unique [lmap entry $macros {lindex $entry 1}]]
+result [expr {[llength $macros] == 8 && [llength $columns] == 4}] \
+  "[llength $macros] register files in [llength $columns] columns (8 in 4)"
+set column_boxes {}
+foreach x $columns orientation [dict get $target orientations] letter {A B C D} {
+  set stack [lsearch -all -inline -integer -index 1 $macros $x]
+  set orients [lsort -unique [lmap entry $stack {[lindex $entry 0] getOrient}]]
+  result [expr {$orients eq $orientation && [llength $stack] == 2}] \
+    "column $letter: [llength $stack] macros in $orients (2 in $orientation)"
+  set lower [[lindex $stack 0 0] getBBox]
+  set upper [[lindex $stack end 0] getBBox]
+  result [expr {[$lower yMax] == [$upper yMin] && [$core yMax] - [$upper yMax] < 0.048 * $dbu}] \
+    "column $letter: macros abut and reach the north core edge"
+  lappend column_boxes [list [$lower xMin] [$lower yMin] [$upper xMax] [$upper yMax]]
+}
+
+# Check the corridors and edges
+if {[llength $column_boxes] == 4} {
+  lassign $column_boxes a b c d
+  set west [um [expr {[lindex $b 0] - [lindex $a 2]}]]
+  set east [um [expr {[lindex $d 0] - [lindex $c 2]}]]
+  result [expr {abs($west - $east) < 0.1 && min($west, $east) >= [dict get $target min_corridor]}] \
+    [format "corridors %.2f and %.2f um (equal, at least %.0f)" $west $east [dict get $target min_corridor]]
+  result [expr {[lindex $a 0] == [$core xMin] && [lindex $d 2] == [$core xMax] && [lindex $b 2] == [lindex $c 0]}] \
+    "columns A and D flush with the core, B and C back to back"
+}
+
+# Check the keep-outs
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set row_faults 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach entry $macros {
+    set macro [[lindex $entry 0] getBBox]
+    if {[$box xMin] < [$macro xMax] + $halo_x && [$box xMax] > [$macro xMin] - $halo_x &&
+        [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin] - $halo_y} {
+      incr row_faults
+    }
+  }
+}
+result [expr {$row_faults == 0}] "no row within the macro halos ($row_faults rows)"
+set strips 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$blockage isSoft] && [um [$box getDX]] >= $hold_strip_width - 0.01} {
+    incr strips
+  }
+}
+result [expr {$strips >= [llength $macros]}] "$strips hold-buffer strips beside [llength $macros] pin edges"
+
+# Check the pins
+set die [$block getDieArea]
+set pins {}
+set layer_faults {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni [dict get $target pin_layers] || [$box yMin] != [$die yMin]} {
+        lappend layer_faults [$bterm getName]
+      }
+      lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+}
+result [expr {![llength $layer_faults]}] \
+  "[llength $pins] pins on the south edge on [dict get $target pin_layers] ([llength $layer_faults] elsewhere)"
+set order [lmap entry [lsort -integer -index 1 $pins] {lindex $entry 0}]
+set previous -1
+set element_order 1
+foreach name $order {
+  if {[regexp {^(xin|red)_data\[(\d+)\]$} $name -> bus bit]} {
+    set element [expr {$bit / 16}]
+    if {$element < $previous} {
+      set element_order 0
+    }
+    set previous $element
+  } elseif {$previous != 7} {
+    set element_order 0
+  }
+}
+result $element_order "data pins in element order, control and clock between elements 7 and 8"
+set clock_x [lindex [lsearch -inline -index 0 $pins clk] 1]
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+result [expr {abs($clock_x - $middle) < $dbu}] [format "clk %.2f um from the middle of the south edge" [um [expr {abs($clock_x - $middle)}]]]
+
+# Trace the scan chains
+# A chain runs from scan_in[i] through SI and QN, across any buffers that repair put in, to scan_out[i].
+proc next_in_chain {net} {
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend frontier [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+# Tell whether a port drives a net, straight or through buffers
+proc fed_by_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [lsearch -inline -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}
+    }] ""]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set on_chains 0
+set chains_found 0
+for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    result 0 "scan chain $chain has no scan_in"
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set step [next_in_chain $net]
+    if {[lindex $step 0] ne "flop"} break
+    set last [lindex $step 1]
+    incr length
+    set net [[$last findITerm QN] getNet]
+    if {$net eq "NULL" || $length > 1000000} break
+  }
+  set ends [expr {[lindex $step 0] eq "port" && [lindex $step 1] eq "scan_out\[$chain\]"}]
+  set port_fed [expr {$last ne "" && [fed_by_port [[$last findITerm D] getNet]]}]
+  result [expr {$ends && !$port_fed}] "scan chain $chain: $length flops to [lindex $step 1], last stage not fed by a port"
+  incr on_chains $length
+  incr chains_found $ends
+}
+set flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr flops
+  } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
+    incr plain_flops
+  }
+}
+result [expr {$chains_found == [dict get $target chains] && $on_chains == $flops && $plain_flops == 0}] \
+  "$chains_found chains hold $on_chains of $flops scan flops, $plain_flops flops without scan"
+
+# Check the routing layers
+set top_level [[[ord::get_db_tech] findLayer [dict get $target top_layer]] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      incr high_wires
+    }
+  }
+}
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend supply_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result [expr {$high_wires == 0 && $supply_layers eq [dict get $target supply_layer]}] \
+  "no signal wire above [dict get $target top_layer] ($high_wires), supply pins on $supply_layers"
+set signal_top [lindex [split $signal_layers -] end]
+set clock_top [lindex [split $clock_layers -] end]
+set settings_level [expr {max([[[ord::get_db_tech] findLayer $signal_top] getRoutingLevel], [[[ord::get_db_tech] findLayer $clock_top] getRoutingLevel])}]
+result [expr {$settings_level <= $top_level && $core_utilization == [dict get $target utilization] / 100 && $scan_chains == [dict get $target chains]}] \
+  "settings: routing up to $signal_top and $clock_top, utilization $core_utilization, $scan_chains chains"
+
+# Verdict
+if {$misses} {
+  puts "check_floorplan: $misses misses"
+  exit 1
+}
+puts "check_floorplan: all passed"
