@@ -27,7 +27,7 @@ include tools/flow.mk
 -include tools/node.mk
 
 .PHONY: all ci-flow check-floorplan clean-slice
-all: place-slice
+all: grt-slice
 
 # Slice
 SLICE := $(BUILD)/rcn_slice
@@ -38,13 +38,15 @@ SLICE_MACROS := fakeregfile_128x64
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 SLICE_COMMON := flow/platform.tcl flow/checks.tcl flow/rcn_slice/settings.tcl $(SLICE_SDC)
 
-.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice image-slice
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice cts-slice grt-slice image-slice
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 pdn-slice: $(SLICE)/3_pdn.odb
 scan-slice: $(SLICE)/4_scan.odb
 gpl-slice: $(SLICE)/5_gpl.odb
 place-slice: $(SLICE)/6_dpl.odb
+cts-slice: $(SLICE)/7_cts.odb
+grt-slice: $(SLICE)/8_grt.odb
 image-slice: $(SLICE)/6_dpl.png
 
 $(SLICE)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
@@ -64,6 +66,12 @@ $(SLICE)/5_gpl.odb: $(SLICE)/4_scan.odb flow/place_global.tcl flow/scan_stitch.t
 
 $(SLICE)/6_dpl.odb: $(SLICE)/5_gpl.odb flow/place_detail.tcl flow/reports.tcl $(SLICE_COMMON)
 	$(call layout_stage,rcn_slice,$(SLICE),flow/place_detail.tcl,6_dpl,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/7_cts.odb: $(SLICE)/6_dpl.odb flow/clock_tree.tcl flow/reports.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/clock_tree.tcl,7_cts,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/8_grt.odb: $(SLICE)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/global_route.tcl,8_grt,$(SLICE_MACRO_LIBS))
 
 $(SLICE)/%.png: $(SLICE)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(SLICE)/$*.def IMAGE_WIDTH=600 \

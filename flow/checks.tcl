@@ -27,9 +27,10 @@ proc read_constraints {sdc_file} {
 namespace eval ::strict {}
 
 # Stop on unconstrained paths
+# Only the lines of check_setup itself count, not notes that the timer prints while it runs.
 proc check_constraints {} {
   with_output_to_variable findings {check_setup -verbose}
-  if {[string trim $findings] ne ""} {
+  if {[regexp -line {^Warning: .*} $findings]} {
     puts $findings
     error "check_setup found gaps in the constraints"
   }
@@ -133,4 +134,43 @@ proc check_enable_tree {port limit} {
     error "$port reaches $reached SE pins for $flops scan flops, widest net $widest loads (at most $limit)"
   }
   puts "$port: tree to $reached SE pins, no net over $widest loads"
+}
+
+# Stop on macros clocked outside the flops' spread
+# Latency is taken midway between early and late arrival, at each corner, as signoff takes it. A macro
+# clock pin may stray from the flops' range by the tree's skew limit at most.
+proc check_macro_clocks {pin_names limit} {
+  set flops {}
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach name $pin_names {
+        lappend macro_pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $name"]
+      }
+    } elseif {[string match SDFH* [$master getName]]} {
+      lappend flops [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    }
+  }
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    set flop_latencies [lmap pin $flops {clock_latency $pin $corner}]
+    set low [tcl::mathfunc::min {*}$flop_latencies]
+    set high [tcl::mathfunc::max {*}$flop_latencies]
+    set macro_latencies [lmap pin $macro_pins {clock_latency $pin $corner}]
+    set early [tcl::mathfunc::min {*}$macro_latencies]
+    set late [tcl::mathfunc::max {*}$macro_latencies]
+    puts [format "clock latency at %s: flops %.1f to %.1f ps, macro clock pins %.1f to %.1f ps" \
+      $corner $low $high $early $late]
+    if {$early < $low - $limit || $late > $high + $limit} {
+      error "macro clock pins at $corner lie outside the flops' spread by more than $limit ps"
+    }
+  }
+}
+proc clock_latency {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
 }

@@ -36,3 +36,16 @@ proc scan_twin {name} {
   }
   return ""
 }
+
+# Read the slow and fast corners
+# The register files have one typical view, which both corners take.
+proc read_corner_views {} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use [concat $::env(DONT_USE) {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}]
+}

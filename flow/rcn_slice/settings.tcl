@@ -44,3 +44,16 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
 set max_fanout 64
+
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_clock_pins {rclk wclk}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 5
+set hold_margin 10
+
+# Global route
+# M2 carries the cell pins and the rails' neighbours, so it gives up half its tracks; the upper layers a fifth.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
