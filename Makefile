@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build
+.DEFAULT_GOAL := all
 THREADS := 8
 
 # ASAP7 views
