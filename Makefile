@@ -26,6 +26,7 @@ include tools/flow.mk
 -include model/model.mk
 -include tools/bench.mk
 -include tools/node.mk
+-include tools/unit.mk
 
 .PHONY: all ci-flow check-floorplan clean-slice
 all: grt-slice
