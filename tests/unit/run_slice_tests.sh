@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD_DIR:-build/rtl_slice/unit}
-verilator=${VERILATOR:-verilator}
+read -r -a verilator <<< "${VERILATOR:-verilator}"
 jobs=${JOBS:-4}
 mkdir -p "$build"
 
@@ -48,12 +48,12 @@ step() {
 
 # lint both lane counts
 for lanes in 16 8; do
-  step "lint_lanes$lanes" "$verilator" --lint-only -Wall -GLANES=$lanes --top-module rcn_slice \
+  step "lint_lanes$lanes" "${verilator[@]}" --lint-only -Wall -GLANES=$lanes --top-module rcn_slice \
     tests/unit/rcn_slice_lint.vlt "${slice_files[@]}"
 done
 
 # build and run the FP test
-step fp_build "$verilator" --cc --exe --build -j "$jobs" -O2 --Mdir "$build/fp" \
+step fp_build "${verilator[@]}" --cc --exe --build -j "$jobs" -O2 --Mdir "$build/fp" \
   --top-module fp_unit_top -CFLAGS "-O2 -ffp-contract=off -I$root/tests/unit" \
   rtl/rcn_fp_flush.sv rtl/rcn_fp32_align.sv rtl/rcn_fp32_add.sv rtl/rcn_fp32_to_bf16.sv \
   tests/unit/fp_unit_top.sv tests/unit/fp_unit_test.cpp -o fp_unit_test
@@ -61,7 +61,7 @@ step fp_run "$build/fp/fp_unit_test" +seed=1 +count=2000000
 
 # build and run the smoke test at both lane counts
 for lanes in 16 8; do
-  step "smoke_build_lanes$lanes" "$verilator" --cc --exe --build -j "$jobs" -O2 --assert \
+  step "smoke_build_lanes$lanes" "${verilator[@]}" --cc --exe --build -j "$jobs" -O2 --assert \
     --Mdir "$build/smoke$lanes" --top-module rcn_slice -GLANES=$lanes \
     -CFLAGS "-O2 -ffp-contract=off -I$root/tests/unit" \
     "${slice_files[@]}" tests/unit/slice_smoke_test.cpp -o slice_smoke_test
