@@ -59,14 +59,16 @@ step fp_build "${verilator[@]}" --cc --exe --build -j "$jobs" -O2 --Mdir "$build
   tests/unit/fp_unit_top.sv tests/unit/fp_unit_test.cpp -o fp_unit_test
 step fp_run "$build/fp/fp_unit_test" +seed=1 +count=2000000
 
-# build and run the smoke test at both lane counts
+# build and run the smoke test at both lane counts, from a random start state
 for lanes in 16 8; do
   step "smoke_build_lanes$lanes" "${verilator[@]}" --cc --exe --build -j "$jobs" -O2 --assert \
+    --x-assign unique --x-initial unique \
     --Mdir "$build/smoke$lanes" --top-module rcn_slice -GLANES=$lanes \
     -CFLAGS "-O2 -ffp-contract=off -I$root/tests/unit" \
     "${slice_files[@]}" tests/unit/slice_smoke_test.cpp -o slice_smoke_test
   for seed in 1 2 3; do
-    step "smoke_lanes${lanes}_seed$seed" "$build/smoke$lanes/slice_smoke_test" +seed=$seed
+    step "smoke_lanes${lanes}_seed$seed" "$build/smoke$lanes/slice_smoke_test" +seed=$seed \
+      +verilator+rand+reset+2 +verilator+seed+$seed
   done
 done
 
