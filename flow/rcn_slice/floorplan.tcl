@@ -24,10 +24,13 @@ set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
+  if {[$master getName] in $macro_masters} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
     continue
+  }
+  if {[$master isBlock]} {
+    error "[$inst getName] is a block of unknown master [$master getName]"
   }
   set twin [scan_twin [$master getName]]
   if {$twin ne ""} {

@@ -15,7 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the cell grid
 # M1 and M2 rails follow the rows. M5 straps run north over the register files and meet their M4 supply
-# bars, and M6 straps across them are the slice's supply pins.
+# bars, and M6 straps across them are the slice's supply pins. The grid has no V6 cut, so the cut pitch
+# that the deck asks of M6 to M7 vias falls to the top's grid over the slice.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins

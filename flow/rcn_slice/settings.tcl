@@ -55,5 +55,5 @@ set setup_margin 5
 set hold_margin 10
 
 # Global route
-# M2 carries the cell pins and the rails' neighbours, so it gives up half its tracks; the upper layers a fifth.
+# M2 holds most cell pins and gives up half its tracks, M3 and M4 a quarter to a third, M5 and M6 a fifth.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
