@@ -12,7 +12,6 @@ set ::scan_en_free 1
 read_constraints $sdc_file
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 
 # Price clock wires on M5
 # The tree is routed on M4 to M6, and M5 has well under half the resistance that the platform assumes for
