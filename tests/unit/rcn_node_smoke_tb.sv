@@ -35,6 +35,8 @@ module rcn_node_smoke_tb;
   logic [HDR_W+DATA_W-1:0]        die_rx [DIES][$];
   logic [HDR_W+DATA_W-1:0]        up_rx [$];
   int                             up_rx_cycle [$];
+  int                             release_edge = -1;
+  int                             first_credit_edge = -1;
 
   always #0.5 clk = ~clk;
 
@@ -97,6 +99,12 @@ module rcn_node_smoke_tb;
   // link partners: count the node's credits, collect flits and return credits
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (rst_n && release_edge < 0) begin
+      release_edge = cycle;
+    end
+    if (in_credit[0] && first_credit_edge < 0) begin
+      first_credit_edge = cycle;
+    end
     for (int die = 0; die < DIES; die++) begin
       if (in_credit[die]) begin
         node_credits[die]++;
@@ -221,6 +229,7 @@ module rcn_node_smoke_tb;
     repeat (12) @(negedge clk);
     check("six initial credits on every die ingress", node_credits[0] == 6 && node_credits[1] == 6 && node_credits[2] == 6 && node_credits[3] == 6);
     check("six initial credits on the upstream ingress", up_credits == 6);
+    check("first initial credit sampled at edge R + 17", first_credit_edge - release_edge == 17);
 
     // describe collective 5: all dies, four chunks, window of two slots
     $display("[%0d] configure collective 5", cycle);
