@@ -17,6 +17,13 @@ DESIGN=$(1) RESULTS_DIR=$(2) MACRO_LIBS="$(5)" \
   laypnr -no_splash -threads $(THREADS) -exit $(3) 2>&1 | tee $(2)/$(4).log
 endef
 
+# Write one corner's abstract views: design, results folder, corner, Liberty, macro Liberty, more variables
+define write_view
+mkdir -p $(2)/views
+DESIGN=$(1) RESULTS_DIR=$(2) VIEWS_DIR=$(2)/views VIEW_CORNER=$(3) CORNER_LIBS="$(4)" MACRO_LIBS="$(5)" $(6) \
+  laypnr -no_splash -threads $(THREADS) -exit flow/write_views.tcl 2>&1 | tee $(2)/views/$(1)_$(3).log
+endef
+
 # Prove a placed netlist equal to the RTL: design, results folder, netlist, RTL files, macro Liberty
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one level below. Scan is held off and the scan outputs are taken off both sides.
