@@ -39,8 +39,11 @@ SLICE_SDC := flow/constraints/rcn_slice_func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 SLICE_COMMON := flow/platform.tcl flow/checks.tcl flow/rcn_slice/settings.tcl $(SLICE_SDC)
+SLICE_VIEWS := $(SLICE)/views
+SLICE_TYPICAL_LIBS := $(strip $(call corner_libs,TT))
 
-.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice cts-slice grt-slice image-slice
+.PHONY: synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice cts-slice grt-slice route-slice
+.PHONY: final-slice gds-slice views-slice image-slice image-routed-slice
 synth-slice: $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 pdn-slice: $(SLICE)/3_pdn.odb
@@ -49,6 +52,11 @@ gpl-slice: $(SLICE)/5_gpl.odb
 place-slice: $(SLICE)/6_dpl.odb
 cts-slice: $(SLICE)/7_cts.odb
 grt-slice: $(SLICE)/8_grt.odb
+route-slice: $(SLICE)/9_route.odb
+final-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/final.gds
+views-slice: $(SLICE_VIEWS)/rcn_slice.lef
+image-routed-slice: $(SLICE)/final.png
 image-slice: $(SLICE)/6_dpl.png
 
 $(SLICE)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
@@ -74,6 +82,32 @@ $(SLICE)/7_cts.odb: $(SLICE)/6_dpl.odb flow/clock_tree.tcl flow/reports.tcl $(SL
 
 $(SLICE)/8_grt.odb: $(SLICE)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SLICE_COMMON)
 	$(call layout_stage,rcn_slice,$(SLICE),flow/global_route.tcl,8_grt,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/9_route.odb: $(SLICE)/8_grt.odb flow/route_detail.tcl flow/reports.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/route_detail.tcl,9_route,$(SLICE_MACRO_LIBS))
+
+$(SLICE)/final.odb: export ROUTE_DB := 9_route
+$(SLICE)/final.odb: $(SLICE)/9_route.odb flow/finish.tcl flow/reports.tcl $(SLICE_COMMON)
+	$(call layout_stage,rcn_slice,$(SLICE),flow/finish.tcl,final,$(SLICE_MACRO_LIBS))
+
+# Slice GDS
+# The register files have no layout in the kit and stay empty cells.
+SLICE_LEFS := $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds_merge.py
+	GDS_DEF=$(SLICE)/final.def GDS_OUT=$@ GDS_LEFS="$(SLICE_LEFS)" GDS_CELLS="$(CELL_GDS)" \
+	  GDS_ALLOW_EMPTY='^fakeregfile_' klayout -zz -r flow/gds_merge.py 2>&1 | tee $(SLICE)/final_gds.log
+
+# Slice views for the top
+# Each corner is written in a session of its own, from the slice SDC less its set_driving_cell lines.
+$(SLICE_VIEWS)/rcn_slice.lef: $(SLICE)/final.odb flow/write_views.tcl $(SLICE_SDC)
+	mkdir -p $(SLICE_VIEWS)
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_VIEWS)/rcn_slice_views.sdc
+	$(call write_view,rcn_slice,$(SLICE),slow,$(SLOW_LIBS),$(SLICE_MACRO_LIBS),VIEW_LEF=1)
+	$(call write_view,rcn_slice,$(SLICE),typical,$(SLICE_TYPICAL_LIBS),$(SLICE_MACRO_LIBS))
+	$(call write_view,rcn_slice,$(SLICE),fast,$(FAST_LIBS),$(SLICE_MACRO_LIBS))
 
 $(SLICE)/%.png: $(SLICE)/%.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(SLICE)/$*.def IMAGE_WIDTH=600 \

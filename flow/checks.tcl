@@ -174,3 +174,26 @@ proc clock_latency {pin corner} {
   }
   expr {($early + $late) / 2}
 }
+
+# Stop on unfilled rows
+# With a legal placement, cells and rows cover the same area exactly when no site is left empty.
+proc check_filled_rows {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set empty [expr {($row_area - $cell_area) / $dbu / $dbu}]
+  if {$empty > 0.001} {
+    error [format "rows hold %.3f um2 of empty sites" $empty]
+  }
+  puts [format "rows: all %d filled" [llength [$block getRows]]]
+}

@@ -49,3 +49,12 @@ proc read_corner_views {} {
   }
   set_dont_use [concat $::env(DONT_USE) {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}]
 }
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so both corners read the same SPEF.
+proc extract_routed_parasitics {spef_file} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef $spef_file
+}

@@ -38,3 +38,14 @@ proc report_stage_timing {path_count} {
   report_checks -path_delay max -group_path_count $path_count -format end -digits 1
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
 }
+
+# Count the router's markers
+proc count_route_markers {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set handle [open $report_file]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $markers
+}

@@ -57,3 +57,16 @@ set hold_margin 10
 # Global route
 # M2 holds most cell pins and gives up half its tracks, M3 and M4 a quarter to a third, M5 and M6 a fifth.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
+
+# Detailed route
+set route_bottom_layer M2
+set route_top_layer M6
+set route_seed 1
+set antenna_margin 10
+
+# Fill
+# The placer fills each gap with cells of its neighbours' threshold implant, so every threshold needs its fillers.
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
