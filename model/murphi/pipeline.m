@@ -362,5 +362,11 @@ ruleset send: send_t; take: boolean do
   end;
 end;
 
+invariant "slice input credits are conserved"
+  top_credits + queue_count + (xin_credit ? 1 : 0) = QUEUE_DEPTH;
+
+invariant "merge credits are conserved"
+  merge_credits + merge_count + (red_credit ? 1 : 0) = MERGE_DEPTH;
+
 liveness "the pipeline drains"
   Idle();
