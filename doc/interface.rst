@@ -326,9 +326,15 @@ A collective is open while an entry of the open-collective table (OCT, eight
 entries) holds it. An accepted OPEN copies descriptor half A into the entry,
 sets the generation of each of the window's slots in all four slices to 0 and
 clears their arrival bits, and only then answers. The entry closes itself when
-``chunks`` reduced flits of the collective have left the slices. From then on
-its DATA flits are dropped as unopened, and the entry and window can be opened
-again.
+``chunks`` reduced flits of the collective have left the slices, which is
+counted when the egress merge takes each of them. From then on its DATA flits
+are dropped as unopened, and the entry and window can be opened again once
+every member has received the last RESULT.
+
+The entry becomes valid in the cycle in which its initialization flits are
+sent to the slices. A DATA flit of the collective looked up before that cycle
+is dropped as unopened, so an initialization never clears an arrival bit that
+a flit of the same collective has already set.
 
 Software keeps four rules, which the testbench obeys:
 
@@ -342,7 +348,9 @@ Software keeps four rules, which the testbench obeys:
    at the parent.
 
 The hardware catches a break of rule 2 or 3 by the generation and duplicate
-checks. No hardware can check rule 4, which spans two nodes.
+checks. No hardware can check rule 4, which spans two nodes. Rule 3 also
+needs descriptor half B to name every member, or a member that receives no
+RESULT flits waits for ever.
 
 Reduction
 ---------
@@ -421,7 +429,7 @@ Where requests meet
    * - same-slot DATA flits back to back from different dies
      - both are accepted in consecutive cycles and summed in arrival order, with no stall
    * - two dies want one slice in one cycle
-     - round robin among the dies; the other waits at its queue head, and the order of the contributions is free
+     - round robin among the dies; the other waits at its queue head, and the order of the contributions is free. The flits of one die reach a slice in the order that the die sent them
    * - four slices complete in one cycle
      - the egress merge takes one a cycle in round robin; the order of reduced flits upstream is free
    * - the egress buffer (128 flits) is full
