@@ -1,12 +1,12 @@
 # Stage reports
 
 # Count the cells by threshold
-# Taps, ties and fillers are physical only and stay out of the count.
+# Taps and fillers are physical only and stay out of the count.
 proc report_thresholds {} {
   set counts {R 0 L 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
       dict incr counts $vt
     }
@@ -23,6 +23,7 @@ proc report_own_utilization {} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]
