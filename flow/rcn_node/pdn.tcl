@@ -1,0 +1,107 @@
+# rcn_node power grid
+
+source flow/platform.tcl
+source flow/checks.tcl
+source flow/rcn_node/settings.tcl
+set results $::env(RESULTS_DIR)
+
+read_db $results/2_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the strip grid and the mesh
+# The strip has the slice's rails and M5 and M6 straps. M7 joins them to the M8 and M9 mesh, which covers the
+# whole die and carries the supply pins. Over the slices only M7 to M9 remain, since the slices close M1 to
+# M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+  -pitch $m6_strap_pitch -offset $m6_strap_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
+  -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
+  -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The kit's via rules want wider cut pitches than pdngen's default arrays on V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Join the slices
+# Each slice's M6 supply pins take vias from the M7 straps that cross them.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Join the memories
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
+  -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Give M8 and M9 a resistance
+# The technology LEF has none for them, which stops IR analysis of the mesh (PSM-0021). The values are the
+# extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Check
+check_macros
+check_supplies 1
+
+# Write the bump feed points
+# The chiplet's bumps stand at a 35 um pitch for each rail, VSS offset from VDD by half a pitch both ways.
+# Each bump feeds the M9 strap of its rail nearest its centre, at three points along the strap under the pad.
+proc strap_spans {net_name layer_name} {
+  set spans {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+      lappend spans [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [$box yMin]] [um [$box yMax]]]
+    }
+  }
+  return $spans
+}
+set die [$block getDieArea]
+set lines {}
+foreach net {VDD VSS} start [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
+  set spans [strap_spans $net M9]
+  set points {}
+  for {set y $start} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
+    for {set x $start} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
+      lassign [lindex [lsort -real -index 0 [lmap span $spans {
+        list [expr {abs([lindex $span 0] - $x)}] {*}$span
+      }]] 0] distance strap_x strap_y0 strap_y1
+      foreach step {-1 0 1} {
+        set feed_y [expr {min(max($y + $step * $bump_feed_span, $strap_y0 + 1.0), $strap_y1 - 1.0)}]
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+      }
+    }
+  }
+  lappend lines "sources.$net = \[[join $points {, }]\]"
+  puts "bumps: $net fed at [llength $points] points"
+}
+set file [open $results/power_sources.toml w]
+puts $file "\[power\]"
+puts $file [join $lines \n]
+close $file
+
+# Write
+write_db $results/3_pdn.odb
+write_def $results/3_pdn.def

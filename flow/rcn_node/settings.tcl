@@ -1,0 +1,75 @@
+# rcn_node settings
+
+# Views
+set macro_masters {fakeregfile_128x64 fakeram_256x64}
+set slice_master rcn_slice
+set sdc_file flow/constraints/rcn_node_func.sdc
+
+# Floorplan
+# The strip is sized at 44% of the top's own area, not the 54% target. At 54% it is 51.3 um tall and global
+# route leaves 41,116 gcell edges over capacity on M2, M4 and M6, where about 3,000 horizontal wires cross
+# the centre cut against about 3,200 tracks. At 44% the strip is 62.9 um tall and 125 remain.
+set strip_utilization 0.44
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 24
+# Slice origins and channels stay on the 0.144 um grid that the top's M3 and M5 tracks share, so the slices'
+# south-edge pins land on the top's tracks.
+set placement_grid 0.144
+set core_margin_x 1.296
+set core_margin_y 2.16
+set channel_width 10.08
+# Rows stop this far from a macro: a pin edge gets room for its M4 pin access, the other edges one row pair.
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set hold_strip_width 3.24
+# Cells stay sparse across the centre cut, where every flit bus of the strip crosses or turns.
+set centre_cut_width 43.2
+set centre_cut_density 40
+
+# Pins
+# Die ports alternate between M5 and M7, so each layer holds every other pin: at 0.072 um that is every third
+# M5 track and a little more than every second M7 track.
+set die_pin_layers {M5 M7}
+set die_pin_pitch 0.072
+set upstream_pin_layer M7
+set upstream_pin_pitch 0.128
+set side_pin_layer M5
+set side_pin_pitch 0.576
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+# Over a slice the M7 straps leave most tracks to the upstream buses, which need every other one.
+set m7_strap_width 0.544
+set m7_strap_spacing 1.6
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+set top_strap_width 1.6
+set top_strap_spacing 7.15
+set top_strap_pitch 17.5
+set top_strap_offset 4.0
+set bump_pitch 35.0
+set bump_feed_span 8.0
+
+# Scan
+set scan_chains 4
+set first_scan_chain 16
+set scan_enable scan_en
+
+# Placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set max_fanout 24
+
+# Floorplan check
+set core_utilization $strip_utilization
