@@ -432,8 +432,8 @@ Where requests meet
      - round robin among the dies; the other waits at its queue head, and the order of the contributions is free. The flits of one die reach a slice in the order that the die sent them
    * - four slices complete in one cycle
      - the egress merge takes one a cycle in round robin; the order of reduced flits upstream is free
-   * - the egress buffer (128 flits) is full
-     - no further DATA flit is sent to any slice, so the ingress queues fill and stop their dies by credit; nothing is lost
+   * - the egress buffer (128 flits) fills
+     - the scheduler sends no further DATA flit to any slice once 120 entries are reserved. Up to eight flits granted in the two cycles before the count sees them keep their entries, so the buffer never holds more than 128. The ingress queues then fill and stop their dies by credit, and nothing is lost
    * - the multicast waits on one die's credit
      - RESULT flits of every die wait; upstream RESULT flits queue in the upstream ingress queue and stop the parent by credit
    * - CFG_WR to a descriptor while it is read
