@@ -26,7 +26,6 @@ export PLATFORM_DIR SLOW_LIBS FAST_LIBS DONT_USE THREADS
 include tools/flow.mk
 -include model/model.mk
 -include tools/bench.mk
--include tools/node.mk
 -include tools/unit.mk
 
 .PHONY: all ci-flow check-floorplan clean-slice
@@ -128,3 +127,6 @@ ci-flow: $(SLICE)/5_gpl.odb check-floorplan $(SLICE)/equivalence/passed
 
 clean-slice:
 	rm -rf $(SLICE)
+
+# The node reads the slice's views, GDS and file lists, so its rules come after the slice's
+-include tools/node.mk
