@@ -49,6 +49,10 @@
     "files": [
       "tb/rcn_tb_pkg.sv",
       "tb/rcn_ref_pkg.sv",
+      "tb/rcn_random.sv",
+      "tb/rcn_link.sv",
+      "tb/rcn_bench.sv",
+      "tb/rcn_runs.sv",
       "tb/rcn_tb.sv"
     ],
     "inc": [],
@@ -59,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=random",
+      "+test=random +seed=1",
       "+test=sameslot",
       "+test=config",
       "+test=errors",
@@ -67,7 +71,8 @@
       "+test=latency",
       "+test=reset_traffic",
       "+test=reset_edges",
-      "+test=reset_random"
+      "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",
