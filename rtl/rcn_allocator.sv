@@ -341,9 +341,9 @@ module rcn_allocator
     end
   end
 
-  // Reserve an egress buffer entry for every DATA flit sent. Up to eight
-  // flits are granted before the count sees them, so the limit is eight
-  // below the buffer depth.
+  // Reserve an egress buffer entry for every DATA flit sent, and stop DATA
+  // once 120 are reserved. Up to eight flits are granted in the two cycles
+  // before the count sees them, which fills the buffer to 127 at most.
   always_comb begin
     reserved_next = reserved;
     for (int slice = 0; slice < SLICES; slice++) begin
@@ -362,7 +362,7 @@ module rcn_allocator
         sent[slice] <= grant_die[slice] != '0;
       end
       reserved <= reserved_next;
-      room <= reserved_next <= 8'(RESERVE_LIMIT);
+      room <= reserved_next < 8'(RESERVE_LIMIT);
     end
   end
 

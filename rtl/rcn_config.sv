@@ -66,8 +66,7 @@ module rcn_config
     STATE_OPEN_READ,
     STATE_OPEN_CHECK,
     STATE_INIT,
-    STATE_RESPOND,
-    STATE_COMMIT
+    STATE_RESPOND
   } state_t;
 
   state_t       state;
@@ -100,7 +99,6 @@ module rcn_config
   logic [7:0]   window_end;
   logic         descriptor_bad;
   logic [2:0]   open_status;
-  logic         open_accept;
 
   logic         request_clk;
   logic         open_clk;
@@ -200,11 +198,8 @@ module rcn_config
       end
       STATE_RESPOND: begin
         if (response_take[request_die]) begin
-          state_next = open_accept ? STATE_COMMIT : STATE_IDLE;
+          state_next = STATE_IDLE;
         end
-      end
-      STATE_COMMIT: begin
-        state_next = STATE_IDLE;
       end
       default: begin
         state_next = STATE_IDLE;
@@ -216,18 +211,12 @@ module rcn_config
     if (!reset_n) begin
       state <= STATE_IDLE;
       last_die <= '0;
-      open_accept <= 1'b0;
       open_error <= 1'b0;
     end else begin
       state <= state_next;
       open_error <= state == STATE_OPEN_CHECK && open_status != OPEN_OK;
       if (state == STATE_IDLE && pick_valid) begin
         last_die <= pick_die;
-      end
-      if (state == STATE_ACCESS) begin
-        open_accept <= 1'b0;
-      end else if (state == STATE_OPEN_CHECK) begin
-        open_accept <= open_status == OPEN_OK;
       end
     end
   end
@@ -282,8 +271,11 @@ module rcn_config
     open_window_log2 <= half_a[34:32];
   end
 
+  // Make the entry valid in the cycle in which the initialization flits go
+  // out. A DATA flit looked up from then on cannot overtake them, because
+  // the scheduler holds back DATA to a slice whose initialization waits.
   assign init_start = state == STATE_OPEN_CHECK && open_status == OPEN_OK;
-  assign oct_commit = state == STATE_COMMIT;
+  assign oct_commit = init_start;
 
   // error counters clear on a write
   always_comb begin
