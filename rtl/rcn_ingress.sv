@@ -70,6 +70,8 @@ module rcn_ingress
   logic                    port_pop;
   logic                    port_to_queue;
   logic                    port_leaves;
+  logic [2:0]              credit_owed;
+  logic [3:0]              credit_total;
 
   // decode the type straight from the pin
   assign pin_type = in_hdr[23:20];
@@ -213,13 +215,18 @@ module rcn_ingress
   assign port_busy_next = port_capture || port_valid;
   assign head_busy_next = port_capture || port_valid || !queue_empty;
 
-  // return a credit for each freed entry, after the initial six
+  // Return one credit a cycle: the initial six, then one for each freed
+  // entry. A pop during the initial pulses waits in the owed count.
+  assign credit_total = {1'b0, credit_owed} + 4'(pop) + (credit_release ? 4'(INGRESS_DEPTH) : 4'd0);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      credit_owed <= '0;
       in_credit <= 1'b0;
       type_error <= 1'b0;
     end else begin
-      in_credit <= pop || credit_release;
+      credit_owed <= 3'(credit_total - 4'(credit_total != 4'd0));
+      in_credit <= credit_total != 4'd0;
       type_error <= pop && head_wrong;
     end
   end

@@ -39,8 +39,8 @@ module rcn_reset
 
   // After edge R + k the count holds k - 1. The flags below are set so that
   // egress credits count from edge R + 4 and ingress flits are taken from
-  // edge R + 17. The release flag leads the credit registers by one edge,
-  // so that the initial pulses follow edges R + 16 to R + 21.
+  // edge R + 17. The release flag is a single cycle ahead of the credit
+  // registers, so that the initial pulses follow edges R + 16 to R + 21.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_accept <= 1'b0;
@@ -48,7 +48,7 @@ module rcn_reset
       ingress_open <= 1'b0;
     end else begin
       credit_accept <= release_count >= 5'(CREDIT_ACCEPT - 2);
-      credit_release <= release_count >= 5'(CREDIT_HOLDOFF - 3) && release_count < 5'(CREDIT_HOLDOFF - 3 + INGRESS_DEPTH);
+      credit_release <= release_count == 5'(CREDIT_HOLDOFF - 3);
       ingress_open <= release_count >= 5'(CREDIT_HOLDOFF - 2);
     end
   end
