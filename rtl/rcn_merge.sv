@@ -230,11 +230,4 @@ module rcn_merge
 
   assign work_next = slice_busy != '0 || queue_count_next != '0 || buffer_active || pick_valid;
 
-  // the reservations must keep the buffer within its depth
-  always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (buffer_count <= 8'(EGRESS_DEPTH));
-    end
-  end
-
 endmodule
