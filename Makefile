@@ -130,3 +130,27 @@ clean-slice:
 
 # The node reads the slice's views, GDS and file lists, so its rules come after the slice's
 -include tools/node.mk
+
+# Sign-off runs
+SIGNOFF_OUT := $(BUILD)/signoff
+CI_CHECKS := lock,design,bench
+SIGNOFF_JOBS := 8
+
+.PHONY: ci ci-signoff ci-early signoff-slice signoff-node
+ci-signoff:
+	signoff run signoff/rcn_node.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_node
+	signoff run signoff/rcn_slice.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_slice
+
+# Judge each level's constraints before routing: the slice on its placed DEF, the node on its netlist
+ci-early: $(SLICE)/5_gpl.odb $(BUILD)/rcn_node/1_synth.v
+	signoff run signoff/rcn_slice.toml --early $(SLICE)/5_gpl.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_slice_early
+	signoff run signoff/rcn_node.toml --early $(BUILD)/rcn_node/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_node_early
+
+# Continuous integration, the README's test command
+ci: model-test ci-signoff ci-flow ci-early
+
+signoff-slice:
+	signoff run signoff/rcn_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rcn_slice
+
+signoff-node: signoff-slice
+	signoff run signoff/rcn_node.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rcn_node
