@@ -10,6 +10,11 @@ gds = "build/rcn_slice/final.gds"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# The top's bench holds the descriptor macros, which need their model here too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rcn_slice_func.sdc"]
