@@ -26,9 +26,11 @@ set pin_corner_clearance 2.0
 # Power grid
 set rail_width 0.018
 set rail_pitch 0.54
+# At a 5.4 um pitch the 8.36 um register files in column B met a single VDD strap and dropped 1.004%
+# against the slice's 1%, so M5 runs at half that pitch and every register file meets three of each.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
