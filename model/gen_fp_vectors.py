@@ -81,6 +81,12 @@ def corner_cases():
     groups.append(spread([0x807F, 0x807F, 0x8040]))
     groups.append(spread([0x0040, NEG_ZERO]))
 
+    # denormals beside small normal values, which they would move if kept
+    groups.append(spread([MIN_NORMAL, 0x007F]))
+    groups.append(spread([0x8100, 0x8001]))
+    groups.append(spread([0x0081, 0x807F]))
+    groups.append(spread([0x0100, 0x0040, 0x0001]))
+
     # sums that fall below the normal range
     groups.append(spread([0x0081, 0x8080]))
     groups.append(spread([0x0080, 0x8081]))
@@ -127,6 +133,11 @@ def corner_cases():
     groups.append(spread([ONE, 0x3B80, 0xB380]))
     groups.append(spread([0x3F81, 0x3B7F]))
     groups.append(spread([0xBF80, 0xBB80, 0xB300]))
+
+    # an FP32 tie on the running sum's guard bit that lands on a BF16 tie, one
+    # for each shift of the smaller operand that keeps the BF16 result even
+    for shift in range(1, 7):
+        groups.append(spread([ONE | (1 << (shift - 1)), (103 + shift) << 7, (127 + shift) << 7]))
 
     # carries into the exponent
     groups.append(spread([0x3FFF, 0x3B80]))
