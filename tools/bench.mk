@@ -50,7 +50,7 @@ bench-verilator: $(BENCH_VERILATOR) $(BENCH_DATA)
 	    printf 'bench: %-14s FAIL %6.2f s  see %s\n' $$run $$seconds $(BENCH_DIR)/verilator/$$run.log; \
 	    failed=1; \
 	  fi; \
-	  grep '^FIGURE' $(BENCH_DIR)/verilator/$$run.log | sed 's/^/bench:   /'; \
+	  sed -n 's/^FIGURE/bench:   FIGURE/p' $(BENCH_DIR)/verilator/$$run.log; \
 	done; \
 	exit $$failed
 
