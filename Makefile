@@ -133,7 +133,7 @@ clean-slice:
 
 # Sign-off runs
 SIGNOFF_OUT := $(BUILD)/signoff
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF_JOBS := 8
 
 .PHONY: ci ci-signoff ci-early signoff-slice signoff-node
