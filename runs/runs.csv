@@ -1,6 +1,12 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,commit,note
-rcn_slice_route,rcn_slice,8_grt,21.7,0,6.0,0,,5037.3,9ce25d3,global route of the rebuilt slice on estimated wires
-rcn_slice_route,rcn_slice,final,32.6,0,7.4,,0,5037.3,9ce25d3,detailed route and fill on extracted wires; router markers
-signoff_slice_layout,rcn_slice,signoff layout and timing,42.1,0,8.0,,,5037.3,5ee60f9,PARTIAL; all ten checks run passed; drc not run and no router marker
-signoff_slice_whole_1,rcn_slice,signoff whole,42.1,0,8.0,,0,5037.3,5ee60f9,FAIL; bench does not build (rcn_runs_pkg) so bench coverage mutants gatesim power ir fail; no record row
-signoff_slice_whole_2,rcn_slice,signoff whole,42.1,0,8.0,,0,5037.3,ac23c7b,FAIL; same bench failure; figures recorded in runs/signoff.csv
+rcn_slice_route,rcn_slice,8_grt,21.7,0,6.0,0,,5037.3,9ce25d3,M5 straps at 5.4 um; flow timing on global routes
+rcn_slice_route,rcn_slice,final,32.6,0,7.4,,0,5037.3,9ce25d3,M5 straps at 5.4 um; flow timing on extracted wires; router markers
+signoff_slice_layout,rcn_slice,signoff layout and timing,42.1,0,8.0,,,5037.3,5ee60f9,PARTIAL; all ten checks passed; drc not run
+signoff_slice_whole_1,rcn_slice,signoff,42.1,0,8.0,,0,5037.3,5ee60f9,FAIL; bench does not build (rcn_runs_pkg missing from the design file list); no record row
+signoff_slice_whole_2,rcn_slice,signoff,42.1,0,8.0,,0,5037.3,ac23c7b,FAIL; same bench build failure; figures recorded
+signoff_slice_whole_3,rcn_slice,signoff,42.1,0,8.0,,0,5037.3,23a9e59,FAIL; bench does not build (no model of fakeram_256x64)
+signoff_slice_whole_4,rcn_slice,signoff,42.1,0,8.0,,0,5037.3,01609e8,FAIL; ir VDD 1.0044% at column B; mutants 76.7%; record lacks bench figures
+rcn_slice_route_grid,rcn_slice,8_grt,12.0,0,4.6,0,,5037.0,a757f2c,M5 straps at 2.7 um; flow timing on global routes
+rcn_slice_route_grid,rcn_slice,final,17.7,0,5.6,,0,5037.0,a757f2c,M5 straps at 2.7 um; flow timing on extracted wires; router markers
+signoff_slice_ir,rcn_slice,signoff power ir timing layout,17.6,0,7.5,,,5037.0,a757f2c,PARTIAL; ir 0.435% on both rails
+signoff_slice_whole_5,rcn_slice,signoff,17.6,0,7.5,,0,5037.0,a757f2c,PASS; ir 0.435%; figures recorded
