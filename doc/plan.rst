@@ -703,9 +703,9 @@ does not measure.
 Sizes at first synthesis
 ------------------------
 
-The planned figures above are first estimates. The synthesized figures
-follow from the first synthesis run of each level, which is recorded in
-``runs/``, and the floorplan is then sized again from them.
+The first synthesis of each level at SS, with ``LANES`` at 16, is recorded in
+``runs/rcn_first_synthesis.rst``. Unit counts come from runs that keep the
+hierarchy, so they add up to a little more than the flat netlists.
 
 .. list-table::
    :header-rows: 1
@@ -713,12 +713,15 @@ follow from the first synthesis run of each level, which is recorded in
    * - level
      - planned cells
      - synthesized cells
+     - synthesized flops
    * - ``rcn_slice`` (one copy)
      - 28,000
-     - to be measured
+     - 34,639
+     - 4,402
    * - ``rcn_node`` (top cells only)
      - 22,000
-     - to be measured
+     - 36,665
+     - 15,970
 
 .. list-table::
    :header-rows: 1
@@ -729,41 +732,56 @@ follow from the first synthesis run of each level, which is recorded in
      - synthesized cells
    * - die ingress (x4)
      - 6,720
-     - to be measured
-     - to be measured
+     - 6,752
+     - 12,720
    * - upstream ingress
      - 1,680
-     - to be measured
-     - to be measured
+     - 1,688
+     - 3,180
    * - ingress crossbar
      - 1,196
-     - to be measured
-     - to be measured
-   * - egress merge (queues and upstream register)
+     - 1,196
+     - 4,792
+   * - egress merge and upstream egress
      - 2,520
-     - to be measured
-     - to be measured
+     - 2,566
+     - 4,634
    * - die egress (x4)
      - 1,120
-     - to be measured
-     - to be measured
+     - 1,160
+     - 3,560
    * - slot allocator, config decoder, multicast, reset
      - about 800
-     - to be measured
-     - to be measured
+     - 2,623
+     - 9,484
    * - slice input
      - 1,196
-     - to be measured
-     - to be measured
-   * - arrival bitmap
+     - not counted
+     - 1,512
+   * - arrival bitmap and slot gates
      - 768
-     - to be measured
-     - to be measured
-   * - accumulate lanes
-     - about 2,600
-     - to be measured
-     - to be measured
+     - not counted
+     - 2,510
+   * - adder lanes (16)
+     - about 2,600 with the registers below
+     - not counted
+     - 24,736
+   * - accumulate registers, operand capture, forwarding
+     - (with the lanes)
+     - not counted
+     - 5,700
    * - round and output
      - about 300
-     - to be measured
-     - to be measured
+     - not counted
+     - 1,209
+
+The slice is 24% above its plan. The adder lanes take two thirds of it, about
+1,550 cells each, so ``LANES`` stays at 16: 8 lanes would give 26,582 cells,
+nearer the plan, but halve the throughput and miss the latency limit. The top
+is 67% above its plan. Its flops match the plan except in the allocator group,
+where the stage-2 lookup registers (about 1,200) and a second multicast
+register were left out of the estimate, and its logic is the wide queue-head,
+crossbar and merge multiplexers. The floorplan is sized from these figures in
+``runs/rcn_slice_place.rst`` and ``runs/rcn_node_place.rst``: the slice is
+89.4 x 150.4 um, and the strip, which cannot route at 54%, is 62.9 um tall at
+44%.
