@@ -1,12 +1,12 @@
 # rcn_node layout
 
 NODE := $(BUILD)/rcn_node
-NODE_THREADS := 4
+NODE_THREADS := 6
 NODE_RTL := rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv)))
 NODE_SDC := flow/constraints/rcn_node_func.sdc
 NODE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 
-# Every tool call of the node runs on four threads
+# Every tool call of the node runs on six threads
 $(NODE)/%: THREADS := $(NODE_THREADS)
 
 .PHONY: synth-node
@@ -64,21 +64,85 @@ $(NODE)/5_gpl.odb: $(NODE)/4_scan.odb flow/rcn_node/place_global.tcl flow/scan_s
 $(NODE)/6_dpl.odb: $(NODE)/5_gpl.odb flow/place_detail.tcl flow/reports.tcl $(NODE_COMMON)
 	$(call layout_stage,rcn_node,$(NODE),flow/place_detail.tcl,6_dpl,$(NODE_LAYOUT_LIBS))
 
-.PHONY: grt-node
-grt-node: $(NODE)/7_grt.odb
+# Clock tree, routes and fill
+# From the tree on, each corner reads the slice view of that corner, so the memories go apart from it.
+NODE_STAGE_LIBS := $(NODE_MACRO_LIBS)
 
-$(NODE)/7_grt.odb: $(NODE)/6_dpl.odb flow/rcn_node/route_global.tcl $(NODE_COMMON)
-	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/route_global.tcl,7_grt,$(NODE_LAYOUT_LIBS))
+.PHONY: cts-node grt-node route-node final-node gds-node
+cts-node: $(NODE)/7_cts.odb
+grt-node: $(NODE)/8_grt.odb
+route-node: $(NODE)/9_route.odb
+final-node: $(NODE)/final.odb
+gds-node: $(NODE)/final.gds
+
+$(NODE)/7_cts.odb $(NODE)/8_grt.odb $(NODE)/9_route.odb $(NODE)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
+
+$(NODE)/7_cts.odb: $(NODE)/6_dpl.odb flow/rcn_node/clock_tree.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/clock_tree.tcl,7_cts,$(NODE_STAGE_LIBS))
+
+$(NODE)/8_grt.odb: $(NODE)/7_cts.odb flow/rcn_node/route_global.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/route_global.tcl,8_grt,$(NODE_STAGE_LIBS))
+
+$(NODE)/9_route.odb: $(NODE)/8_grt.odb flow/rcn_node/route_detail.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/route_detail.tcl,9_route,$(NODE_STAGE_LIBS))
+
+$(NODE)/final.odb: $(NODE)/9_route.odb flow/rcn_node/finish.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/finish.tcl,final,$(NODE_STAGE_LIBS))
+
+# GDS
+# The slice's own GDS gives the four instances their layout. The memories have none in the kit.
+NODE_LEFS := $(SLICE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ABSTRACT)/rcn_slice.lef
+SLICE_GDS := $(BUILD)/rcn_slice/final.gds
+
+$(NODE)/final.gds: $(NODE)/final.odb $(SLICE_GDS) flow/gds_merge.py
+	GDS_DEF=$(NODE)/final.def GDS_OUT=$@ GDS_LEFS="$(NODE_LEFS)" GDS_CELLS="$(CELL_GDS) $(SLICE_GDS)" \
+	  GDS_ALLOW_EMPTY='^fake' klayout -zz -r flow/gds_merge.py 2>&1 | tee $(NODE)/final_gds.log
 
 # Pictures
 # OpenROAD reads the DEF, since it can't read the router's database. Cells vanish below a pixel, so the
 # layout is drawn at twice the width and scaled down.
-.PHONY: images-node
-images-node: $(NODE)/7_grt_placed.png
+.PHONY: images-node image-routed-node
+images-node: $(NODE)/8_grt_placed.png
+image-routed-node: runs/rcn_node_routed.png
 
-$(NODE)/7_grt_placed.png: $(NODE)/7_grt.odb flow/rcn_node/image.tcl
-	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/7_grt.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/7_grt_full.png \
-	  CONGESTION_FILE=$(NODE)/7_grt_congestion_full.png CONGESTION_REPORT=$(NODE)/7_congestion.rpt QT_QPA_PLATFORM=offscreen \
-	  timeout 600 openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl > $(NODE)/7_grt_image.log 2>&1
-	convert $(NODE)/7_grt_full.png -resize 1200x -colors 64 $@
-	convert $(NODE)/7_grt_congestion_full.png -resize 1200x -colors 64 $(NODE)/7_grt_congestion.png
+$(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb flow/rcn_node/image.tcl
+	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/8_grt.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/8_grt_full.png \
+	  CONGESTION_FILE=$(NODE)/8_grt_congestion_full.png CONGESTION_REPORT=$(NODE)/8_grt_congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl \
+	  > $(NODE)/8_grt_image.log 2>&1
+	convert $(NODE)/8_grt_full.png -resize 1200x -colors 64 $@
+	convert $(NODE)/8_grt_congestion_full.png -resize 1200x -colors 64 $(NODE)/8_grt_congestion.png
+
+runs/rcn_node_routed.png: THREADS := $(NODE_THREADS)
+runs/rcn_node_routed.png: $(NODE)/final.odb flow/rcn_node/image.tcl
+	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/final.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/final_full.png \
+	  IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads $(THREADS) -gui \
+	  flow/rcn_node/image.tcl > $(NODE)/final_image.log 2>&1
+	convert $(NODE)/final_full.png -resize 1000x -colors 32 $@
+
+# Flat timing
+# Both levels' final netlists and parasitics, one session for each mode. A missed target fails the target.
+FLAT_INPUTS := $(NODE)/final.v $(NODE)/final.spef $(BUILD)/rcn_slice/final.v $(BUILD)/rcn_slice/final.spef
+
+.PHONY: flat-timing
+flat-timing: $(NODE)/flat_timing_func.log $(NODE)/flat_timing_shift.log
+
+$(NODE)/flat_timing_%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/constraints/rcn_node_%.sdc
+	FLAT_MODE=$* FLAT_SDC=flow/constraints/rcn_node_$*.sdc MACRO_LIBS="$(NODE_MACRO_LIBS)" \
+	  TOP_NETLIST=$(NODE)/final.v TOP_SPEF=$(NODE)/final.spef \
+	  SLICE_NETLIST=$(BUILD)/rcn_slice/final.v SLICE_SPEF=$(BUILD)/rcn_slice/final.spef \
+	  laypnr -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+# Sign-off feed points
+# The power grid stage writes the bump feed points, and the node's sign-off configuration takes them.
+.PHONY: power-sources-node
+power-sources-node: $(NODE)/3_pdn.odb flow/rcn_node/power_sources.py
+	python3 flow/rcn_node/power_sources.py $(NODE)/power_sources.toml signoff/rcn_node.toml
+	signoff validate signoff/rcn_node.toml
+
+# Floorplan and scan targets
+.PHONY: check-floorplan-node
+check-floorplan-node: $(NODE)/5_gpl.odb flow/check_floorplan.tcl
+	MACROS="$(NODE_MACROS)" SLICE_LEF=$(ABSTRACT)/rcn_slice.lef CHECK_DEF=$(NODE)/5_gpl.def CHECK_LEVEL=rcn_node \
+	  openroad -no_splash -threads $(NODE_THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee $(NODE)/check_floorplan.log
