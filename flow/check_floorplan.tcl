@@ -4,6 +4,9 @@ source flow/platform.tcl
 set level $::env(CHECK_LEVEL)
 source flow/$level/settings.tcl
 read_physical_views $::env(MACROS)
+if {[info exists ::env(SLICE_LEF)]} {
+  read_lef $::env(SLICE_LEF)
+}
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
@@ -25,118 +28,246 @@ proc um {value} {
 # Targets
 # Utilization may stray 2 points from 54%: snapping the core to the row and track grids, taps, ties and the
 # sizing of timing-driven placement add up to about 1.5.
+# The top's own area is the strip below the slices. Its descriptor macros stand at the ends of the strip,
+# half B mirrored, and the egress buffer's five stand in pairs back to back from the west.
 set targets [dict create rcn_slice {
-  utilization 54.0 utilization_tolerance 2.0 chains 4 top_layer M6 supply_layer M6
+  utilization 54.0 utilization_tolerance 2.0 chains 4 first_chain 0 top_layer M6 supply_layer M6
   orientations {MY R0 MY R0} min_corridor 15.0 pin_layers {M3 M5}
+} rcn_node {
+  utilization 54.0 utilization_tolerance 2.0 chains 4 first_chain 16 top_layer M7 supply_layer M9
+  max_channel 12.0 descriptor_orientations {MY R0} buffer_orientations {MY R0 MY R0 MY}
+  die_pin_layers {M5 M7} upstream_pin_layers {M7}
 }]
 set target [dict get $targets $level]
 
 # Check the utilization of the level's own area
+set core [$block getCoreArea]
+set own_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rcn_slice"} {
+    set own_y1 [expr {min($own_y1, [[$inst getBBox] yMin])}]
+  }
+}
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[[$inst getBBox] yMin] >= $own_y1} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set core [$block getCoreArea]
-set utilization [expr {100 * $used / ([um [$core dx]] * [um [$core dy]])}]
+set utilization [expr {100 * $used / ([um [$core dx]] * [um [expr {$own_y1 - [$core yMin]}]])}]
 result [expr {abs($utilization - [dict get $target utilization]) <= [dict get $target utilization_tolerance]}] \
   [format "utilization %.1f%% (target %.0f%% +/- %.0f)" $utilization [dict get $target utilization] [dict get $target utilization_tolerance]]
 
-# Check the macro columns
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
-  }
-}
-set macros [lsort -integer -index 2 [lsort -integer -index 1 $macros]]
-set columns [lsort -integer -unique [lmap entry $macros {lindex $entry 1}]]
-result [expr {[llength $macros] == 8 && [llength $columns] == 4}] \
-  "[llength $macros] register files in [llength $columns] columns (8 in 4)"
-set column_boxes {}
-foreach x $columns orientation [dict get $target orientations] letter {A B C D} {
-  set stack [lsearch -all -inline -integer -index 1 $macros $x]
-  set orients [lsort -unique [lmap entry $stack {[lindex $entry 0] getOrient}]]
-  result [expr {$orients eq $orientation && [llength $stack] == 2}] \
-    "column $letter: [llength $stack] macros in $orients (2 in $orientation)"
-  set lower [[lindex $stack 0 0] getBBox]
-  set upper [[lindex $stack end 0] getBBox]
-  result [expr {[$lower yMax] == [$upper yMin] && [$core yMax] - [$upper yMax] < 0.048 * $dbu}] \
-    "column $letter: macros abut and reach the north core edge"
-  lappend column_boxes [list [$lower xMin] [$lower yMin] [$upper xMax] [$upper yMax]]
-}
-
-# Check the corridors and edges
-if {[llength $column_boxes] == 4} {
-  lassign $column_boxes a b c d
-  set west [um [expr {[lindex $b 0] - [lindex $a 2]}]]
-  set east [um [expr {[lindex $d 0] - [lindex $c 2]}]]
-  result [expr {abs($west - $east) < 0.1 && min($west, $east) >= [dict get $target min_corridor]}] \
-    [format "corridors %.2f and %.2f um (equal, at least %.0f)" $west $east [dict get $target min_corridor]]
-  result [expr {[lindex $a 0] == [$core xMin] && [lindex $d 2] == [$core xMax] && [lindex $b 2] == [lindex $c 0]}] \
-    "columns A and D flush with the core, B and C back to back"
-}
-
-# Check the keep-outs
-set halo_x [expr {round($macro_halo_x * $dbu)}]
-set halo_y [expr {round($macro_halo_y * $dbu)}]
-set row_faults 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach entry $macros {
-    set macro [[lindex $entry 0] getBBox]
-    if {[$box xMin] < [$macro xMax] + $halo_x && [$box xMax] > [$macro xMin] - $halo_x &&
-        [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin] - $halo_y} {
-      incr row_faults
+if {$level eq "rcn_slice"} {
+  # Check the macro columns
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [list $inst [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
     }
   }
-}
-result [expr {$row_faults == 0}] "no row within the macro halos ($row_faults rows)"
-set strips 0
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$blockage isSoft] && [um [$box getDX]] >= $hold_strip_width - 0.01} {
-    incr strips
+  set macros [lsort -integer -index 2 [lsort -integer -index 1 $macros]]
+  set columns [lsort -integer -unique [lmap entry $macros {lindex $entry 1}]]
+  result [expr {[llength $macros] == 8 && [llength $columns] == 4}] \
+    "[llength $macros] register files in [llength $columns] columns (8 in 4)"
+  set column_boxes {}
+  foreach x $columns orientation [dict get $target orientations] letter {A B C D} {
+    set stack [lsearch -all -inline -integer -index 1 $macros $x]
+    set orients [lsort -unique [lmap entry $stack {[lindex $entry 0] getOrient}]]
+    result [expr {$orients eq $orientation && [llength $stack] == 2}] \
+      "column $letter: [llength $stack] macros in $orients (2 in $orientation)"
+    set lower [[lindex $stack 0 0] getBBox]
+    set upper [[lindex $stack end 0] getBBox]
+    result [expr {[$lower yMax] == [$upper yMin] && [$core yMax] - [$upper yMax] < 0.048 * $dbu}] \
+      "column $letter: macros abut and reach the north core edge"
+    lappend column_boxes [list [$lower xMin] [$lower yMin] [$upper xMax] [$upper yMax]]
   }
-}
-result [expr {$strips >= [llength $macros]}] "$strips hold-buffer strips beside [llength $macros] pin edges"
 
-# Check the pins
-set die [$block getDieArea]
-set pins {}
-set layer_faults {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$layer ni [dict get $target pin_layers] || [$box yMin] != [$die yMin]} {
-        lappend layer_faults [$bterm getName]
+  # Check the corridors and edges
+  if {[llength $column_boxes] == 4} {
+    lassign $column_boxes a b c d
+    set west [um [expr {[lindex $b 0] - [lindex $a 2]}]]
+    set east [um [expr {[lindex $d 0] - [lindex $c 2]}]]
+    result [expr {abs($west - $east) < 0.1 && min($west, $east) >= [dict get $target min_corridor]}] \
+      [format "corridors %.2f and %.2f um (equal, at least %.0f)" $west $east [dict get $target min_corridor]]
+    result [expr {[lindex $a 0] == [$core xMin] && [lindex $d 2] == [$core xMax] && [lindex $b 2] == [lindex $c 0]}] \
+      "columns A and D flush with the core, B and C back to back"
+  }
+
+  # Check the keep-outs
+  set halo_x [expr {round($macro_halo_x * $dbu)}]
+  set halo_y [expr {round($macro_halo_y * $dbu)}]
+  set row_faults 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach entry $macros {
+      set macro [[lindex $entry 0] getBBox]
+      if {[$box xMin] < [$macro xMax] + $halo_x && [$box xMax] > [$macro xMin] - $halo_x &&
+          [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin] - $halo_y} {
+        incr row_faults
       }
-      lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
   }
-}
-result [expr {![llength $layer_faults]}] \
-  "[llength $pins] pins on the south edge on [dict get $target pin_layers] ([llength $layer_faults] elsewhere)"
-set order [lmap entry [lsort -integer -index 1 $pins] {lindex $entry 0}]
-set previous -1
-set element_order 1
-foreach name $order {
-  if {[regexp {^(xin|red)_data\[(\d+)\]$} $name -> bus bit]} {
-    set element [expr {$bit / 16}]
-    if {$element < $previous} {
+  result [expr {$row_faults == 0}] "no row within the macro halos ($row_faults rows)"
+  set strips 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [um [$box getDX]] >= $hold_strip_width - 0.01} {
+      incr strips
+    }
+  }
+  result [expr {$strips >= [llength $macros]}] "$strips hold-buffer strips beside [llength $macros] pin edges"
+
+  # Check the pins
+  set die [$block getDieArea]
+  set pins {}
+  set layer_faults {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni [dict get $target pin_layers] || [$box yMin] != [$die yMin]} {
+          lappend layer_faults [$bterm getName]
+        }
+        lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  result [expr {![llength $layer_faults]}] \
+    "[llength $pins] pins on the south edge on [dict get $target pin_layers] ([llength $layer_faults] elsewhere)"
+  set order [lmap entry [lsort -integer -index 1 $pins] {lindex $entry 0}]
+  set previous -1
+  set element_order 1
+  foreach name $order {
+    if {[regexp {^(xin|red)_data\[(\d+)\]$} $name -> bus bit]} {
+      set element [expr {$bit / 16}]
+      if {$element < $previous} {
+        set element_order 0
+      }
+      set previous $element
+    } elseif {$previous != 7} {
       set element_order 0
     }
-    set previous $element
-  } elseif {$previous != 7} {
-    set element_order 0
   }
+  result $element_order "data pins in element order, control and clock between elements 7 and 8"
+  set clock_x [lindex [lsearch -inline -index 0 $pins clk] 1]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  result [expr {abs($clock_x - $middle) < $dbu}] [format "clk %.2f um from the middle of the south edge" [um [expr {abs($clock_x - $middle)}]]]
+} else {
+  # Check the slices and channels
+  # The four slices stand in a row from the west in orientation N, flush with the north core edge, with plain
+  # channels between them.
+  set slices [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rcn_slice"} continue
+    list $inst [[$inst getBBox] xMin]
+  }]]
+  set names [lmap entry $slices {[lindex $entry 0] getName}]
+  set orients [lsort -unique [lmap entry $slices {[lindex $entry 0] getOrient}]]
+  set bottoms [lsort -unique [lmap entry $slices {[[lindex $entry 0] getBBox] yMin}]]
+  result [expr {$names eq {u_slice0 u_slice1 u_slice2 u_slice3} && $orients eq "R0" && $bottoms eq [$core yMax]}] \
+    "slices [join $names { }] in a row, orientation $orients, standing on the strip"
+  set channels {}
+  foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {
+    set gap [expr {[[[lindex $right 0] getBBox] xMin] - [[[lindex $left 0] getBBox] xMax]}]
+    lappend channels [um $gap]
+  }
+  result [expr {[llength $channels] == 3 && [tcl::mathfunc::max {*}$channels] <= [dict get $target max_channel]}] \
+    "channels [join [lmap width $channels {format %.2f $width}] {, }] um (at most [dict get $target max_channel])"
+  set channel_rows 0
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] > $own_y1} {
+      incr channel_rows
+    }
+  }
+  result [expr {$channel_rows == 0}] "no row above the strip ($channel_rows)"
+
+  # Check the memories
+  set macros {}
+  foreach master {fakeram_256x64 fakeregfile_128x64} key {descriptor_orientations buffer_orientations} {
+    set placed [lsort -integer -index 1 [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      list $inst [[$inst getBBox] xMin]
+    }]]
+    set orients [lmap entry $placed {[lindex $entry 0] getOrient}]
+    result [expr {$orients eq [dict get $target $key]}] "$master from the west: $orients ([dict get $target $key])"
+    foreach entry $placed {
+      lappend macros $entry
+    }
+  }
+
+  # Check the keep-outs
+  set halo_x [expr {round($macro_halo_x * $dbu)}]
+  set halo_y [expr {round($macro_halo_y * $dbu)}]
+  set row_faults 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach entry $macros {
+      set macro [[lindex $entry 0] getBBox]
+      if {[$box xMin] < [$macro xMax] + $halo_x && [$box xMax] > [$macro xMin] - $halo_x &&
+          [$box yMin] < [$macro yMax] + $halo_y && [$box yMax] > [$macro yMin] - $halo_y} {
+        incr row_faults
+      }
+    }
+  }
+  result [expr {$row_faults == 0}] "no row within the memory halos ($row_faults rows)"
+
+  # Check the pins
+  # Die ports on the south edge in port order, the upstream pair on the north edge with clk at its middle,
+  # and reset and scan on the south edge outside the die ports.
+  set die [$block getDieArea]
+  set south {}
+  set north {}
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[regexp {^(up_|clk$)} $name]} {
+          lappend north [list $name $x]
+          set good [expr {[$box yMax] == [$die yMax] && $layer in [dict get $target upstream_pin_layers]}]
+        } elseif {[regexp {^d(\d)_} $name]} {
+          lappend south [list $name $x]
+          set good [expr {[$box yMin] == [$die yMin] && $layer in [dict get $target die_pin_layers]}]
+        } else {
+          lappend south [list $name $x]
+          set good [expr {[$box yMin] == [$die yMin]}]
+        }
+        if {!$good} {
+          lappend faults $name
+        }
+      }
+    }
+  }
+  result [expr {![llength $faults]}] \
+    "[llength $north] pins on the north edge, [llength $south] on the south edge ([llength $faults] elsewhere or on other layers)"
+  set order [lmap entry [lsort -integer -index 1 $south] {lindex $entry 0}]
+  set previous -1
+  set in_order 1
+  set side west
+  foreach name $order {
+    if {[regexp {^d(\d)_} $name -> port]} {
+      if {$port < $previous || $side eq "east"} {
+        set in_order 0
+      }
+      set previous $port
+      set side ports
+    } elseif {$side eq "ports"} {
+      set side east
+    }
+  }
+  result $in_order "die ports in port order from the west, reset and scan outside them"
+  set clock_x [lindex [lsearch -inline -index 0 $north clk] 1]
+  set north_x [lmap entry $north {lindex $entry 1}]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set span_middle [expr {([tcl::mathfunc::min {*}$north_x] + [tcl::mathfunc::max {*}$north_x]) / 2}]
+  result [expr {abs($clock_x - $middle) < $dbu && abs($span_middle - $middle) < $dbu}] \
+    [format "clk %.2f um and the upstream pair %.2f um from the middle of the north edge" \
+      [um [expr {abs($clock_x - $middle)}]] [um [expr {abs($span_middle - $middle)}]]]
 }
-result $element_order "data pins in element order, control and clock between elements 7 and 8"
-set clock_x [lindex [lsearch -inline -index 0 $pins clk] 1]
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-result [expr {abs($clock_x - $middle) < $dbu}] [format "clk %.2f um from the middle of the south edge" [um [expr {abs($clock_x - $middle)}]]]
 
 # Trace the scan chains
 # A chain runs from scan_in[i] through SI and QN, across any buffers that repair put in, to scan_out[i].
@@ -187,7 +318,8 @@ proc fed_by_port {net} {
 
 set on_chains 0
 set chains_found 0
-for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+set first_chain [dict get $target first_chain]
+for {set chain $first_chain} {$chain < $first_chain + [dict get $target chains]} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     result 0 "scan chain $chain has no scan_in"

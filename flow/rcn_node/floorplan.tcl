@@ -175,10 +175,10 @@ puts [format "die ports: %d pins over %.1f um, die groups %.1f um wide" \
 # The five register files stand together in the west wing, flush with the south core edge and a corridor's
 # width west of die 0's pins, so none stands in a die-group cut or the centre cut. They pair up back to back,
 # so that each corridor serves two pin edges, and the last pin edge faces the die ports: FN corridor N FN
-# corridor N FN. A corridor holds both pin edges' halos and one hold-buffer strip.
+# corridor N FN. A corridor holds both pin edges' halos, one hold-buffer strip and room for the pins' way out.
 set buffer_width [um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
-set corridor [expr {2 * $macro_halo_x + $hold_strip_width}]
+set corridor $buffer_corridor_width
 set group_width [expr {5 * $buffer_width + 2 * $corridor}]
 set group_x1 [snap [expr {$span_x0 - $macro_halo_x - $hold_strip_width - $corridor}] $placement_grid]
 set group_x0 [expr {$group_x1 - $group_width}]
@@ -186,12 +186,14 @@ if {$group_x0 < $core_x0 + $descriptor_width + 2 * $macro_halo_x + $hold_strip_w
   error "the egress buffer does not fit between the descriptor macro and the die ports"
 }
 set x $group_x0
+set corridors {}
 foreach inst $buffers orientation {MY R0 MY R0 MY} {
   place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
   if {$orientation eq "MY"} {
     set pin_edge [expr {$x + $buffer_width}]
     lappend hold_strips [list [expr {$pin_edge + $macro_halo_x}] $core_y0 \
       [expr {$pin_edge + $macro_halo_x + $hold_strip_width}] [expr {$core_y0 + $buffer_height}]]
+    lappend corridors [list $pin_edge $core_y0 [expr {$pin_edge + $corridor}] [expr {$core_y0 + $buffer_height}]]
     set x [expr {$x + $buffer_width + $corridor}]
   } else {
     set x [expr {$x + $buffer_width}]
@@ -212,6 +214,20 @@ foreach region $hold_strips {
 # The density limit serves global placement alone, which removes the blockage once the cells are spread.
 create_blockage -region [list [expr {$centre_x - $centre_cut_width / 2}] $core_y0 \
   [expr {$centre_x + $centre_cut_width / 2}] $strip_y1] -max_density $centre_cut_density
+
+# Thin out the corridors
+# The corridors and the gap before die 0's pins carry the pins' way out on their lower layers, and placement
+# packed 640 cells into one corridor, which left the router short of tracks there.
+lset corridors end 2 $span_x0
+foreach region $corridors {
+  create_blockage -region $region -max_density $corridor_density
+}
+
+# Thin out the band under the slices
+# The slices' flit pins and the upstream buses come down into this band, and their access needs the lower
+# layers that dense cells take.
+create_blockage -region [list $core_x0 [expr {$strip_y1 - $pin_band_height}] $core_x1 $strip_y1] \
+  -max_density $pin_band_density
 
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -14,13 +14,15 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 
-# Draw the placed layout
-# Cells, macros and pins without the supply grid
+# Draw the layout
+# Cells, macros and pins without the supply grid, and the routed wires where the layout has them
+set wires [info exists ::env(IMAGE_ROUTED)]
 save_image -area $area -width $::env(IMAGE_WIDTH) \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
+  -display_option {Misc/Instances/Names false} \
   -display_option {{Misc/Scale bar} true} \
   $::env(IMAGE_FILE)
 puts "image: $::env(IMAGE_FILE)"

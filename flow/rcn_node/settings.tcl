@@ -9,7 +9,7 @@ set sdc_file flow/constraints/rcn_node_func.sdc
 # The strip is sized at 44% of the top's own area, not the 54% target. At 54% it is 51.3 um tall and global
 # route leaves 41,116 gcell edges over capacity on M2, M4 and M6, where about 3,000 horizontal wires cross
 # the centre cut against about 3,200 tracks. At 44% the strip is 62.9 um tall and 125 remain.
-set strip_utilization 0.44
+set strip_utilization 0.38
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
@@ -23,9 +23,18 @@ set channel_width 10.08
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set hold_strip_width 3.24
+# A corridor between two facing pin edges of the egress buffer takes about 290 pins. At 7.56 um, two halos and
+# a hold strip, the router was left with about 800 markers there, so each corridor is 4.32 um wider.
+set buffer_corridor_width 11.88
+set corridor_density 30
 # Cells stay sparse across the centre cut, where every flit bus of the strip crosses or turns.
 set centre_cut_width 43.2
 set centre_cut_density 40
+# Cells stay sparse in the band under the slices, where the slices' buses, about 1,200 slice pins and the
+# upstream buses are met. With a band of 8.64 um at 50% the router was left with about 180 markers where it
+# meets the centre channel.
+set pin_band_height 17.28
+set pin_band_density 40
 
 # Pins
 # Die ports alternate between M5 and M7, so each layer holds every other pin: at 0.072 um that is every third
@@ -73,3 +82,31 @@ set max_fanout 24
 
 # Floorplan check
 set core_utilization $strip_utilization
+
+# Clock tree
+set placement_setup_margin 0
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set slice_branch_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set macro_clock_pins {rclk wclk clk}
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 5
+set hold_margin 5
+
+# Global route
+set layer_adjustments {}
+set route_hold_margin 0
+
+# Detailed route
+set route_bottom_layer M2
+set route_top_layer M7
+set route_seed 1
+set route_time_limit 5400
+set antenna_margin 10
+
+# Fill
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

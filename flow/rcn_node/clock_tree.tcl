@@ -1,0 +1,175 @@
+# rcn_node clock tree
+
+source flow/platform.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/rcn_node/settings.tcl
+source flow/rcn_node/timing.tcl
+source flow/scan_stitch.tcl
+source flow/rcn_node/scan_leaves.tcl
+set results $::env(RESULTS_DIR)
+
+# Read in functional mode
+# scan_en is held low for setup repair, as sign-off holds it, and freed for hold repair below.
+read_node_corners
+read_db $results/6_dpl.odb
+read_constraints $sdc_file
+set_wire_parasitics
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Repair setup on the placement
+estimate_parasitics -placement
+report_units "timing at placement, SS, func:"
+repair_timing -setup -setup_margin $placement_setup_margin
+detailed_placement
+estimate_parasitics -placement
+report_units "timing at placement after repair, SS, func:"
+
+# Place the slice root gates
+# Each gate stands in the top row of the strip, centred under the clock pin of its slice, so the gated clock
+# runs straight up into the slice. Its enable register stands below it.
+proc place_in_row {inst x y} {
+  set block [ord::get_db_block]
+  set row [lindex [lsort -real -index 0 [lmap row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > $x || [$box xMax] < $x} continue
+    list [expr {abs([$box yMin] - $y)}] $row
+  }]] 0 1]
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[$box xMin] + round(($x - $width / 2.0 - [$box xMin]) / $site) * $site}] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+proc pin_x {inst pin} {
+  set box [[$inst findITerm $pin] getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+set strip_y0 [[$block getCoreArea] yMin]
+set strip_y1 [[[$block findInst u_slice0] getBBox] yMin]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach slice {0 1 2 3} {
+  set x [pin_x [$block findInst u_slice$slice] clk]
+  set gate [$block findInst u_gate_slice$slice.u_gate.u_icg]
+  place_in_row $gate $x [expr {$strip_y1 - $row_height}]
+  foreach iterm [[[$gate findITerm ENA] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      place_in_row [$iterm getInst] $x [expr {$strip_y1 - 2 * $row_height}]
+    }
+  }
+}
+
+# Lay the trunk and the slice branches
+# The channels have no rows, so the trunk from the clock port runs south through the channel between
+# u_slice1 and u_slice2 as a plain wire to a root buffer at the middle of the strip. The root drives two slice
+# branch buffers in the strip's second row, each midway between the clock pins of two slices, so the four
+# slice gates see the same wire. The tree builder counts these fixed buffers and the slices' own insertion
+# when it balances the top's registers against them.
+proc new_buffer {name master} {
+  odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name
+}
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+proc move_loads {from to {names {}}} {
+  foreach iterm [$from getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[llength $names] && [[$iterm getInst] getName] ni $names} continue
+    $iterm disconnect
+    $iterm connect $to
+  }
+}
+set trunk_net [[$block findBTerm clk] getNet]
+set root_net [new_clock_net clk_root]
+move_loads $trunk_net $root_net
+set root [new_buffer clk_root_buffer $clock_root_buffer]
+[$root findITerm A] connect $trunk_net
+[$root findITerm Y] connect $root_net
+set core [$block getCoreArea]
+place_in_row $root [expr {([$core xMin] + [$core xMax]) / 2}] [expr {($strip_y0 + $strip_y1) / 2}]
+
+foreach pair {{0 1} {2 3}} {
+  set name clk_slices[join $pair {}]
+  set branch_net [new_clock_net $name]
+  move_loads $root_net $branch_net [lmap slice $pair {string cat u_gate_slice$slice.u_gate.u_icg}]
+  set branch [new_buffer ${name}_buffer $slice_branch_buffer]
+  [$branch findITerm A] connect $root_net
+  [$branch findITerm Y] connect $branch_net
+  set pins [lmap slice $pair {pin_x [$block findInst u_slice$slice] clk}]
+  place_in_row $branch [expr {([lindex $pins 0] + [lindex $pins 1]) / 2}] [expr {$strip_y1 - 2 * $row_height}]
+}
+
+# Fix the clock cells where the legalizer puts them
+detailed_placement
+set clock_cells {clk_root_buffer clk_slices01_buffer clk_slices23_buffer}
+foreach slice {0 1 2 3} {
+  lappend clock_cells u_gate_slice$slice.u_gate.u_icg
+}
+foreach name $clock_cells {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  puts [format "%s at %.3f %.3f" $name {*}[lmap value [$inst getLocation] {expr {double($value) / $dbu}}]]
+}
+set_dont_touch [get_cells {clk_root_buffer clk_slices01_buffer clk_slices23_buffer}]
+set_dont_touch [get_nets {clk clk_slices01 clk_slices23}]
+
+# Price clock wires on M5
+set_wire_rc -clock -layer M5
+
+# Build the tree
+# The router keeps no wider rule on this kit's layers and writes such wires as taper, so the tree gets none.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+  -clone_clock_gates -apply_ndr none
+
+# Time against the built tree
+# The constraints are read again, so that the port budgets count from the mean register clock arrival.
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_slews [get_pins clk_root_buffer/A]
+report_clock_groups $clock_max_skew
+report_units "timing after the tree, SS, func:"
+
+# Order the top's chains by clock leaf
+# The chains were stitched by location before the tree was built, and about 6,700 of their steps joined
+# flops on different leaves, which took hold cells in shift.
+order_chains_by_leaf $first_scan_chain $scan_chains
+check_constraints
+
+# Repair setup and hold
+# Shift paths join the hold repair, and hold cells are freed for it, for the memories' 50 ps input hold.
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+write_db $results/7_cts_unchecked.odb
+
+# Check
+check_constraints
+check_macros
+check_supplies
+
+# Report both corners
+estimate_parasitics -placement
+report_units "timing after repair, SS, func:"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -format end -group_path_count 10 -digits 1
+report_clock_groups $clock_max_skew
+report_thresholds
+report_hold_area
+
+# Write
+write_db $results/7_cts.odb
+write_def $results/7_cts.def
+write_verilog $results/7_cts.v

@@ -1,0 +1,104 @@
+# rcn_node corners and reports
+
+# Read the slow and fast corners
+# Each corner takes the slice view written at that corner, and the memories their one typical view.
+proc read_node_corners {} {
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(SLICE_VIEWS)/rcn_slice_slow.lib] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(SLICE_VIEWS)/rcn_slice_fast.lib] {
+    read_liberty -corner fast $lib
+  }
+  set_dont_use [concat $::env(DONT_USE) {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}]
+}
+
+# Report setup by unit
+# Endpoints are grouped by the unit that owns their register, the first level of the instance name.
+proc unit_of {pin_name} {
+  set name [string map {\\ {}} $pin_name]
+  if {[regexp {^(u_slice\d|g_die_ingress\[\d\]\.u_ingress|g_die_egress\[\d\]\.u_egress|u_[a-z_]+)} $name -> unit]} {
+    return $unit
+  }
+  return "(port)"
+}
+proc report_units {title {path_count 5000}} {
+  puts "$title"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  set units {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack >= 0} break
+    set end [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    dict lappend units [unit_of $end] [list $slack $start $end]
+  }
+  foreach unit [dict keys $units] {
+    set paths [dict get $units $unit]
+    set worst [lindex [lsort -real -index 0 $paths] 0]
+    puts [format "  %-28s %5d failing ends, worst %7.1f ps from %s to %s" $unit [llength $paths] \
+      [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]]
+  }
+}
+
+# Report clock arrival by sink group
+# Arrival is taken midway between early and late, as the port budgets take it. The slices' own flops are not
+# in this netlist: the view's insertion is added in report_clock_latency. The memories' clock pins must lie
+# within the top flops' spread, widened by the limit.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+proc report_clock_groups {limit} {
+  set groups {}
+  foreach inst [get_cells -hierarchical *] {
+    set cell [get_property $inst ref_name]
+    set name [get_full_name $inst]
+    if {[string match SDFH* $cell] || [string match DFF* $cell]} {
+      dict lappend groups "top flops" [get_pins $name/CLK]
+    } elseif {$cell eq "fakeregfile_128x64"} {
+      dict lappend groups "egress buffer" [get_pins $name/rclk] [get_pins $name/wclk]
+    } elseif {$cell eq "fakeram_256x64"} {
+      dict lappend groups "descriptor table" [get_pins $name/clk]
+    } elseif {$cell eq "rcn_slice"} {
+      dict lappend groups "slice clock pins" [get_pins $name/clk]
+    }
+  }
+  foreach corner {slow fast} {
+    set flops [lmap pin [dict get $groups "top flops"] {clock_arrival $pin $corner}]
+    set low [tcl::mathfunc::min {*}$flops]
+    set high [tcl::mathfunc::max {*}$flops]
+    dict for {group pins} $groups {
+      set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin $corner}]]
+      set early [lindex $arrivals 0]
+      set late [lindex $arrivals end]
+      puts [format "clock at %s: %-17s %6d pins %7.1f to %7.1f ps" $corner $group [llength $pins] $early $late]
+      if {$group in {"egress buffer" "descriptor table"} && ($early < $low - $limit || $late > $high + $limit)} {
+        error "$group clock pins at $corner lie outside the top flops' spread by more than $limit ps"
+      }
+    }
+    with_output_to_variable text {report_clock_latency -scenes $corner -include_internal_latency -digits 1}
+    puts $text
+  }
+}
+
+# Report the hold cells' share of cell area
+# Hold repair names its cells hold*, whatever their master.
+proc report_hold_area {} {
+  set hold 0.0
+  set cells 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    set cells [expr {$cells + $area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold [expr {$hold + $area}]
+    }
+  }
+  puts [format "hold cells: %.1f um2 of %.1f um2 of cells (%.2f%%)" $hold $cells [expr {100 * $hold / $cells}]]
+}
