@@ -193,7 +193,8 @@ by a run in ``runs/`` stays open until that run is recorded there.
      - The strip's centre cut needs about 1,720 wires, far more than a
        die-group cut.
      - medium
-     - Accepted. The cut is budgeted in ``plan.rst`` (Floorplan), the
-       egress-buffer macros stand out of it, and cell density is kept low
-       there.
-     - global route of the first placed top (``runs/``)
+     - Accepted, and worse than the case: about 3,000 wires cross the
+       centre cut in the placed top. The egress-buffer macros stand out of
+       it and its cell density is kept low, but the strip routes only at
+       44% utilization, so the 54% target is still open (``signoff/pending``).
+     - global route of the placed top (``runs/rcn_node_place.rst``)
