@@ -10,3 +10,6 @@ rcn_slice_route_grid,rcn_slice,8_grt,12.0,0,4.6,0,,5037.0,a757f2c,M5 straps at 2
 rcn_slice_route_grid,rcn_slice,final,17.7,0,5.6,,0,5037.0,a757f2c,M5 straps at 2.7 um; flow timing on extracted wires; router markers
 signoff_slice_ir,rcn_slice,signoff power ir timing layout,17.6,0,7.5,,,5037.0,a757f2c,PARTIAL; ir 0.435% on both rails
 signoff_slice_whole_5,rcn_slice,signoff,17.6,0,7.5,,0,5037.0,a757f2c,PASS; ir 0.435%; figures recorded
+rcn_node_place_54,rcn_node,8_grt,-509.8,-151000,,41116,,,9c81f23,strip at 54%; overflow on M2 M4 M6 at the centre cut
+rcn_node_place_44,rcn_node,8_grt,-202.6,-17200,,125,,,9c81f23,strip at 44%; allocator lookup path worst; committed floorplan
+rcn_node_route_1,rcn_node,9_route,,,,,1062,,d6b146a,first detailed route; markers on M2 and M4 in the strip
