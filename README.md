@@ -11,9 +11,11 @@ SRAM macros in all.
 
 ![Placed node: four slices above the top's strip](runs/rcn_node_placed.png)
 
-The design is **not signed off yet**. `rcn_slice` gives SIGNOFF PASS; the top
-level and flat timing across both levels are still open, as listed in
-[signoff/pending](signoff/pending) and below.
+The design is **not signed off yet**. `rcn_slice` gives SIGNOFF PASS (whole
+run at `a757f2c`, `runs/rcn_slice_route.rst`). The top level is placed and
+globally routed, but its detailed route still leaves router markers, so it
+has no whole sign-off run, and flat timing across both levels is open. Each
+open item stands in [signoff/pending](signoff/pending) with its figure.
 
 ## Targets and results
 
@@ -28,9 +30,9 @@ power and IR rest on typical-only register-file views and are estimates.
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps); sign-off `sdc` passes | CI early runs |
 | insertion delay | at most 600 ps | slice alone 177 ps at SS; flat: open | `runs/rcn_slice_route.rst` |
 | skew across both levels | at most 100 ps | slice alone 16.9 ps; flat: open | `runs/rcn_slice_route.rst` |
-| hold buffers | under 10% of cell area | slice 2.2% at the clock tree stage | `runs/rcn_slice_place.rst` |
+| hold buffers | under 10% of cell area | slice 2.18% of its final cell area (`make hold-buffer-area`); top open | `runs/rcn_slice_route.rst` |
 | idle power | at most 15% of full load | open | |
-| SLVT cells | at most 32% | slice 14.6%, top 3.7% (flow reports) | `runs/rcn_slice_place.rst`, `runs/rcn_node_place.rst` |
+| SLVT cells | at most 32% | slice 13.1% of its final cells (`make slvt-share`); top 3.7% after placement repair | `runs/rcn_slice_route.rst`, `runs/rcn_node_place.rst` |
 | utilization at RTL freeze | 54% in slices and at top | slice 53.7% at floorplan; top strip 44% (missed, see pending) | `runs/rcn_slice_place.rst`, `runs/rcn_node_place.rst` |
 | channels between slices | at most 12 um | 10.08 um | `runs/rcn_node_place.rst` |
 | static IR drop | 3% (2% top, 1% slice) | slice 0.435%; top open | `runs/rcn_slice_route.rst` |
@@ -57,6 +59,7 @@ Other targets:
 | `make grt-node`, `make final-node gds-node` | the top through global route, then routed and streamed |
 | `make signoff-slice`, `make signoff-node` | a whole sign-off run of a level |
 | `make bench-verilator`, `make bench-poppy` | every bench run in either simulator |
+| `make own-checks`, `make flat-timing` | the project's own checks of the targets that sign-off does not measure |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make model-test` | the reference model's tests |
 
