@@ -200,7 +200,13 @@ Not run
 -------
 
 Every figure of the top and of the whole node waits for the top's final
-database, and the checks fail until it is there. The reset check has not run
+database, and the checks fail until it is there. The steps for the top were
+tried on its clock tree netlist ``7_cts.v`` with the taps taken out, which is
+not a sign-off input. The bench's idle and workload runs passed on both
+levels' netlists, the reset check passed on both netlists from X and from a
+random start, and the power analysis of the top linked the slices as their
+abstracts, annotated 208,766 of 208,771 pins and counted the slices as
+macros. The reset check has not run
 on both final netlists together, and idle power has not run on the top's
 netlist. Macro power is left out of the idle power target by definition, and
 the register files' power rests on their typical-only models.
