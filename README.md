@@ -31,7 +31,7 @@ power and IR rest on typical-only register-file views and are estimates.
 | insertion delay | at most 600 ps | slice alone 177 ps at SS; flat: open | `runs/rcn_slice_route.rst` |
 | skew across both levels | at most 100 ps | slice alone 16.9 ps; flat: open | `runs/rcn_slice_route.rst` |
 | hold buffers | under 10% of cell area | slice 2.18% of its final cell area (`make hold-buffer-area`); top open | `runs/rcn_slice_route.rst` |
-| idle power | at most 15% of full load | open | |
+| idle power | at most 15% of full load | slices 0.4% (0.281 of 70.54 mW for four, `make idle-power`); top open | `runs/own_checks.rst` |
 | SLVT cells | at most 32% | slice 13.1% of its final cells (`make slvt-share`); top 3.7% after placement repair | `runs/rcn_slice_route.rst`, `runs/rcn_node_place.rst` |
 | utilization at RTL freeze | 54% in slices and at top | slice 53.7% at floorplan; top strip 44% (missed, see pending) | `runs/rcn_slice_place.rst`, `runs/rcn_node_place.rst` |
 | channels between slices | at most 12 um | 10.08 um | `runs/rcn_node_place.rst` |
