@@ -176,6 +176,7 @@ puts [format "die ports: %d pins over %.1f um, die groups %.1f um wide" \
 # width west of die 0's pins, so none stands in a die-group cut or the centre cut. They pair up back to back,
 # so that each corridor serves two pin edges, and the last pin edge faces the die ports: FN corridor N FN
 # corridor N FN. A corridor holds both pin edges' halos, one hold-buffer strip and room for the pins' way out.
+# Each pin edge has 212 pins at a 0.144 um pitch.
 set buffer_width [um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set corridor $buffer_corridor_width
@@ -185,9 +186,22 @@ set group_x0 [expr {$group_x1 - $group_width}]
 if {$group_x0 < $core_x0 + $descriptor_width + 2 * $macro_halo_x + $hold_strip_width} {
   error "the egress buffer does not fit between the descriptor macro and the die ports"
 }
+# Each macro is moved east to the next place where its pin column keeps the M5 tracks clear of its own M4.
+# g_bank[0] and g_bank[1] stood 8 nm off that place, and the router's vias onto their pins broke the
+# end-of-line rules against the macros' M4 supply rails at about 800 markers. Back-to-back macros can't both
+# keep that place and abut, and an 8 nm gap between them left markers, so they stand a little apart.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+proc on_pin_phase {x orientation} {
+  set phase [dict get $::pin_track_phase $orientation]
+  set dbu_x [expr {round($x * $::dbu) - $::track_origin}]
+  set dbu_x [expr {$dbu_x + (($phase - $dbu_x) % $::track_step + $::track_step) % $::track_step}]
+  expr {double($dbu_x + $::track_origin) / $::dbu}
+}
 set x $group_x0
 set corridors {}
 foreach inst $buffers orientation {MY R0 MY R0 MY} {
+  set x [on_pin_phase $x $orientation]
   place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orientation -exact
   if {$orientation eq "MY"} {
     set pin_edge [expr {$x + $buffer_width}]
@@ -196,7 +210,7 @@ foreach inst $buffers orientation {MY R0 MY R0 MY} {
     lappend corridors [list $pin_edge $core_y0 [expr {$pin_edge + $corridor}] [expr {$core_y0 + $buffer_height}]]
     set x [expr {$x + $buffer_width + $corridor}]
   } else {
-    set x [expr {$x + $buffer_width}]
+    set x [expr {$x + $buffer_width + $macro_pair_gap}]
   }
 }
 puts [format "egress buffer: %.2f to %.2f um, corridors %.2f um" $group_x0 $group_x1 $corridor]
@@ -215,12 +229,14 @@ foreach region $hold_strips {
 create_blockage -region [list [expr {$centre_x - $centre_cut_width / 2}] $core_y0 \
   [expr {$centre_x + $centre_cut_width / 2}] $strip_y1] -max_density $centre_cut_density
 
-# Thin out the corridors
-# The corridors and the gap before die 0's pins carry the pins' way out on their lower layers, and placement
-# packed 640 cells into one corridor, which left the router short of tracks there.
+# Keep the corridors for the pins' way out
+# Beyond its hold strip each corridor, and the gap before die 0's pins, is kept free of cells by a soft
+# blockage, so its lower layers are left to the pins. With cells at up to 30% there the router was left with 350 to 540 markers in the
+# corridor of g_bank[0] and g_bank[1].
 lset corridors end 2 $span_x0
 foreach region $corridors {
-  create_blockage -region $region -max_density $corridor_density
+  lassign $region x0 y0 x1 y1
+  create_blockage -region [list [expr {$x0 + $macro_halo_x + $hold_strip_width}] $y0 $x1 $y1] -soft
 }
 
 # Thin out the band under the slices
@@ -228,6 +244,16 @@ foreach region $corridors {
 # layers that dense cells take.
 create_blockage -region [list $core_x0 [expr {$strip_y1 - $pin_band_height}] $core_x1 $strip_y1] \
   -max_density $pin_band_density
+
+# Thin out the band over the die ports
+# Each die's ingress registers gather above its pins, and the router ran short of tracks there.
+create_blockage -region [list $span_x0 $core_y0 $span_x1 [expr {$core_y0 + $port_band_height}]] \
+  -max_density $port_band_density
+
+# Thin out the mouth of the centre channel
+# The trunk and the wires that turn at the corners of u_slice1 and u_slice2 meet here.
+create_blockage -region [list [expr {$centre_x - $channel_width / 2 - $mouth_margin}] \
+  [expr {$strip_y1 - $mouth_height}] [expr {$centre_x + $channel_width / 2 + $mouth_margin}] $strip_y1] -soft
 
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -61,6 +61,59 @@ pdngen
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# Clear the straps at the memory pin edges
+# An M5 strap pair within a micron of a register file's pin edge hemmed in its pins, and the router was left
+# with hundreds of markers there. Such pairs stop at the memory's halo, and their vias to M4 and M6 there go
+# with them. The pairs that cross the rest of each memory still feed its M4 rails.
+set clear [expr {round($pin_edge_strap_clearance * $dbu)}]
+set zones {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set box [$inst getBBox]
+  set edge [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin]}]
+  lappend zones [list [expr {$edge - $clear}] [$box yMin] [expr {$edge + $clear}] \
+    [expr {[$box yMax] + round($macro_halo_y * $dbu)}]]
+}
+proc in_zone {box zone} {
+  lassign $zone x0 y0 x1 y1
+  expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
+}
+proc via_on_m5 {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  expr {"M5" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}
+}
+set cut 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      foreach zone $zones {
+        if {![in_zone $box $zone]} continue
+        if {[$box isVia]} {
+          if {[via_on_m5 $box]} {
+            odb::dbSBox_destroy $box
+          }
+          break
+        }
+        if {[[$box getTechLayer] getName] ne "M5"} break
+        lassign $zone x0 y0 x1 y1
+        if {[$box yMin] < $y0} {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] $y0 [$box getWireShapeType]
+        }
+        if {[$box yMax] > $y1} {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y1 [$box xMax] [$box yMax] [$box getWireShapeType]
+        }
+        odb::dbSBox_destroy $box
+        incr cut
+        break
+      }
+    }
+  }
+}
+puts "straps: $cut M5 straps cut at [llength $zones] memory pin edges"
+
 # Check
 check_macros
 check_supplies 1

@@ -9,7 +9,7 @@ set sdc_file flow/constraints/rcn_node_func.sdc
 # The strip is sized at 44% of the top's own area, not the 54% target. At 54% it is 51.3 um tall and global
 # route leaves 41,116 gcell edges over capacity on M2, M4 and M6, where about 3,000 horizontal wires cross
 # the centre cut against about 3,200 tracks. At 44% the strip is 62.9 um tall and 125 remain.
-set strip_utilization 0.38
+set strip_utilization 0.35
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
@@ -23,10 +23,13 @@ set channel_width 10.08
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set hold_strip_width 3.24
-# A corridor between two facing pin edges of the egress buffer takes about 290 pins. At 7.56 um, two halos and
-# a hold strip, the router was left with about 800 markers there, so each corridor is 4.32 um wider.
+# A corridor between two facing pin edges of the egress buffer takes 424 pins. At 7.56 um, two halos and a hold
+# strip, the router was left with about 800 markers there, so each corridor is 4.32 um wider.
 set buffer_corridor_width 11.88
-set corridor_density 30
+# Offset in nm of a register file's left edge from an M5 track, by orientation, at which the router reaches
+# its pins cleanly.
+set pin_track_phase {MY 36 R0 20}
+set macro_pair_gap 0.2
 # Cells stay sparse across the centre cut, where every flit bus of the strip crosses or turns.
 set centre_cut_width 43.2
 set centre_cut_density 40
@@ -35,6 +38,12 @@ set centre_cut_density 40
 # meets the centre channel.
 set pin_band_height 17.28
 set pin_band_density 40
+set port_band_height 8.64
+set port_band_density 50
+# No cell stands at the mouth of the centre channel, where the router ran short of tracks at the corner of
+# u_slice1.
+set mouth_margin 4.32
+set mouth_height 4.32
 
 # Pins
 # Die ports alternate between M5 and M7, so each layer holds every other pin: at 0.072 um that is every third
@@ -62,6 +71,7 @@ set m7_strap_width 0.544
 set m7_strap_spacing 1.6
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
+set pin_edge_strap_clearance 1.5
 set top_strap_width 1.6
 set top_strap_spacing 7.15
 set top_strap_pitch 17.5
