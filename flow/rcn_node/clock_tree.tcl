@@ -126,6 +126,30 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
   -clone_clock_gates -apply_ndr none
 
+# Delay the slice gates
+# The slice views state an insertion about 30 ps longer at SS than the routed slice has, so the tree clocks
+# the slices that much ahead of the top's registers, and the crossbar's paths into the slices lose it. A
+# buffer in front of each slice gate takes most of it back, after the tree builder has balanced.
+unset_dont_touch [get_nets {clk_slices01 clk_slices23}]
+foreach slice {0 1 2 3} {
+  set gate [$block findInst u_gate_slice$slice.u_gate.u_icg]
+  set clock_pin [$gate findITerm CLK]
+  set branch_net [$clock_pin getNet]
+  set delayed_net [new_clock_net clk_slice${slice}_delayed]
+  set buffer [new_buffer clk_slice${slice}_delay $slice_delay_buffer]
+  [$buffer findITerm A] connect $branch_net
+  $clock_pin disconnect
+  $clock_pin connect $delayed_net
+  [$buffer findITerm Y] connect $delayed_net
+  place_in_row $buffer [pin_x $gate CLK] [expr {$strip_y1 - 3 * $row_height}]
+}
+detailed_placement
+foreach slice {0 1 2 3} {
+  [$block findInst clk_slice${slice}_delay] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells clk_slice*_delay]
+set_dont_touch [get_nets {clk_slices01 clk_slices23}]
+
 # Time against the built tree
 # The constraints are read again, so that the port budgets count from the mean register clock arrival.
 set ::clock_tree_built 1

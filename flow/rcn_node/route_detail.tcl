@@ -32,15 +32,14 @@ puts "antennas: $antenna_violations nets over their ratio"
 
 # Repair on the extracted wires
 # Each round extracts, repairs setup and hold, and routes the touched nets again. Shift paths are timed too,
-# for their hold.
+# for their hold. The delay cells stay barred here, since setup repair in the same call took them as
+# buffers on the upstream input paths, which then missed by 125 ps.
 unset_case_analysis [get_ports scan_en]
-unset_dont_use $hold_cells
 set start [clock seconds]
-repair_routed_timing -setup_margin 0 -hold_margin $route_hold_margin \
+repair_routed_timing -rounds $routed_repair_rounds -setup_margin 0 -hold_margin $route_hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed]
 puts "routed repair: [expr {[clock seconds] - $start}] s"
-set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # Count what the router left

@@ -97,6 +97,7 @@ set core_utilization $strip_utilization
 set placement_setup_margin 0
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set slice_branch_buffer BUFx12f_ASAP7_75t_L
+set slice_delay_buffer BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set macro_clock_pins {rclk wclk clk}
@@ -107,6 +108,7 @@ set hold_margin 5
 # Global route
 set layer_adjustments {}
 set route_hold_margin 0
+set routed_repair_rounds 6
 
 # Detailed route
 set route_bottom_layer M2
