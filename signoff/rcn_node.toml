@@ -88,7 +88,15 @@ sources.VDD = [
   ["M9", 224.046, 183.750], ["M9", 224.046, 191.750], ["M9", 259.046, 175.750], ["M9", 259.046, 183.750],
   ["M9", 259.046, 191.750], ["M9", 294.046, 175.750], ["M9", 294.046, 183.750], ["M9", 294.046, 191.750],
   ["M9", 329.046, 175.750], ["M9", 329.046, 183.750], ["M9", 329.046, 191.750], ["M9", 364.046, 175.750],
-  ["M9", 364.046, 183.750], ["M9", 364.046, 191.750],
+  ["M9", 364.046, 183.750], ["M9", 364.046, 191.750], ["M9", 14.046, 210.750], ["M9", 14.046, 218.750],
+  ["M9", 14.046, 226.750], ["M9", 49.046, 210.750], ["M9", 49.046, 218.750], ["M9", 49.046, 226.750],
+  ["M9", 84.046, 210.750], ["M9", 84.046, 218.750], ["M9", 84.046, 226.750], ["M9", 119.046, 210.750],
+  ["M9", 119.046, 218.750], ["M9", 119.046, 226.750], ["M9", 154.046, 210.750], ["M9", 154.046, 218.750],
+  ["M9", 154.046, 226.750], ["M9", 189.046, 210.750], ["M9", 189.046, 218.750], ["M9", 189.046, 226.750],
+  ["M9", 224.046, 210.750], ["M9", 224.046, 218.750], ["M9", 224.046, 226.750], ["M9", 259.046, 210.750],
+  ["M9", 259.046, 218.750], ["M9", 259.046, 226.750], ["M9", 294.046, 210.750], ["M9", 294.046, 218.750],
+  ["M9", 294.046, 226.750], ["M9", 329.046, 210.750], ["M9", 329.046, 218.750], ["M9", 329.046, 226.750],
+  ["M9", 364.046, 210.750], ["M9", 364.046, 218.750], ["M9", 364.046, 226.750],
 ]
 sources.VSS = [
   ["M9", 22.796, 18.250], ["M9", 22.796, 26.250], ["M9", 22.796, 34.250], ["M9", 57.796, 18.250],
