@@ -116,7 +116,7 @@ $(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb flow/rcn_node/image.tcl
 runs/rcn_node_routed.png: THREADS := $(NODE_THREADS)
 runs/rcn_node_routed.png: $(NODE)/final.odb flow/rcn_node/image.tcl
 	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/final.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/final_full.png \
-	  IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads $(THREADS) -gui \
+	  IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads 2 -gui \
 	  flow/rcn_node/image.tcl > $(NODE)/final_image.log 2>&1
 	convert $(NODE)/final_full.png -resize 1000x -colors 32 $@
 
