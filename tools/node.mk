@@ -4,6 +4,7 @@ NODE := $(BUILD)/rcn_node
 NODE_THREADS := 6
 NODE_RTL := rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv)))
 NODE_SDC := flow/constraints/rcn_node_func.sdc
+NODE_MACROS := fakeregfile_128x64 fakeram_256x64
 NODE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 
 # Every tool call of the node runs on six threads
