@@ -13,3 +13,7 @@ signoff_slice_whole_5,rcn_slice,signoff,17.6,0,7.5,,0,5037.0,a757f2c,PASS; ir 0.
 rcn_node_place_54,rcn_node,8_grt,-509.8,-151000,,41116,,,9c81f23,strip at 54%; overflow on M2 M4 M6 at the centre cut
 rcn_node_place_44,rcn_node,8_grt,-202.6,-17200,,125,,,9c81f23,strip at 44%; allocator lookup path worst; committed floorplan
 rcn_node_route_1,rcn_node,9_route,,,,,1062,,d6b146a,first detailed route; markers on M2 and M4 in the strip
+rcn_node_route_44,rcn_node,9_route,-100.8,-1202.6,,705,93627,9976.6,,strip at 44% with the clock tree; router stopped after 17 min; grt figures
+rcn_node_route_38,rcn_node,9_route,,,,0,2760,,,strip at 38%; router stopped after 38 min; markers in the band under the slices
+rcn_node_route_clean,rcn_node,final,-24.3,-148.2,9.1,0,0,9625.3,c5c238f,strip at 35%; first clean route; flat WNS -19.7 ps skew 60.4 ps insertion 488.4 ps
+rcn_node_route_final,rcn_node,final,-37.7,-40.1,7.4,0,0,9645.1,7150d18,slice gates delayed; flat WNS -39.8 ps TNS -44.3 ps hold 7.4 ps skew 40.4 ps insertion 490.2 ps
