@@ -9,6 +9,15 @@ BUILD := build
 .DEFAULT_GOAL := all
 THREADS := 8
 
+# Source stamps
+# Rules name their sources through src, which gives a stamp holding the file's SHA-256. A stage is redone
+# when a source's content changes, not when only its date does. An edit that is undone still counts as a change.
+STAMPS := $(BUILD)/stamps
+STAMP_SOURCES :=
+# A pattern stamps every file it matches.
+stamp_sources = $(foreach file,$(1),$(if $(findstring %,$(file)),$(wildcard $(subst %,*,$(file))),$(file)))
+src = $(eval STAMP_SOURCES += $(call stamp_sources,$(1)))$(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
 # ASAP7 views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -60,35 +69,35 @@ views-slice: $(SLICE_VIEWS)/rcn_slice.lef
 image-routed-slice: $(SLICE)/final.png
 image-slice: $(SLICE)/6_dpl.png
 
-$(SLICE)/1_synth.v: $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
+$(SLICE)/1_synth.v: $(call src,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT))
 	$(call synthesize,rcn_slice,$(SLICE),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v flow/rcn_slice/floorplan.tcl $(SLICE_COMMON)
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(call src,flow/rcn_slice/floorplan.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/rcn_slice/floorplan.tcl,2_floorplan,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb flow/rcn_slice/pdn.tcl $(SLICE_COMMON)
+$(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb $(call src,flow/rcn_slice/pdn.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/rcn_slice/pdn.tcl,3_pdn,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/4_scan.odb: $(SLICE)/3_pdn.odb flow/scan_insert.tcl $(SLICE_COMMON)
+$(SLICE)/4_scan.odb: $(SLICE)/3_pdn.odb $(call src,flow/scan_insert.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/scan_insert.tcl,4_scan,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/5_gpl.odb: $(SLICE)/4_scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(SLICE_COMMON)
+$(SLICE)/5_gpl.odb: $(SLICE)/4_scan.odb $(call src,flow/place_global.tcl flow/scan_stitch.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/place_global.tcl,5_gpl,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/6_dpl.odb: $(SLICE)/5_gpl.odb flow/place_detail.tcl flow/reports.tcl $(SLICE_COMMON)
+$(SLICE)/6_dpl.odb: $(SLICE)/5_gpl.odb $(call src,flow/place_detail.tcl flow/reports.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/place_detail.tcl,6_dpl,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/7_cts.odb: $(SLICE)/6_dpl.odb flow/clock_tree.tcl flow/reports.tcl $(SLICE_COMMON)
+$(SLICE)/7_cts.odb: $(SLICE)/6_dpl.odb $(call src,flow/clock_tree.tcl flow/reports.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/clock_tree.tcl,7_cts,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/8_grt.odb: $(SLICE)/7_cts.odb flow/global_route.tcl flow/reports.tcl $(SLICE_COMMON)
+$(SLICE)/8_grt.odb: $(SLICE)/7_cts.odb $(call src,flow/global_route.tcl flow/reports.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/global_route.tcl,8_grt,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/9_route.odb: $(SLICE)/8_grt.odb flow/route_detail.tcl flow/reports.tcl $(SLICE_COMMON)
+$(SLICE)/9_route.odb: $(SLICE)/8_grt.odb $(call src,flow/route_detail.tcl flow/reports.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/route_detail.tcl,9_route,$(SLICE_MACRO_LIBS))
 
 $(SLICE)/final.odb: export ROUTE_DB := 9_route
-$(SLICE)/final.odb: $(SLICE)/9_route.odb flow/finish.tcl flow/reports.tcl $(SLICE_COMMON)
+$(SLICE)/final.odb: $(SLICE)/9_route.odb $(call src,flow/finish.tcl flow/reports.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/finish.tcl,final,$(SLICE_MACRO_LIBS))
 
 # Slice GDS
@@ -97,20 +106,20 @@ SLICE_LEFS := $(TECH_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28
   $(foreach macro,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(SLICE)/final.gds: $(SLICE)/final.odb flow/gds_merge.py
+$(SLICE)/final.gds: $(SLICE)/final.odb $(call src,flow/gds_merge.py)
 	GDS_DEF=$(SLICE)/final.def GDS_OUT=$@ GDS_LEFS="$(SLICE_LEFS)" GDS_CELLS="$(CELL_GDS)" \
 	  GDS_ALLOW_EMPTY='^fakeregfile_' klayout -zz -r flow/gds_merge.py 2>&1 | tee $(SLICE)/final_gds.log
 
 # Slice views for the top
 # Each corner is written in a session of its own, from the slice SDC less its set_driving_cell lines.
-$(SLICE_VIEWS)/rcn_slice.lef: $(SLICE)/final.odb flow/write_views.tcl $(SLICE_SDC)
+$(SLICE_VIEWS)/rcn_slice.lef: $(SLICE)/final.odb $(call src,flow/write_views.tcl $(SLICE_SDC))
 	mkdir -p $(SLICE_VIEWS)
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_VIEWS)/rcn_slice_views.sdc
 	$(call write_view,rcn_slice,$(SLICE),slow,$(SLOW_LIBS),$(SLICE_MACRO_LIBS),VIEW_LEF=1)
 	$(call write_view,rcn_slice,$(SLICE),typical,$(SLICE_TYPICAL_LIBS),$(SLICE_MACRO_LIBS))
 	$(call write_view,rcn_slice,$(SLICE),fast,$(FAST_LIBS),$(SLICE_MACRO_LIBS))
 
-$(SLICE)/%.png: $(SLICE)/%.odb flow/image.tcl
+$(SLICE)/%.png: $(SLICE)/%.odb $(call src,flow/image.tcl)
 	QT_QPA_PLATFORM=offscreen MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(SLICE)/$*.def IMAGE_WIDTH=600 \
 	  IMAGE_FILE=$@ openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(SLICE)/$*_image.log 2>&1
 
@@ -119,7 +128,7 @@ $(SLICE)/equivalence/passed: $(SLICE)/5_gpl.odb
 	touch $@
 
 # Floorplan and scan targets
-check-floorplan: $(SLICE)/5_gpl.odb flow/check_floorplan.tcl
+check-floorplan: $(SLICE)/5_gpl.odb $(call src,flow/check_floorplan.tcl)
 	MACROS="$(SLICE_MACROS)" CHECK_DEF=$(SLICE)/5_gpl.def CHECK_LEVEL=rcn_slice \
 	  openroad -no_splash -threads $(THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee $(SLICE)/check_floorplan.log
 
@@ -175,7 +184,7 @@ OWN_CHECKS := slvt-share hold-buffer-area scan-shift reset-xcheck idle-power
 
 # Cell models from the typical Liberty
 # The clock gate of the RTL keeps its own model in sim/.
-$(CHECK_CELLS): scripts/liberty_cells.py
+$(CHECK_CELLS): $(call src,scripts/liberty_cells.py)
 	mkdir -p $(CHECKS)
 	python3 scripts/liberty_cells.py --output $@ --skip '^ICGx2_ASAP7_75t_R$$' $(call corner_libs,TT)
 
@@ -220,3 +229,10 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own checks: PASS"
+
+# Update the stamps
+# This must stay below the last rule, because src collects the sources while the rules are read.
+$(shell scripts/source_stamps.sh $(STAMPS) $(sort $(STAMP_SOURCES)))
+ifneq ($(.SHELLSTATUS),0)
+$(error source stamps could not be written under $(STAMPS))
+endif
