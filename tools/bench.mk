@@ -24,7 +24,7 @@ BENCH_POPPY_FILES := $(BENCH_DIR)/poppy/files.f
 
 bench: bench-verilator
 
-$(BENCH_VERILATOR): $(BENCH_FILES)
+$(BENCH_VERILATOR): $(call src,$(BENCH_FILES))
 	@mkdir -p $(BENCH_DIR)/verilator
 	@echo "bench: building with Verilator"
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal --timescale 1ns/1ps \
@@ -32,7 +32,7 @@ $(BENCH_VERILATOR): $(BENCH_FILES)
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || (tail -20 $(BENCH_DIR)/verilator/build.log; exit 1)
 
 # Every run from the project root, as sign-off runs them
-bench-verilator: $(BENCH_VERILATOR) $(BENCH_DATA)
+bench-verilator: $(BENCH_VERILATOR) $(call src,$(BENCH_DATA))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  case $$run in \
@@ -54,12 +54,12 @@ bench-verilator: $(BENCH_VERILATOR) $(BENCH_DATA)
 	done; \
 	exit $$failed
 
-$(BENCH_POPPY_FILES): $(BENCH_FILES)
+$(BENCH_POPPY_FILES): $(call src,$(BENCH_FILES))
 	@mkdir -p $(BENCH_DIR)/poppy
 	printf '%s\n' $(BENCH_FILES) > $@
 
 # Four-state runs in Poppy
-bench-poppy: $(BENCH_POPPY_FILES) $(BENCH_DATA)
+bench-poppy: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  case $$run in \
@@ -82,7 +82,7 @@ bench-poppy: $(BENCH_POPPY_FILES) $(BENCH_DATA)
 	exit $$failed
 
 # Every run again with the node started from random two-state values
-bench-poppy-random: $(BENCH_POPPY_FILES) $(BENCH_DATA)
+bench-poppy-random: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  poppy sim -f $(BENCH_POPPY_FILES) --top rcn_tb --seed $(BENCH_SEED) \

@@ -14,7 +14,7 @@ $(NODE)/%: THREADS := $(NODE_THREADS)
 synth-node: $(NODE)/1_synth.v
 
 # Synthesize with the slice as a black box
-$(NODE)/1_synth.v: $(NODE_RTL) $(NODE_SDC) $(SYNTH_SCRIPT)
+$(NODE)/1_synth.v: $(call src,$(NODE_RTL) $(NODE_SDC) $(SYNTH_SCRIPT))
 	$(call synthesize,rcn_node,$(NODE),$(NODE_SDC),$(NODE_RTL),rcn_slice,$(NODE_MACRO_LIBS))
 
 # Slice abstract
@@ -42,13 +42,13 @@ floorplan-node: $(NODE)/2_floorplan.odb
 
 $(NODE)/2_floorplan.odb: export SLICE_LEF := $(ABSTRACT)/rcn_slice.lef
 
-$(NODE)/2_floorplan.odb: $(NODE)/1_synth.v $(ABSTRACT)/rcn_slice.lef flow/rcn_node/floorplan.tcl $(NODE_COMMON)
+$(NODE)/2_floorplan.odb: $(NODE)/1_synth.v $(ABSTRACT)/rcn_slice.lef $(call src,flow/rcn_node/floorplan.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/floorplan.tcl,2_floorplan,$(NODE_LAYOUT_LIBS))
 
 .PHONY: pdn-node
 pdn-node: $(NODE)/3_pdn.odb
 
-$(NODE)/3_pdn.odb: $(NODE)/2_floorplan.odb flow/rcn_node/pdn.tcl $(NODE_COMMON)
+$(NODE)/3_pdn.odb: $(NODE)/2_floorplan.odb $(call src,flow/rcn_node/pdn.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/pdn.tcl,3_pdn,$(NODE_LAYOUT_LIBS))
 
 .PHONY: scan-node gpl-node place-node
@@ -56,13 +56,13 @@ scan-node: $(NODE)/4_scan.odb
 gpl-node: $(NODE)/5_gpl.odb
 place-node: $(NODE)/6_dpl.odb
 
-$(NODE)/4_scan.odb: $(NODE)/3_pdn.odb flow/scan_insert.tcl $(NODE_COMMON)
+$(NODE)/4_scan.odb: $(NODE)/3_pdn.odb $(call src,flow/scan_insert.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/scan_insert.tcl,4_scan,$(NODE_LAYOUT_LIBS))
 
-$(NODE)/5_gpl.odb: $(NODE)/4_scan.odb flow/rcn_node/place_global.tcl flow/scan_stitch.tcl $(NODE_COMMON)
+$(NODE)/5_gpl.odb: $(NODE)/4_scan.odb $(call src,flow/rcn_node/place_global.tcl flow/scan_stitch.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/place_global.tcl,5_gpl,$(NODE_LAYOUT_LIBS))
 
-$(NODE)/6_dpl.odb: $(NODE)/5_gpl.odb flow/place_detail.tcl flow/reports.tcl $(NODE_COMMON)
+$(NODE)/6_dpl.odb: $(NODE)/5_gpl.odb $(call src,flow/place_detail.tcl flow/reports.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/place_detail.tcl,6_dpl,$(NODE_LAYOUT_LIBS))
 
 # Clock tree, routes and fill
@@ -78,16 +78,16 @@ gds-node: $(NODE)/final.gds
 
 $(NODE)/7_cts.odb $(NODE)/8_grt.odb $(NODE)/9_route.odb $(NODE)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
 
-$(NODE)/7_cts.odb: $(NODE)/6_dpl.odb flow/rcn_node/clock_tree.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+$(NODE)/7_cts.odb: $(NODE)/6_dpl.odb $(call src,flow/rcn_node/clock_tree.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/clock_tree.tcl,7_cts,$(NODE_STAGE_LIBS))
 
-$(NODE)/8_grt.odb: $(NODE)/7_cts.odb flow/rcn_node/route_global.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+$(NODE)/8_grt.odb: $(NODE)/7_cts.odb $(call src,flow/rcn_node/route_global.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/route_global.tcl,8_grt,$(NODE_STAGE_LIBS))
 
-$(NODE)/9_route.odb: $(NODE)/8_grt.odb flow/rcn_node/route_detail.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+$(NODE)/9_route.odb: $(NODE)/8_grt.odb $(call src,flow/rcn_node/route_detail.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/route_detail.tcl,9_route,$(NODE_STAGE_LIBS))
 
-$(NODE)/final.odb: $(NODE)/9_route.odb flow/rcn_node/finish.tcl flow/rcn_node/timing.tcl $(NODE_COMMON)
+$(NODE)/final.odb: $(NODE)/9_route.odb $(call src,flow/rcn_node/finish.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/finish.tcl,final,$(NODE_STAGE_LIBS))
 
 # GDS
@@ -95,7 +95,7 @@ $(NODE)/final.odb: $(NODE)/9_route.odb flow/rcn_node/finish.tcl flow/rcn_node/ti
 NODE_LEFS := $(SLICE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ABSTRACT)/rcn_slice.lef
 SLICE_GDS := $(BUILD)/rcn_slice/final.gds
 
-$(NODE)/final.gds: $(NODE)/final.odb $(SLICE_GDS) flow/gds_merge.py
+$(NODE)/final.gds: $(NODE)/final.odb $(SLICE_GDS) $(call src,flow/gds_merge.py)
 	GDS_DEF=$(NODE)/final.def GDS_OUT=$@ GDS_LEFS="$(NODE_LEFS)" GDS_CELLS="$(CELL_GDS) $(SLICE_GDS)" \
 	  GDS_ALLOW_EMPTY='^fake' klayout -zz -r flow/gds_merge.py 2>&1 | tee $(NODE)/final_gds.log
 
@@ -106,7 +106,7 @@ $(NODE)/final.gds: $(NODE)/final.odb $(SLICE_GDS) flow/gds_merge.py
 images-node: $(NODE)/8_grt_placed.png
 image-routed-node: runs/rcn_node_routed.png
 
-$(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb flow/rcn_node/image.tcl
+$(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb $(call src,flow/rcn_node/image.tcl)
 	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/8_grt.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/8_grt_full.png \
 	  CONGESTION_FILE=$(NODE)/8_grt_congestion_full.png CONGESTION_REPORT=$(NODE)/8_grt_congestion.rpt \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl \
@@ -115,7 +115,7 @@ $(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb flow/rcn_node/image.tcl
 	convert $(NODE)/8_grt_congestion_full.png -resize 1200x -colors 64 $(NODE)/8_grt_congestion.png
 
 runs/rcn_node_routed.png: THREADS := $(NODE_THREADS)
-runs/rcn_node_routed.png: $(NODE)/final.odb flow/rcn_node/image.tcl
+runs/rcn_node_routed.png: $(NODE)/final.odb $(call src,flow/rcn_node/image.tcl)
 	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/final.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/final_full.png \
 	  IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads 2 -gui \
 	  flow/rcn_node/image.tcl > $(NODE)/final_image.log 2>&1
@@ -128,7 +128,7 @@ FLAT_INPUTS := $(NODE)/final.v $(NODE)/final.spef $(BUILD)/rcn_slice/final.v $(B
 .PHONY: flat-timing
 flat-timing: $(NODE)/flat_timing_func.log $(NODE)/flat_timing_shift.log
 
-$(NODE)/flat_timing_%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/constraints/rcn_node_%.sdc
+$(NODE)/flat_timing_%.log: $(FLAT_INPUTS) $(call src,flow/flat_timing.tcl flow/constraints/rcn_node_%.sdc)
 	FLAT_MODE=$* FLAT_SDC=flow/constraints/rcn_node_$*.sdc MACRO_LIBS="$(NODE_MACRO_LIBS)" \
 	  TOP_NETLIST=$(NODE)/final.v TOP_SPEF=$(NODE)/final.spef \
 	  SLICE_NETLIST=$(BUILD)/rcn_slice/final.v SLICE_SPEF=$(BUILD)/rcn_slice/final.spef \
@@ -138,12 +138,12 @@ $(NODE)/flat_timing_%.log: $(FLAT_INPUTS) flow/flat_timing.tcl flow/constraints/
 # Sign-off feed points
 # The power grid stage writes the bump feed points, and the node's sign-off configuration takes them.
 .PHONY: power-sources-node
-power-sources-node: $(NODE)/3_pdn.odb flow/rcn_node/power_sources.py
+power-sources-node: $(NODE)/3_pdn.odb $(call src,flow/rcn_node/power_sources.py)
 	python3 flow/rcn_node/power_sources.py $(NODE)/power_sources.toml signoff/rcn_node.toml
 	signoff validate signoff/rcn_node.toml
 
 # Floorplan and scan targets
 .PHONY: check-floorplan-node
-check-floorplan-node: $(NODE)/5_gpl.odb flow/check_floorplan.tcl
+check-floorplan-node: $(NODE)/5_gpl.odb $(call src,flow/check_floorplan.tcl)
 	MACROS="$(NODE_MACROS)" SLICE_LEF=$(ABSTRACT)/rcn_slice.lef CHECK_DEF=$(NODE)/5_gpl.def CHECK_LEVEL=rcn_node \
 	  openroad -no_splash -threads $(NODE_THREADS) -exit flow/check_floorplan.tcl 2>&1 | tee $(NODE)/check_floorplan.log
