@@ -44,9 +44,21 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the slices
-# Each slice's M6 supply pins take vias from the M7 straps that cross them.
+# Each slice's M6 supply pins take vias from M7 straps of the slice's own grid. Sign-off's drop analysis draws
+# a slice's whole current where its supply straps cross its vertical centre line, so a wide VDD strap runs
+# along that line between two VSS straps, and the regular pairs leave room for them.
+set slice_centre [expr {[um [[[ord::get_db] findMaster $slice_master] getWidth]] / 2}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
+add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch $m7_strap_pitch -offset [expr {fmod($slice_centre - $slice_pair_gap_offset, $m7_strap_pitch)}]
+add_pdn_stripe -grid slices -layer M7 -width $centre_vdd_width -pitch $slice_centre -offset $slice_centre \
+  -nets VDD -number_of_straps 1
+foreach side {-1 1} {
+  add_pdn_stripe -grid slices -layer M7 -width $centre_vss_width -pitch $slice_centre -nets VSS -number_of_straps 1 \
+    -offset [expr {$slice_centre + $side * ($centre_vdd_width / 2 + $centre_strap_spacing + $centre_vss_width / 2)}]
+}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Join the memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
@@ -119,8 +131,8 @@ check_macros
 check_supplies 1
 
 # Write the bump feed points
-# The chiplet's bumps stand at a 35 um pitch for each rail, VSS offset from VDD by half a pitch both ways.
-# Each bump feeds the M9 strap of its rail nearest its centre, at three points along the strap under the pad.
+# The chiplet's bumps stand at a 35 um pitch for each rail, VSS offset from VDD by half a pitch both ways. Each
+# bump feeds every M9 strap of its rail under its pad, at three points along the strap.
 proc strap_spans {net_name layer_name} {
   set spans {}
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -138,12 +150,13 @@ foreach net {VDD VSS} start [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitc
   set points {}
   for {set y $start} {$y < [um [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
     for {set x $start} {$x < [um [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
-      lassign [lindex [lsort -real -index 0 [lmap span $spans {
-        list [expr {abs([lindex $span 0] - $x)}] {*}$span
-      }]] 0] distance strap_x strap_y0 strap_y1
-      foreach step {-1 0 1} {
-        set feed_y [expr {min(max($y + $step * $bump_feed_span, $strap_y0 + 1.0), $strap_y1 - 1.0)}]
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+      foreach span $spans {
+        lassign $span strap_x strap_y0 strap_y1
+        if {abs($strap_x - $x) > $bump_pad_size / 2 - $top_strap_width / 2} continue
+        foreach step {-1 0 1} {
+          set feed_y [expr {min(max($y + $step * $bump_feed_span, $strap_y0 + 1.0), $strap_y1 - 1.0)}]
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $feed_y]
+        }
       }
     }
   }

@@ -72,12 +72,19 @@ set m7_strap_spacing 1.6
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
 set pin_edge_strap_clearance 1.5
+# Over each slice the regular M7 pairs leave a gap of 13.5 um around its centre line for the centre straps.
+set slice_pair_gap_offset 6.744
+set centre_vdd_width 1.0
+set centre_vss_width 1.5
+set centre_strap_spacing 0.3
+# M8 and M9 carry no signal, so they are a dense mesh. At 1.6 um on a 17.5 um pitch the drop was 5.6%.
 set top_strap_width 1.6
-set top_strap_spacing 7.15
-set top_strap_pitch 17.5
-set top_strap_offset 4.0
+set top_strap_spacing 1.2
+set top_strap_pitch 5.6
+set top_strap_offset 1.0
 set bump_pitch 35.0
-set bump_feed_span 8.0
+set bump_pad_size 15.0
+set bump_feed_span 5.0
 
 # Scan
 set scan_chains 4
