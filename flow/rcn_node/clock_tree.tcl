@@ -14,6 +14,7 @@ set results $::env(RESULTS_DIR)
 read_node_corners
 read_db $results/6_dpl.odb
 read_constraints $sdc_file
+hold_upstream_margin $upstream_setup_margin
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -150,10 +151,133 @@ foreach slice {0 1 2 3} {
 set_dont_touch [get_cells clk_slice*_delay]
 set_dont_touch [get_nets {clk_slices01 clk_slices23}]
 
+# Swap the port gates to a fast enable
+# A port gate's enable comes from the pins late in the cycle. The tree builder sizes gates to ICGx8DC, whose
+# enable setup is about 110 ps at SS in RVT, against about 40 ps for ICGx5 in SLVT.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match *u_port_gate*u_icg [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $port_gate_cell]
+    incr swapped
+  }
+}
+puts "port gates: $swapped swapped to $port_gate_cell"
+detailed_placement
+
+# Delay the upstream port gates
+# The upstream inputs cross about 160 um of die without rows to their port registers, and the tree clocked
+# those registers 60 ps ahead of the top's mean arrival, from which their budget counts. Buffers in front of
+# each gate that clocks them bring its registers to the mean, one at a time while they stay early.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[$inst isCore] && ![string match ICG* $master]} {
+      set name [string map {[ \\[ ] \\]} [$inst getName]]
+      lappend sinks [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+proc gate_offsets {gates} {
+  set latencies {}
+  dict for {pin latency} [dict get [::clock_arrival::sinks core_clk] slow] {
+    dict set latencies [get_full_name $pin] $latency
+  }
+  set mean [mean_clock_arrival core_clk slow]
+  set offsets {}
+  foreach gate $gates {
+    set arrivals [lmap clock_pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
+      dict get $latencies [get_full_name $clock_pin]
+    }]
+    dict set offsets $gate [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  }
+  return $offsets
+}
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {[string match *u_up_ingress*u_port_gate*u_icg [$inst getName]]} {
+    lappend port_gates $inst
+  }
+}
+puts "upstream port gates: [llength $port_gates]"
+for {set round 1} {$round <= $port_gate_max_delays} {incr round} {
+  set inserted 0
+  dict for {inst offset} [gate_offsets $port_gates] {
+    set gate [$inst getName]
+    puts [format "  round %d: %s %+.1f ps from the mean" $round $gate $offset]
+    if {$offset > -$port_gate_window} continue
+    set clock_pin [$inst findITerm CLK]
+    set delayed_net [new_clock_net ${gate}_delayed$round]
+    set buffer [new_buffer ${gate}_delay$round $slice_delay_buffer]
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $delayed_net
+    [$buffer findITerm Y] connect $delayed_net
+    lassign [$inst getLocation] x y
+    place_in_row $buffer [expr {$x + [[$inst getMaster] getWidth] / 2}] $y
+    incr inserted
+  }
+  if {!$inserted} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[string match *_delay\[0-9\] [$inst getName]] && [string match *port_gate* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+# Buffer the upstream inputs again
+# Each upstream input crosses a slice on M7 without rows, and the placement's repairs left chains of up to
+# six buffers at the strip's edge, about 160 ps of the 300 ps that the path has. The chains go, and one
+# buffer under each port drives its loads; the repairs below add what timing still asks for.
+set strip_top [expr {double($strip_y1 - $row_height) / $dbu}]
+set chains {}
+foreach port [get_ports {up_in_hdr* up_in_data* up_out_credit}] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach chain_net $front {
+      foreach iterm [$chain_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isFixed]} {
+          lappend chains [$inst getName]
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front $next
+  }
+}
+if {[llength $chains]} {
+  remove_buffers {*}[lsort -unique $chains]
+}
+set inserted 0
+foreach port [get_ports {up_in_hdr* up_in_data* up_out_credit}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell $upstream_input_buffer \
+    -location [list [expr {double([$box xMin]) / $dbu}] $strip_top] -buffer_name upstream_input
+  incr inserted
+}
+puts "upstream inputs: [llength [lsort -unique $chains]] chained buffers removed, $inserted buffers put in"
+detailed_placement
+
 # Time against the built tree
 # The constraints are read again, so that the port budgets count from the mean register clock arrival.
 set ::clock_tree_built 1
 read_constraints $sdc_file
+hold_upstream_margin $upstream_setup_margin
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slews [get_pins clk_root_buffer/A]
