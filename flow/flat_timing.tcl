@@ -134,6 +134,32 @@ foreach corner {slow fast} {
   }
 }
 
+# Report the slice port budgets
+# The slice's constraints give each side of a slice port 525 ps after the mean clock arrival. This reports
+# the latest data arrival at each group of slice pins, after the mean flop arrival, and the worst setup
+# slack through the group, which is what a rebudget of the slice ports starts from.
+if {$mode eq "func"} {
+  set mean [mean_clock_arrival core_clk slow]
+  puts [format "\nslice ports at slow, after the mean flop arrival of %.1f ps" $mean]
+  puts [format "  %-10s %-8s %6s %12s %12s" slice side pins "latest (ps)" "slack (ps)"]
+  foreach slice $slices {
+    foreach side {in out} {
+      set pins [get_pins -quiet $slice/* -filter "direction == ${side}put"]
+      set pins [lsearch -all -inline -not -regexp [lmap pin $pins { get_full_name $pin }] {/(clk|rst_n|scan_\w+)(\[|$)}]
+      set latest -1e9
+      foreach name $pins {
+        with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $name]}
+        foreach {match early late} [regexp -all -inline {\(core_clk [\^v]\) [rf] ([-0-9.]+):([-0-9.]+)} $text] {
+          set latest [expr {max($latest, $late)}]
+        }
+      }
+      set paths [find_timing_paths -path_delay max -scene slow -through [get_pins [lmap name $pins { string map {[ \\[ ] \\]} $name }]]]
+      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      puts [format "  %-10s %-8s %6d %12.1f %12s" $slice $side [llength $pins] [expr {$latest - $mean}] $slack]
+    }
+  }
+}
+
 # Verdict
 if {[llength $misses]} {
   puts "\nflat timing $mode: FAIL ([join $misses {, }])"

@@ -29,28 +29,29 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every slice port is registered at both ends, so each side gets half the cycle until flat timing
-# rebudgets it. The top clocks its registers at these ports within 25 ps of the slice's mean register
-# clock arrival, so each budget is signed off over that window: 525 ps late and -25 ps early.
+# Every slice port is registered at both ends. Flat timing of the node gives the top up to 683 ps after the
+# mean arrival at the slice's inputs, and the slice's outputs settle by 371 ps, so inputs take 675 ps and
+# outputs 550 ps outside. The top clocks its registers at these ports within 25 ps of the slice's mean
+# register clock arrival, so each budget is signed off over that window: 25 ps more late and -25 ps early.
 set outside [at_mean_arrival core_clk]
 
 # Crossbar flit in
 set flit_in [get_ports {xin_valid xin_init xin_slot* xin_window_log2* xin_gen* xin_die* xin_mask* xin_oct* xin_coll* xin_chunk* xin_data*}]
-set_input_delay {*}$outside -max 525 $flit_in
+set_input_delay {*}$outside -max 700 $flit_in
 set_input_delay {*}$outside -min -25 $flit_in
-set_output_delay {*}$outside -max 525 [get_ports xin_credit]
+set_output_delay {*}$outside -max 575 [get_ports xin_credit]
 set_output_delay {*}$outside -min -25 [get_ports xin_credit]
 
 # Reduced flit out
 set flit_out [get_ports {red_valid red_oct* red_coll* red_chunk* red_data*}]
-set_output_delay {*}$outside -max 525 $flit_out
+set_output_delay {*}$outside -max 575 $flit_out
 set_output_delay {*}$outside -min -25 $flit_out
-set_input_delay {*}$outside -max 525 [get_ports red_credit]
+set_input_delay {*}$outside -max 700 [get_ports red_credit]
 set_input_delay {*}$outside -min -25 [get_ports red_credit]
 
 # Acknowledge and status
 set status [get_ports {ack_valid ack_complete err_dup err_gen busy}]
-set_output_delay {*}$outside -max 525 $status
+set_output_delay {*}$outside -max 575 $status
 set_output_delay {*}$outside -min -25 $status
 
 # Reset
