@@ -14,7 +14,7 @@ set results $::env(RESULTS_DIR)
 read_node_corners
 read_db $results/6_dpl.odb
 read_constraints $sdc_file
-hold_upstream_margin $upstream_setup_margin
+relax_upstream_hold $upstream_hold_relief
 set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
@@ -151,17 +151,18 @@ foreach slice {0 1 2 3} {
 set_dont_touch [get_cells clk_slice*_delay]
 set_dont_touch [get_nets {clk_slices01 clk_slices23}]
 
-# Swap the port gates to a fast enable
-# A port gate's enable comes from the pins late in the cycle. The tree builder sizes gates to ICGx8DC, whose
-# enable setup is about 110 ps at SS in RVT, against about 40 ps for ICGx5 in SLVT.
+# Swap the clock gates to a fast enable
+# The enables of the port gates come from the pins late in the cycle, and those of the entry and bus gates
+# from the allocator's lookup. The tree builder sizes gates to ICGx8DC, whose enable setup is about 110 ps
+# at SS in RVT, against about 40 ps for ICGx5 in SLVT. The slice root gates stay as they are.
 set swapped 0
 foreach inst [$block getInsts] {
-  if {[string match *u_port_gate*u_icg [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster $port_gate_cell]
+  if {[string match ICG*DC* [[$inst getMaster] getName]] && ![string match u_gate_slice* [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $fast_gate_cell]
     incr swapped
   }
 }
-puts "port gates: $swapped swapped to $port_gate_cell"
+puts "clock gates: $swapped swapped to $fast_gate_cell"
 detailed_placement
 
 # Delay the upstream port gates
@@ -271,13 +272,14 @@ foreach port [get_ports {up_in_hdr* up_in_data* up_out_credit}] {
   incr inserted
 }
 puts "upstream inputs: [llength [lsort -unique $chains]] chained buffers removed, $inserted buffers put in"
+set_dont_touch [get_cells upstream_input*]
 detailed_placement
 
 # Time against the built tree
 # The constraints are read again, so that the port budgets count from the mean register clock arrival.
 set ::clock_tree_built 1
 read_constraints $sdc_file
-hold_upstream_margin $upstream_setup_margin
+relax_upstream_hold $upstream_hold_relief
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_slews [get_pins clk_root_buffer/A]

@@ -11,7 +11,6 @@ read_node_corners
 read_db $results/8_grt.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file
-hold_upstream_margin $upstream_setup_margin
 set_propagated_clock [all_clocks]
 set_wire_parasitics
 

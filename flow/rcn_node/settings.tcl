@@ -107,8 +107,8 @@ set slice_branch_buffer BUFx12f_ASAP7_75t_L
 set slice_delay_buffer BUFx2_ASAP7_75t_R
 set port_gate_window 15
 set upstream_input_buffer BUFx6f_ASAP7_75t_L
-set port_gate_cell ICGx5_ASAP7_75t_SL
-set upstream_setup_margin 40
+set fast_gate_cell ICGx5_ASAP7_75t_SL
+set upstream_hold_relief 40
 set port_gate_max_delays 4
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30

@@ -103,12 +103,13 @@ proc report_hold_area {} {
   puts [format "hold cells: %.1f um2 of %.1f um2 of cells (%.2f%%)" $hold $cells [expr {100 * $hold / $cells}]]
 }
 
-# Hold a margin on the upstream inputs
-# Their 160 um port wires come out about 30 ps slower once routed and extracted than the repairs estimate,
-# and hold repair filled the difference with delay cells. The repairs therefore see the upstream inputs'
-# late budget raised by a margin. Only the final reports read the constraints as they stand.
-proc hold_upstream_margin {margin} {
+# Relax the upstream inputs' hold before routing
+# Their 160 um port wires come out slower once routed and extracted than the estimates say, at FF too, and
+# hold repair on the estimates filled the paths with delay cells that setup then lacked. Before routing,
+# hold repair sees their early budget raised by a margin. The routed repair reads the constraints as they
+# stand and adds what extracted hold still asks for.
+proc relax_upstream_hold {margin} {
   set ports [get_ports {up_in_hdr* up_in_data* up_out_credit}]
-  set_input_delay {*}[at_mean_arrival core_clk] -max [expr {575 + $margin}] $ports
-  puts "upstream inputs: repairs see [expr {575 + $margin}] ps outside"
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-25 + $margin}] $ports
+  puts "upstream inputs: hold repair before routing sees [expr {-25 + $margin}] ps outside"
 }

@@ -1,0 +1,157 @@
+# rcn_node timing ECO
+
+source flow/platform.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+source flow/rcn_node/settings.tcl
+source flow/rcn_node/timing.tcl
+set results $::env(RESULTS_DIR)
+set eco $::env(ECO_DIR)
+
+read_node_corners
+read_db $results/final.odb
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+read_spef $results/final.spef
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+report_units "timing before the ECO, SS, func:"
+
+# ECO targets
+# Sign-off times the upstream port wires about 30 ps slower than the flow's extraction, so the paths aim for
+# 35 ps. A BUFx2 gives about 12 ps at FF as a delay cell.
+set eco_setup_target 35
+set eco_hold_margin 10
+set eco_hold_step 12
+set eco_hold_cell BUFx2_ASAP7_75t_R
+
+# Find the upstream input paths short of the target
+# The routed repairs left delay cells and wire buffers on the upstream input paths, where hold at FF
+# needs far less delay than they give at SS. Each path that misses the setup target loses the buffers
+# between its input buffer and its register, and gets back only the delay cells that its hold at FF asks for.
+proc input_chain {d_pin} {
+  set chain {}
+  set net [[sta::sta_to_db_pin $d_pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [string match upstream_input* [$driver getName]]} break
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return {} }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+proc path_delays {d_pin scene} {
+  with_output_to_variable text {report_checks -path_delay min -to $d_pin -scene $scene -digits 3}
+  set delays {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(\S+)/Y\s+\(} $line -> delay inst]} {
+      dict set delays $inst $delay
+    }
+  }
+  return $delays
+}
+set edits {}
+foreach path [find_timing_paths -path_delay max -scene slow -slack_max $eco_setup_target -group_path_count 2000 \
+    -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path startpoint]]
+  if {![regexp {^up_(in_hdr|in_data|out_credit)} $start]} continue
+  set d_pin [get_property $path endpoint]
+  set chain [input_chain $d_pin]
+  if {![llength $chain]} continue
+  set hold [get_property [lindex [find_timing_paths -path_delay min -scene fast -to $d_pin] 0] slack]
+  set delays [path_delays $d_pin fast]
+  set removed 0.0
+  foreach inst $chain {
+    set name [$inst getName]
+    if {[dict exists $delays $name]} { set removed [expr {$removed + [dict get $delays $name]}] }
+  }
+  set cells [expr {max(0, int(ceil(($eco_hold_margin - ($hold - $removed)) / $eco_hold_step)))}]
+  dict set edits [get_full_name $d_pin] [list [lmap inst $chain { $inst getName }] $cells]
+  puts [format "  %s: setup %.1f ps, hold %.1f ps at FF, %d buffers of %.1f ps at FF out, %d delay cells in" \
+    [get_full_name $d_pin] [get_property $path slack] $hold [llength $chain] $removed $cells]
+}
+puts "eco: [dict size $edits] upstream input paths to mend"
+
+# Edit the netlist
+# The touched nets lose their wires, so that the router lays them again from new guides.
+remove_fillers
+global_route -start_incremental
+set removed_cells {}
+dict for {pin edit} $edits {
+  lappend removed_cells {*}[lindex $edit 0]
+}
+set touched {}
+foreach name $removed_cells {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [[$iterm getNet] getName] }
+  }
+}
+if {[llength $removed_cells]} {
+  remove_buffers {*}[lsort -unique $removed_cells]
+}
+set delay_cells 0
+dict for {pin edit} $edits {
+  for {set i 0} {$i < [lindex $edit 1]} {incr i} {
+    set d_pin [get_pins $pin]
+    set inst [[sta::sta_to_db_pin $d_pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins $d_pin -buffer_cell $eco_hold_cell -buffer_name eco_hold \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr delay_cells
+  }
+  lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+}
+puts "eco: [llength [lsort -unique $removed_cells]] buffers removed, $delay_cells delay cells put in"
+detailed_placement
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_hold* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -or_seed $route_seed -output_drc $eco/route_drc.rpt -verbose 1
+puts "router: [count_route_markers $eco/route_drc.rpt] markers left"
+
+# Repair setup on the extracted wires
+# A few paths inside the top still miss on weak buffers at slow slews. Hold and limit repair stay off, so
+# the upstream paths keep the delay that was set above.
+repair_routed_timing -rounds 2 -setup_margin 10 -skip_hold -skip_design \
+  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+  -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed]
+detailed_route -check_only -output_drc $eco/route_drc.rpt -verbose 0
+puts "router: [count_route_markers $eco/route_drc.rpt] markers left after the repair"
+
+# Fill every row
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_filled_rows
+check_supplies
+
+# Write before extraction, which drops the router's patches
+write_db $eco/final.odb
+write_def $eco/final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $eco/final.v
+
+# Report both corners on the routed wires
+extract_routed_parasitics $eco/final.spef
+report_units "timing after the ECO, SS, func:"
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -format end -group_path_count 10 -digits 1
+report_clock_groups $clock_max_skew
+report_hold_area
