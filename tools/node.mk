@@ -1,6 +1,7 @@
 # rcn_node layout
 
 NODE := $(BUILD)/rcn_node
+NODE_FINAL := $(NODE)/eco
 NODE_THREADS := 6
 NODE_RTL := rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv)))
 NODE_SDC := flow/constraints/rcn_node_func.sdc
@@ -74,7 +75,7 @@ cts-node: $(NODE)/7_cts.odb
 grt-node: $(NODE)/8_grt.odb
 route-node: $(NODE)/9_route.odb
 final-node: $(NODE)/final.odb
-gds-node: $(NODE)/final.gds
+gds-node: $(NODE_FINAL)/final.gds
 
 $(NODE)/7_cts.odb $(NODE)/8_grt.odb $(NODE)/9_route.odb $(NODE)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
 
@@ -90,14 +91,26 @@ $(NODE)/9_route.odb: $(NODE)/8_grt.odb $(call src,flow/rcn_node/route_detail.tcl
 $(NODE)/final.odb: $(NODE)/9_route.odb $(call src,flow/rcn_node/finish.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/finish.tcl,final,$(NODE_STAGE_LIBS))
 
+# Timing ECO
+# A scripted stage on the routed database: it mends the upstream input paths and the last setup misses,
+# and its database is the node's final one.
+.PHONY: eco-node
+eco-node: $(NODE_FINAL)/final.odb
+
+$(NODE_FINAL)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
+$(NODE_FINAL)/final.odb: export ECO_DIR := $(NODE_FINAL)
+$(NODE_FINAL)/final.odb: $(NODE)/final.odb $(call src,flow/rcn_node/eco.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
+	mkdir -p $(NODE_FINAL)
+	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/eco.tcl,eco/eco,$(NODE_STAGE_LIBS))
+
 # GDS
 # The slice's own GDS gives the four instances their layout. The memories have none in the kit.
 NODE_LEFS := $(SLICE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(ABSTRACT)/rcn_slice.lef
 SLICE_GDS := $(BUILD)/rcn_slice/final.gds
 
-$(NODE)/final.gds: $(NODE)/final.odb $(SLICE_GDS) $(call src,flow/gds_merge.py)
-	GDS_DEF=$(NODE)/final.def GDS_OUT=$@ GDS_LEFS="$(NODE_LEFS)" GDS_CELLS="$(CELL_GDS) $(SLICE_GDS)" \
-	  GDS_ALLOW_EMPTY='^fake' klayout -zz -r flow/gds_merge.py 2>&1 | tee $(NODE)/final_gds.log
+$(NODE_FINAL)/final.gds: $(NODE_FINAL)/final.odb $(SLICE_GDS) $(call src,flow/gds_merge.py)
+	GDS_DEF=$(NODE_FINAL)/final.def GDS_OUT=$@ GDS_LEFS="$(NODE_LEFS)" GDS_CELLS="$(CELL_GDS) $(SLICE_GDS)" \
+	  GDS_ALLOW_EMPTY='^fake' klayout -zz -r flow/gds_merge.py 2>&1 | tee $(NODE_FINAL)/final_gds.log
 
 # Pictures
 # OpenROAD reads the DEF, since it can't read the router's database. Cells vanish below a pixel, so the
@@ -115,22 +128,22 @@ $(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb $(call src,flow/rcn_node/image.tcl)
 	convert $(NODE)/8_grt_congestion_full.png -resize 1200x -colors 64 $(NODE)/8_grt_congestion.png
 
 runs/rcn_node_routed.png: THREADS := $(NODE_THREADS)
-runs/rcn_node_routed.png: $(NODE)/final.odb $(call src,flow/rcn_node/image.tcl)
-	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/final.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/final_full.png \
+runs/rcn_node_routed.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_node/image.tcl)
+	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE_FINAL)/final.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/final_full.png \
 	  IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads 2 -gui \
 	  flow/rcn_node/image.tcl > $(NODE)/final_image.log 2>&1
 	convert $(NODE)/final_full.png -resize 1000x -colors 32 $@
 
 # Flat timing
 # Both levels' final netlists and parasitics, one session for each mode. A missed target fails the target.
-FLAT_INPUTS := $(NODE)/final.v $(NODE)/final.spef $(BUILD)/rcn_slice/final.v $(BUILD)/rcn_slice/final.spef
+FLAT_INPUTS := $(NODE_FINAL)/final.v $(NODE_FINAL)/final.spef $(BUILD)/rcn_slice/final.v $(BUILD)/rcn_slice/final.spef
 
 .PHONY: flat-timing
 flat-timing: $(NODE)/flat_timing_func.log $(NODE)/flat_timing_shift.log
 
 $(NODE)/flat_timing_%.log: $(FLAT_INPUTS) $(call src,flow/flat_timing.tcl flow/constraints/rcn_node_%.sdc)
 	FLAT_MODE=$* FLAT_SDC=flow/constraints/rcn_node_$*.sdc MACRO_LIBS="$(NODE_MACRO_LIBS)" \
-	  TOP_NETLIST=$(NODE)/final.v TOP_SPEF=$(NODE)/final.spef \
+	  TOP_NETLIST=$(NODE_FINAL)/final.v TOP_SPEF=$(NODE_FINAL)/final.spef \
 	  SLICE_NETLIST=$(BUILD)/rcn_slice/final.v SLICE_SPEF=$(BUILD)/rcn_slice/final.spef \
 	  laypnr -no_splash -threads $(THREADS) -exit flow/flat_timing.tcl 2>&1 | tee $@.partial
 	mv $@.partial $@
