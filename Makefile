@@ -175,6 +175,7 @@ signoff: signoff-node
 # prints its figures and fails on a miss or on a missing input.
 CHECKS := $(BUILD)/checks
 CHECK_NODE := $(BUILD)/rcn_node
+CHECK_NODE_FINAL := $(CHECK_NODE)/eco
 CHECK_CELLS := $(CHECKS)/cells.v
 CHECK_NODE_RTL := $(filter-out rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
 CHECK_SLICE_RTL := $(filter rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
@@ -189,11 +190,11 @@ $(CHECK_CELLS): $(call src,scripts/liberty_cells.py)
 	python3 scripts/liberty_cells.py --output $@ --skip '^ICGx2_ASAP7_75t_R$$' $(call corner_libs,TT)
 
 slvt-share:
-	python3 scripts/slvt_share.py --slice $(SLICE)/final.v --node $(CHECK_NODE)/final.v
+	python3 scripts/slvt_share.py --slice $(SLICE)/final.v --node $(CHECK_NODE_FINAL)/final.v
 
 hold-buffer-area:
 	python3 scripts/hold_buffer_area.py --slice $(SLICE)/final.v $(SLICE)/6_dpl.v \
-	  --node $(CHECK_NODE)/final.v $(CHECK_NODE)/6_dpl.v --lef $(SLICE_LEFS)
+	  --node $(CHECK_NODE_FINAL)/final.v $(CHECK_NODE)/6_dpl.v --lef $(SLICE_LEFS)
 
 # Shift each level, the slice first
 scan-shift: $(CHECK_CELLS)
@@ -201,20 +202,20 @@ scan-shift: $(CHECK_CELLS)
 	  --netlist $(SLICE)/final.v --stitch-logs $(SLICE)/5_gpl.log \
 	  --files $(CHECK_CELLS) $(BENCH_MODELS) --out $(CHECKS)/scan_rcn_slice
 	SIMULATOR="$(CHECK_SIMULATOR)" python3 scripts/scan_shift.py --level rcn_node \
-	  --netlist $(CHECK_NODE)/final.v --stitch-logs $(CHECK_NODE)/5_gpl.log $(CHECK_NODE)/7_cts.log \
+	  --netlist $(CHECK_NODE_FINAL)/final.v --stitch-logs $(CHECK_NODE)/5_gpl.log $(CHECK_NODE)/7_cts.log \
 	  --slice-netlist $(SLICE)/final.v --slice-stitch-logs $(SLICE)/5_gpl.log \
 	  --files $(CHECK_CELLS) $(BENCH_MODELS) --out $(CHECKS)/scan_rcn_node
 
 reset-xcheck: $(CHECK_CELLS)
 	SIMULATOR="$(CHECK_SIMULATOR)" RANDOM_START="$(CHECK_RANDOM_START)" python3 scripts/reset_xcheck.py \
 	  --node-rtl $(CHECK_NODE_RTL) --slice-rtl $(CHECK_SLICE_RTL) --models $(BENCH_MODELS) \
-	  --cells $(CHECK_CELLS) --slice-netlist $(SLICE)/final.v --node-netlist $(CHECK_NODE)/final.v \
+	  --cells $(CHECK_CELLS) --slice-netlist $(SLICE)/final.v --node-netlist $(CHECK_NODE_FINAL)/final.v \
 	  --out $(CHECKS)/reset_xcheck
 
 # Idle and workload runs on the final netlists, power at TT
 idle-power: $(CHECK_CELLS)
 	SIMULATOR="$(CHECK_SIMULATOR)" python3 scripts/idle_power.py --out $(CHECKS)/idle_power \
-	  --slice $(SLICE)/final.v $(SLICE)/final.spef --node $(CHECK_NODE)/final.v $(CHECK_NODE)/final.spef \
+	  --slice $(SLICE)/final.v $(SLICE)/final.spef --node $(CHECK_NODE_FINAL)/final.v $(CHECK_NODE_FINAL)/final.spef \
 	  --node-rtl $(CHECK_NODE_RTL) --models $(CHECK_CELLS) $(BENCH_MODELS) --bench $(BENCH_TB) \
 	  --lefs $(SLICE_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef --node-lefs $(CHECK_NODE)/abstract/rcn_slice.lef \
 	  --typical-libs $(call corner_libs,TT) --slice-macro-libs $(SLICE_MACRO_LIBS) \

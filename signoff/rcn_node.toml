@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/rcn_node/1_synth.v"
-def = "build/rcn_node/final.def"
-gds = "build/rcn_node/final.gds"
+def = "build/rcn_node/eco/final.def"
+gds = "build/rcn_node/eco/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
