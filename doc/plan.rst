@@ -541,28 +541,44 @@ Power
 
 The slice grid has M1 and M2 rails and M5 and M6 straps. The M5 straps cross
 the macros' M4 supply pins, and the slice's supply pins are on M6. The top
-grid has the same rails and straps in the strip, and an M8 and M9 mesh over
-the whole die that joins the strip's M5 and M6 straps and the M6 pins of each
-slice through M7.
+grid has the same rails and straps in the strip, M7 straps over the strip and
+over each slice, and an M8 and M9 mesh over the whole die. M8 and M9 carry no
+signal, so the mesh is dense: straps of 1.6 um on a 5.6 um pitch for each
+rail pair, which puts a third of each layer under each rail.
 
 For IR analysis each macro draws 3 mW at full load, 117 mW for the 39
 macros. That is 1.85 W/mm2 over the 0.063 mm2 die, and 2.2 W/mm2 over a
-slice. The plan assumes about 3.5 W/mm2 over the die with the cells. The
-standard-cell power comes from the workload run at sign-off.
+slice. The plan assumed about 3.5 W/mm2 over the die with the cells. The
+standard-cell power comes from the workload run at sign-off, and there each
+slice draws 82 mW, about 6.1 W/mm2 over its outline, and the whole node
+423 mW.
 
 The drops of the two levels add, so the 3% limit for each rail is split. The
 top gets 2%, because it carries the whole node's current from the bumps to
 the slice pins. The slice gets 1% for spreading its current from its pins.
 
-The top's share sets the bump pitch. A strap-fed mesh in this kit has been
-seen to drop 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart (the
-sign-off command's help, "closing: tool traps between a stock flow and
-sign-off", section "asap7, at 20,000 cells and more"). A static drop scales
-with the power density and with the square of the pitch, so at 3.5 W/mm2 a
-50 um pitch gives about 2.8%. The plan assumes power bumps at a 35 um pitch
-for each rail, fed along the M9 straps under each bump, which gives
-1.3 x (3.5 / 1.6) x (35 / 50)^2 = 1.4%. That is about 50 bumps for each rail
-over the node, and ``integration.rst`` states it for the chip.
+The top's share sets the bump pitch and the mesh. A strap-fed mesh in this
+kit has been seen to drop 1.3% at 1.6 W/mm2 with each rail's bumps 50 um
+apart (the sign-off command's help, "closing: tool traps between a stock flow
+and sign-off", section "asap7, at 20,000 cells and more"). A static drop
+scales with the power density and with the square of the pitch. The plan
+takes power bumps at a 35 um pitch for each rail, VSS offset from VDD by half
+a pitch both ways, about 50 bumps for each rail over the node, as
+``integration.rst`` states for the chip. Each bump has a 15 um pad and feeds
+every M9 strap of its rail under the pad, at three points 5 um apart along
+the strap.
+
+With M8 and M9 straps of 1.6 um on a 17.5 um pitch the top dropped 5.6% on
+both rails. Sign-off's drop analysis draws each slice's whole current where
+the slice's M6 straps cross its vertical centre line, so the worst drop was
+at the slice centres. A VDD strap of 1.0 um therefore runs along each slice's
+centre line between two VSS straps of 1.5 um, and the regular M7 pairs over
+the slice leave room for them. On the final database sign-off reads 2.40%
+on VDD and 2.33% on VSS, worst at the egress buffer's register files, whose
+M5 straps stop short of their pin edge for the router. That miss is listed
+in ``signoff/pending`` (``runs/rcn_node_signoff.rst``). The centre straps as
+built are wider than the kit's 0.64 um limit on M7, which sign-off's drc
+finds, so they must become groups of straps of 0.544 um.
 
 Timing budgets
 --------------
@@ -594,8 +610,12 @@ die-link adapters and the parent must clock their port registers within
        and the 150 um run on M7
    * - crossbar register to slice input register, slice output register to
        merge queue
-     - one cycle. The slice ports start with half the cycle on each side,
-       against the mean arrival, and are rebudgeted from flat timing
+     - one cycle. The slice ports started with half the cycle on each side
+       against the mean arrival (525 ps with the 25 ps window). Flat timing
+       of the first routed node gave the top up to 683 ps after the mean
+       arrival at a slice input, and the slice's outputs settled by 371 ps,
+       so the slice now takes 700 ps outside on its inputs and 575 ps on its
+       outputs, window included (``runs/rcn_node_signoff.rst``)
    * - store read into the operand register
      - 240 ps from clock to data, so about 650 ps remain for wire and the
        operand register's setup
@@ -646,7 +666,7 @@ does not measure.
      - BUFx4_ASAP7_75t_R driver, 4 fF load
      - sign-off timing
    * - slice port budgets
-     - rebudgeted from flat timing
+     - 700 ps outside on inputs, 575 ps on outputs, from flat timing
      - flat timing script
    * - setup and hold across both levels
      - no negative slack with extracted parasitics
@@ -785,3 +805,43 @@ crossbar and merge multiplexers. The floorplan is sized from these figures in
 ``runs/rcn_slice_place.rst`` and ``runs/rcn_node_place.rst``: the slice is
 89.4 x 150.4 um, and the strip, which cannot route at 54%, is 62.9 um tall at
 44%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``958bc29``. Both levels have been taken from it
+through layout and sign-off, and the bench, the mutants and coverage pass on
+it. After freeze an RTL change needs a reason from a report, a review or a
+failing test, and it is recorded with that reason.
+
+The areas at freeze come from each level's floorplan stage, with every flop
+counted at the area of its scan twin. The outline that 54% of each level's
+own area gives is the goal for die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell area (um2)
+     - macro area (um2)
+     - own area (um2)
+     - core at 54% (um2)
+     - outline at 54%
+   * - ``rcn_slice``
+     - 4,703.0
+     - 2,247.2 (8 register files)
+     - 6,950.2
+     - 12,871
+     - 89.4 x 149.7 um (13,382 um2) at the built core width, against
+       89.424 x 150.390 um built
+   * - ``rcn_node`` top
+     - 7,967.7
+     - 2,809.0 (5 register files, 2 RAMs)
+     - 10,776.7
+     - 19,957 in the strip
+     - 390.5 x 206.2 um (80,507 um2) with the four slices as built, against
+       390.528 x 234.090 um built
+
+At 54% the strip is 51.4 um tall. It is built at 79.4 um (35%), because the
+router could not close it lower (see ``runs/rcn_node_route.rst``). That miss
+is listed in ``signoff/pending``.

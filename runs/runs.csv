@@ -17,3 +17,10 @@ rcn_node_route_44,rcn_node,9_route,-100.8,-1202.6,,705,93627,9976.6,,strip at 44
 rcn_node_route_38,rcn_node,9_route,,,,0,2760,,,strip at 38%; router stopped after 38 min; markers in the band under the slices
 rcn_node_route_clean,rcn_node,final,-24.3,-148.2,9.1,0,0,9625.3,c5c238f,strip at 35%; first clean route; flat WNS -19.7 ps skew 60.4 ps insertion 488.4 ps
 rcn_node_route_final,rcn_node,final,-37.7,-40.1,7.4,0,0,9645.1,7150d18,slice gates delayed; flat WNS -39.8 ps TNS -44.3 ps hold 7.4 ps skew 40.4 ps insertion 490.2 ps
+rcn_node_grid,rcn_node,final,-6.1,-11.4,2.5,0,0,,9ff872d,M8 and M9 at 5.6 um and slice centre straps; upstream port gates not delayed
+rcn_node_upstream_1,rcn_node,final,-9.7,-13.3,8.9,0,0,10195.4,d1385bb,upstream chains replaced and port gates ICGx5; delay cells on the upstream paths
+rcn_slice_rebudget,rcn_slice,signoff,6.1,0,6.4,,0,5040.6,59fb366,PASS; slice inputs 700 ps and outputs 575 ps outside; figures recorded
+rcn_node_upstream_2,rcn_node,final,-47.4,-534.0,1.9,0,0,9618.1,d1385bb,40 ps setup margin in the repairs; routed repair added 845 buffers and 965 delay cells
+rcn_node_upstream_3,rcn_node,final,-60.9,-253.7,7.0,0,0,9809.3,5787737,hold relief before routing and every ICGx*DC to ICGx5; wire-length buffers on the upstream paths
+rcn_node_eco,rcn_node,eco,16.4,0,7.0,0,0,9793.0,5787737,ECO on the previous row; flat WNS -2.4 ps hold -1.4 ps skew 54.1 ps insertion 528.9 ps; sign-off setup +7.6 ps IR 2.40%
+rcn_node_eco_variant,rcn_node,eco,5.4,0,7.6,0,0,9869.1,,not taken; port budgets tightened 10 ps in the repair; flat WNS +6.9 ps hold +0.9 ps

@@ -1,4 +1,22 @@
 name,figure,value
+rcn_node,bench_idle_from_ns,117
+rcn_node,bench_idle_to_ns,2117
+rcn_node,bench_latency_cycles,13
+rcn_node,bench_upstream_flits_per_kcycle,1000
+rcn_node,bench_workload_from_ns,411
+rcn_node,bench_workload_to_ns,2411
+rcn_node,cell_area_um2,9792.99
+rcn_node,core_area_um2,30794.4
+rcn_node,die_area_um2,91418.7
+rcn_node,excepted_endpoints,0
+rcn_node,exceptions,2
+rcn_node,hold_slack_ns,0.007475
+rcn_node,period_ns,1
+rcn_node,power_mw,424.232
+rcn_node,setup_slack_ns,0.007578
+rcn_node,synth_cells,37859
+rcn_node,timed_endpoints,70532
+rcn_node,wire_length_um,1.14517e+06
 rcn_slice,bench_idle_from_ns,117
 rcn_slice,bench_idle_to_ns,2117
 rcn_slice,bench_latency_cycles,13

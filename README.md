@@ -9,13 +9,19 @@ the south edge. One hardened partition, `rcn_slice`, with sixteen FP32 adder
 lanes and eight register files, is placed four times above it. There are 39
 SRAM macros in all.
 
-![Placed node: four slices above the top's strip](runs/rcn_node_placed.png)
+![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off yet**. `rcn_slice` gives SIGNOFF PASS (whole
-run at `a757f2c`, `runs/rcn_slice_route.rst`). The top level is placed and
-globally routed, but its detailed route still leaves router markers, so it
-has no whole sign-off run, and flat timing across both levels is open. Each
-open item stands in [signoff/pending](signoff/pending) with its figure.
+The design is **not signed off yet**. `rcn_slice` gives SIGNOFF PASS
+(`runs/rcn_node_signoff.rst`). `rcn_node` is routed without router markers
+and repaired by a scripted ECO stage. Its whole sign-off run gives SIGNOFF
+FAIL: drc finds the new grid's slice centre straps on M7 wider than the
+kit's 0.64 um, and static IR drop is 2.40% against the top's 2%. Every other
+check passes, setup and hold included. Flat timing across both levels meets insertion and skew
+and misses setup by 2.4 ps and hold by 1.4 ps on die ports. The strip is
+at 35% of its own area, not 54%. Each open item stands in
+[signoff/pending](signoff/pending) with its figure and cause.
+
+The RTL is frozen at `958bc29` (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -24,21 +30,25 @@ power and IR rest on typical-only register-file views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS | slice: setup +17.6 ps, hold +7.5 ps (sign-off, extracted) | `runs/rcn_slice_route.rst` |
-| clock, shift mode | 10 ns | slice: passes sign-off slack in both modes | `runs/rcn_slice_route.rst` |
-| die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window); sign-off `sdc` passes at both levels | CI early runs |
-| upstream port budgets | 550 ps outside | held by the SDC (575 ps); sign-off `sdc` passes | CI early runs |
-| insertion delay | at most 600 ps | slice alone 177 ps at SS; flat: open | `runs/rcn_slice_route.rst` |
-| skew across both levels | at most 100 ps | slice alone 16.9 ps; flat: open | `runs/rcn_slice_route.rst` |
-| hold buffers | under 10% of cell area | slice 2.18% of its final cell area (`make hold-buffer-area`); top open | `runs/rcn_slice_route.rst` |
-| idle power | at most 15% of full load | slices 0.4% (0.281 of 70.54 mW for four, `make idle-power`); top open | `runs/own_checks.rst` |
-| SLVT cells | at most 32% | slice 13.1% of its final cells (`make slvt-share`); top 3.7% after placement repair | `runs/rcn_slice_route.rst`, `runs/rcn_node_place.rst` |
-| utilization at RTL freeze | 54% in slices and at top | slice 53.7% at floorplan; top strip 44% (missed, see pending) | `runs/rcn_slice_place.rst`, `runs/rcn_node_place.rst` |
-| channels between slices | at most 12 um | 10.08 um | `runs/rcn_node_place.rst` |
-| static IR drop | 3% (2% top, 1% slice) | slice 0.435%; top open | `runs/rcn_slice_route.rst` |
+| clock, functional mode | 1.0 ns at SS | slice: setup +6.1 ps, hold +6.4 ps; top: setup +7.6 ps at sign-off | `runs/rcn_node_signoff.rst` |
+| clock, shift mode | 10 ns | both levels pass sign-off slack | `runs/rcn_node_signoff.rst` |
+| die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
+| upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
+| slice port budgets | from flat timing | inputs 700 ps, outputs 575 ps outside | `runs/rcn_node_signoff.rst` |
+| setup and hold across both levels | no negative slack | setup -2.4 ps, hold -1.4 ps at FF on die ports (missed) | `make flat-timing`, `runs/rcn_node_signoff.rst` |
+| insertion delay | at most 600 ps | 528.9 ps at SS, flat | `runs/rcn_node_signoff.rst` |
+| skew across both levels | at most 100 ps | 54.1 ps at SS, 31.2 ps at FF, flat | `runs/rcn_node_signoff.rst` |
+| hold buffers | under 10% of cell area | slice 2.28%, top 4.60%, node 3.04% | `make hold-buffer-area` |
+| idle power | at most 15% of full load | slices 0.5%, top 5.6%, node 2.4% | `make idle-power` |
+| SLVT cells | at most 32% | slice 15.4%, top 7.3%, node 13.3% | `make slvt-share` |
+| utilization at RTL freeze | 54% in slices and at top | slice 53.7%; top strip 35% (missed) | `doc/plan.rst`, `runs/rcn_node_route.rst` |
+| channels between slices | at most 12 um | 10.08 um | `runs/rcn_node_route.rst` |
+| static IR drop | 3% (2% top, 1% slice) | slice 0.435%; top 2.40% VDD, 2.33% VSS (missed) | `runs/rcn_node_signoff.rst` |
+| scan | every chain shifts | 4 slice chains, 20 node chains | `make scan-shift` |
+| reset | no unknown control output | passes on RTL and both netlists | `make reset-xcheck` |
 | throughput | at least 990 reduced flits per 1,000 cycles | 1000 | bench `+test=workload` |
 | latency | at most 15 cycles | 13 | bench `+test=latency` |
-| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,631, top 36,665 at synthesis | `runs/rcn_slice_place.rst`, `runs/rcn_node_place.rst` |
+| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,747, top 37,859 at synthesis | `runs/signoff.csv` |
 
 ## Using the repository
 
@@ -56,7 +66,7 @@ Other targets:
 | target | what it builds |
 |---|---|
 | `make grt-slice`, `make final-slice gds-slice views-slice` | the slice through global route, then routed, filled, streamed, and its LEF and Liberty views |
-| `make grt-node`, `make final-node gds-node` | the top through global route, then routed and streamed |
+| `make grt-node`, `make final-node eco-node gds-node` | the top through global route, then routed, repaired by the ECO stage and streamed |
 | `make signoff-slice`, `make signoff-node` | a whole sign-off run of a level |
 | `make bench-verilator`, `make bench-poppy` | every bench run in either simulator |
 | `make own-checks`, `make flat-timing` | the project's own checks of the targets that sign-off does not measure |
