@@ -21,6 +21,7 @@
     "rtl/rcn_link_credits.sv",
     "rtl/rcn_error_counter.sv",
     "rtl/rcn_ingress.sv",
+    "rtl/rcn_flit_stage.sv",
     "rtl/rcn_config.sv",
     "rtl/rcn_desc_table.sv",
     "rtl/rcn_allocator.sv",

@@ -13,7 +13,6 @@ module rcn_allocator
   input  logic [DIES-1:0]                 head_flit,
   input  logic [DIES-1:0][7:0]            head_coll,
   input  logic [DIES-1:0][11:0]           head_chunk,
-  input  logic [DIES-1:0][DATA_W-1:0]     head_data,
   input  logic [DIES-1:0]                 head_busy_next,
   output logic [DIES-1:0]                 pop_flit,
 
@@ -54,7 +53,6 @@ module rcn_allocator
   output logic [DIES-1:0][2:0]            lookup_window_log2,
   output logic [DIES-1:0][7:0]            lookup_coll,
   output logic [DIES-1:0][11:0]           lookup_chunk,
-  output logic [DIES-1:0][DATA_W-1:0]     lookup_data,
   output logic [SLICES-1:0][DIES-1:0]     grant_die,
   output logic [SLICES-1:0]               grant_init,
 
@@ -259,7 +257,6 @@ module rcn_allocator
     logic [2:0]        stored_window_log2;
     logic [7:0]        stored_coll;
     logic [11:0]       stored_chunk;
-    logic [DATA_W-1:0] stored_data;
 
     always_ff @(posedge lookup_clk[die]) begin
       stored_slice <= lookup_target[die];
@@ -270,7 +267,6 @@ module rcn_allocator
       stored_window_log2 <= window_log2_next[die];
       stored_coll <= head_coll[die];
       stored_chunk <= head_chunk[die];
-      stored_data <= head_data[die];
     end
 
     assign lookup_slice[die] = stored_slice;
@@ -281,7 +277,6 @@ module rcn_allocator
     assign lookup_window_log2[die] = stored_window_log2;
     assign lookup_coll[die] = stored_coll;
     assign lookup_chunk[die] = stored_chunk;
-    assign lookup_data[die] = stored_data;
   end
 
   // stage 3: one grant per slice, initialization first, then round robin

@@ -13,7 +13,7 @@ module rcn_config
   input  logic [DIES-1:0]               head_write,
   input  logic [DIES-1:0][7:0]          head_coll,
   input  logic [DIES-1:0][11:0]         head_chunk,
-  input  logic [DIES-1:0][DATA_W-1:0]   head_data,
+  input  logic [DIES-1:0][63:0]         head_data,
   output logic [DIES-1:0]               pop_config,
 
   // descriptor table
@@ -241,7 +241,7 @@ module rcn_config
     request_write <= head_write[request_die];
     request_coll <= head_coll[request_die];
     request_address <= head_chunk[request_die];
-    request_data <= head_data[request_die][63:0];
+    request_data <= head_data[request_die];
     request_half <= head_chunk[request_die][0];
   end
 

@@ -18,7 +18,8 @@ module rcn_crossbar
   input  logic [DIES-1:0][2:0]          lookup_window_log2,
   input  logic [DIES-1:0][7:0]          lookup_coll,
   input  logic [DIES-1:0][11:0]         lookup_chunk,
-  input  logic [DIES-1:0][DATA_W-1:0]   lookup_data,
+
+  input  logic [DIES-1:0][DATA_W-1:0]   flit_data,
 
   input  logic [6:0]                    init_base,
   input  logic [2:0]                    init_window_log2,
@@ -73,7 +74,7 @@ module rcn_crossbar
         oct_next[slice] = oct_next[slice] | ({3{grant_die[slice][die]}} & lookup_oct[die]);
         coll_next[slice] = coll_next[slice] | ({8{grant_die[slice][die]}} & lookup_coll[die]);
         chunk_next[slice] = chunk_next[slice] | ({12{grant_die[slice][die]}} & lookup_chunk[die]);
-        data_next[slice] = data_next[slice] | ({DATA_W{grant_die[slice][die]}} & lookup_data[die]);
+        data_next[slice] = data_next[slice] | ({DATA_W{grant_die[slice][die]}} & flit_data[die]);
       end
     end
   end

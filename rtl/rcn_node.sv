@@ -78,6 +78,8 @@ module rcn_node
   logic [DIES-1:0][7:0]                head_coll;
   logic [DIES-1:0][11:0]               head_chunk;
   logic [DIES-1:0][DATA_W-1:0]         head_data;
+  logic [DIES-1:0][63:0]               head_config_data;
+  logic [DIES-1:0][DATA_W-1:0]         flit_data;
   logic [DIES-1:0]                     pop_flit;
   logic [DIES-1:0]                     pop_config;
   logic [DIES:0]                       type_error;
@@ -120,7 +122,6 @@ module rcn_node
   logic [DIES-1:0][2:0]                lookup_window_log2;
   logic [DIES-1:0][7:0]                lookup_coll;
   logic [DIES-1:0][11:0]               lookup_chunk;
-  logic [DIES-1:0][DATA_W-1:0]         lookup_data;
   logic [SLICES-1:0][DIES-1:0]         grant_die;
   logic [SLICES-1:0]                   grant_init;
   logic                                allocator_work_next;
@@ -342,6 +343,18 @@ module rcn_node
       .port_busy_next(port_busy_next[die]),
       .head_busy_next(head_busy_next[die])
     );
+
+    // Hold the payload of a popped flit beside its die. It loads on the
+    // allocator's clock, in step with the header's lookup register.
+    rcn_flit_stage u_flit_stage (
+      .stage_clk(allocator_clk),
+      .test_enable(scan_en),
+      .pop_flit(pop_flit[die]),
+      .head_data(head_data[die]),
+      .flit_data(flit_data[die])
+    );
+
+    assign head_config_data[die] = head_data[die][63:0];
   end
 
   // upstream ingress, RESULT only
@@ -379,7 +392,6 @@ module rcn_node
     .head_flit(head_flit),
     .head_coll(head_coll),
     .head_chunk(head_chunk),
-    .head_data(head_data),
     .head_busy_next(head_busy_next),
     .pop_flit(pop_flit),
     .oct_commit(oct_commit),
@@ -412,7 +424,6 @@ module rcn_node
     .lookup_window_log2(lookup_window_log2),
     .lookup_coll(lookup_coll),
     .lookup_chunk(lookup_chunk),
-    .lookup_data(lookup_data),
     .grant_die(grant_die),
     .grant_init(grant_init),
     .type_error(type_error),
@@ -437,7 +448,7 @@ module rcn_node
     .lookup_window_log2(lookup_window_log2),
     .lookup_coll(lookup_coll),
     .lookup_chunk(lookup_chunk),
-    .lookup_data(lookup_data),
+    .flit_data(flit_data),
     .init_base(open_base),
     .init_window_log2(open_window_log2),
     .init_mask(open_member),
@@ -682,7 +693,7 @@ module rcn_node
     .head_write(head_write),
     .head_coll(head_coll),
     .head_chunk(head_chunk),
-    .head_data(head_data),
+    .head_data(head_config_data),
     .pop_config(pop_config),
     .table_enable(table_enable),
     .table_half(table_half),
