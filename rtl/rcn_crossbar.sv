@@ -52,7 +52,13 @@ module rcn_crossbar
   logic [SLICES-1:0][11:0]       chunk_next;
   logic [SLICES-1:0][DATA_W-1:0] data_next;
 
-  // select the granted flit for each slice
+  // Keep the partial picks as nets, so that synthesis cannot regroup the
+  // terms of a slice's selection across a cut.
+  (* keep *) logic [SLICES-1:0][DATA_W-1:0] far_pick;
+  (* keep *) logic [DATA_W-1:0]             slice0_pick;
+  (* keep *) logic [DATA_W-1:0]             slice3_pick;
+
+  // select the granted header for each slice
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       grant_any[slice] = grant_init[slice] || grant_die[slice] != '0;
@@ -64,7 +70,6 @@ module rcn_crossbar
       oct_next[slice] = {3{grant_init[slice]}} & init_oct;
       coll_next[slice] = {8{grant_init[slice]}} & init_coll;
       chunk_next[slice] = '0;
-      data_next[slice] = '0;
       for (int die = 0; die < DIES; die++) begin
         slot_next[slice] = slot_next[slice] | ({7{grant_die[slice][die]}} & lookup_slot[die]);
         window_log2_next[slice] = window_log2_next[slice] | ({3{grant_die[slice][die]}} & lookup_window_log2[die]);
@@ -74,10 +79,28 @@ module rcn_crossbar
         oct_next[slice] = oct_next[slice] | ({3{grant_die[slice][die]}} & lookup_oct[die]);
         coll_next[slice] = coll_next[slice] | ({8{grant_die[slice][die]}} & lookup_coll[die]);
         chunk_next[slice] = chunk_next[slice] | ({12{grant_die[slice][die]}} & lookup_chunk[die]);
-        data_next[slice] = data_next[slice] | ({DATA_W{grant_die[slice][die]}} & flit_data[die]);
       end
     end
   end
+
+  // Select the data in steps by half (dies and slices 0 and 1 west, 2 and 3
+  // east), so that a die's flit stays beside its die. Between dies 0 and 1
+  // only die 0's flit and slice 0's pick of dies 1 to 3 cross, and the centre
+  // carries only the four picks from the far half. The east mirrors the west.
+  assign far_pick[0] = ({DATA_W{grant_die[0][2]}} & flit_data[2]) | ({DATA_W{grant_die[0][3]}} & flit_data[3]);
+  assign far_pick[1] = ({DATA_W{grant_die[1][2]}} & flit_data[2]) | ({DATA_W{grant_die[1][3]}} & flit_data[3]);
+  assign far_pick[2] = ({DATA_W{grant_die[2][0]}} & flit_data[0]) | ({DATA_W{grant_die[2][1]}} & flit_data[1]);
+  assign far_pick[3] = ({DATA_W{grant_die[3][0]}} & flit_data[0]) | ({DATA_W{grant_die[3][1]}} & flit_data[1]);
+
+  // pick of an outer slice from the three other dies
+  assign slice0_pick = ({DATA_W{grant_die[0][1]}} & flit_data[1]) | far_pick[0];
+  assign slice3_pick = ({DATA_W{grant_die[3][2]}} & flit_data[2]) | far_pick[3];
+
+  // join the near dies
+  assign data_next[0] = ({DATA_W{grant_die[0][0]}} & flit_data[0]) | slice0_pick;
+  assign data_next[1] = ({DATA_W{grant_die[1][0]}} & flit_data[0]) | ({DATA_W{grant_die[1][1]}} & flit_data[1]) | far_pick[1];
+  assign data_next[2] = ({DATA_W{grant_die[2][2]}} & flit_data[2]) | ({DATA_W{grant_die[2][3]}} & flit_data[3]) | far_pick[2];
+  assign data_next[3] = ({DATA_W{grant_die[3][3]}} & flit_data[3]) | slice3_pick;
 
   // stage 3 output registers, which drive the slice pins
   always_ff @(posedge clk) begin
