@@ -1,9 +1,30 @@
 # Scan chain order by clock leaf
 
-# Follow a chain from its scan_in port
+# Find where a chain's top flops begin
+# A chain that enters a slice at scan_in goes on from the slice's scan_out pin of the same bit.
+proc chain_head {chain} {
+  set port_net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+  set frontier [list $port_net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^scan_in(\[\d+\])$} [[$iterm getMTerm] getName] -> bit]} {
+        return [[$inst findITerm "scan_out$bit"] getNet]
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $port_net
+}
+
+# Follow a chain from its head
 # Buffers that repair put on the chain are passed over.
-proc chain_flops {chain} {
-  set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+proc chain_flops {net} {
   set flops {}
   while {1} {
     set frontier [list $net]
@@ -75,9 +96,11 @@ proc remove_idle_buffers {} {
 # Order each chain by clock leaf
 # Each chain keeps its flops and visits them leaf by leaf, in the order in which it first reached each
 # leaf, and within a leaf in its old order. Only the steps between leaves then cross the tree's skew.
+# The chains below first_chain start in a slice, and only their top part after the slice is ordered.
 proc order_chains_by_leaf {first_chain chain_count} {
-  for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
-    set flops [chain_flops $chain]
+  for {set chain 0} {$chain < $first_chain + $chain_count} {incr chain} {
+    set head [chain_head $chain]
+    set flops [chain_flops $head]
     set tail [chain_tail $chain]
     set leaves {}
     foreach flop $flops {
@@ -95,7 +118,7 @@ proc order_chains_by_leaf {first_chain chain_count} {
     }
 
     # Link the flops in the new order
-    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    set net $head
     foreach flop $order {
       set si [$flop findITerm SI]
       $si disconnect
