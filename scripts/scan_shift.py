@@ -57,7 +57,8 @@ def next_stops(net, loads, out_ports):
 def trace_chains(module, chain_count, block_chains=None, block_ports=None):
     """Walk every chain from scan_in to scan_out.
 
-    Returns, for each chain, its flops, its inversions, the blocks it passes and a fault or None.
+    Returns, for each chain, its flops, the flops of this level alone, its inversions, the blocks it
+    passes and a fault or None.
     """
     loads = loads_of(module, block_ports or {})
     out_ports = {f"scan_out[{chain}]": chain for chain in range(chain_count)}
@@ -65,6 +66,7 @@ def trace_chains(module, chain_count, block_chains=None, block_ports=None):
     for chain in range(chain_count):
         net = f"scan_in[{chain}]"
         flops = 0
+        own_flops = 0
         inversions = 0
         blocks = []
         fault = None
@@ -86,9 +88,10 @@ def trace_chains(module, chain_count, block_chains=None, block_ports=None):
             seen.add(instance.name)
             if kind == "flop":
                 flops += 1
+                own_flops += 1
                 net = instance.pins["QN"][0]
             else:
-                block_flops, block_inversions, _, block_fault = block_chains[bit]
+                block_flops, _, block_inversions, _, block_fault = block_chains[bit]
                 if block_fault:
                     fault = f"{instance.name} chain {bit}: {block_fault}"
                     break
@@ -97,7 +100,7 @@ def trace_chains(module, chain_count, block_chains=None, block_ports=None):
                 blocks.append((instance.name, bit))
                 nets = instance.pins["scan_out"]
                 net = nets[len(nets) - 1 - bit]
-        result[chain] = (flops, inversions % 2, blocks, fault)
+        result[chain] = (flops, own_flops, inversions % 2, blocks, fault)
     return result
 
 
@@ -229,6 +232,7 @@ def main():
     faults = []
 
     # Read the chain lengths that the stitch reported
+    # The top's logs give the top flops of each chain, after the slice where the chain passes one.
     def stitched(logs):
         found = log_figures(logs, r"^scan chain (\d+): (\d+) flops")
         return {int(chain): int(count) for chain, count in found.items()}
@@ -244,28 +248,25 @@ def main():
         chains = slice_chains
         expected = {chain: slice_logged.get(chain) for chain in range(4)}
     else:
+        # Chain 4*s + i passes chain i of u_slice<s> before its top flops, and chains 16 to 19 hold top flops alone
         print(f"scan shift: reading {arguments.netlist}")
         module = read_netlist(arguments.netlist)[arguments.level]
         chains = trace_chains(module, 20, slice_chains, slice_module.ports)
         top_logged = stitched(arguments.stitch_logs)
         expected = {}
         for chain in range(20):
-            flops, _, blocks, fault = chains[chain]
-            if chain < 16:
-                expected[chain] = slice_logged.get(chain % 4)
-                wanted = [(f"u_slice{chain // 4}", chain % 4)]
-                if not fault and blocks != wanted:
-                    faults.append(f"chain {chain} passes {blocks}, expected {wanted}")
-            else:
-                expected[chain] = top_logged.get(chain)
-                if blocks:
-                    faults.append(f"chain {chain} passes {blocks}, expected top flops alone")
+            _, _, _, blocks, fault = chains[chain]
+            wanted = [(f"u_slice{chain // 4}", chain % 4)] if chain < 16 else []
+            if not fault and blocks != wanted:
+                faults.append(f"chain {chain} passes {blocks or 'no slice'}, expected {wanted or 'top flops alone'}")
+            parts = [top_logged.get(chain)] + [slice_logged.get(bit) for _, bit in wanted]
+            expected[chain] = None if None in parts else sum(parts)
 
     # Compare the netlist with the stitch
     lengths = []
     inverted = []
     for chain in range(len(chains)):
-        flops, inversions, _, fault = chains[chain]
+        flops, own_flops, inversions, blocks, fault = chains[chain]
         length = expected[chain]
         if length is None:
             faults.append(f"chain {chain} has no length in the stitch logs")
@@ -274,11 +275,18 @@ def main():
             faults.append(f"chain {chain}: {fault}")
             inversions = length % 2
         elif flops != length:
-            faults.append(f"chain {chain} holds {flops} flops in the netlist, {length} in the stitch log")
-        print(f"scan shift: chain {chain}: {length} flops, {'inverted' if inversions else 'true'} at scan_out"
+            faults.append(f"chain {chain} holds {flops} flops in the netlist, {length} in the stitch logs")
+        parts = ""
+        if blocks:
+            parts = " (" + ", ".join(f"{slice_chains[bit][0]} in {name} chain {bit}" for name, bit in blocks) \
+                + f", then {own_flops} top flops)"
+        print(f"scan shift: chain {chain}: {length} flops{parts}, {'inverted' if inversions else 'true'} at scan_out"
               + (f" (netlist: {fault})" if fault else ""))
         lengths.append(length)
         inverted.append(inversions)
+    longest = max(range(len(lengths)), key=lambda chain: lengths[chain])
+    print(f"scan shift: longest chain {longest} with {lengths[longest]} flops, "
+          f"mean {sum(lengths) / len(lengths):.0f}, shortest {min(lengths)}")
 
     # Write the testbench
     draw = random.Random(len(lengths))
@@ -305,7 +313,7 @@ def main():
     if not passed:
         faults.append(f"simulation did not pass (exit {status})")
 
-    figure = f"{len(lengths)} chains, {sum(lengths)} flops, longest {max(lengths)}"
+    figure = f"{len(lengths)} chains, {sum(lengths)} flops, longest {lengths[longest]}"
     if faults:
         for fault in faults:
             print(f"scan shift: {fault}")
