@@ -347,10 +347,22 @@ Scan
 
 All flops become SDFH scan flops after floorplan, and the chains are
 stitched by location after global placement. SDFH has only a QN output, so
-the chains invert. Each slice has four chains, declared as ports in its RTL,
-and the top has four more. On the top's ``scan_in`` and ``scan_out``,
-chain ``i`` of slice ``s`` is bit ``4*s + i`` and the top's chains are bits
-16 to 19.
+a chain of an odd number of flops inverts. Each slice has four chains,
+declared as ports in its RTL. On the top's ``scan_in`` and ``scan_out``,
+chain ``i`` of slice ``s`` is bit ``4*s + i``, and bits 16 to 19 are chains
+of top flops alone.
+
+The longest chain sets the shift time, so the top's flops are shared among
+all 20 chains. A slice chain leaves its slice at the slice's ``scan_out``
+pin and passes a share of top flops before it reaches the node's
+``scan_out`` port. The layout stitched at ``fe89083`` has about 1,100 flops
+in each slice chain (4,402 in a slice) and 15,984 at the top. The balanced
+length is (15,984 + 16 x 1,100) / 20 = 1,679.2, rounded up to 1,680 flops,
+so each slice chain takes 580 top flops and each of chains 16 to 19 takes
+1,676. A full load at 100 MHz then takes 16.8 us instead of 40.0 us. Each
+chain's share is a band of the strip cut by x, next to its slice's
+``scan_out`` pin or its own port, and is reordered by clock leaf after the
+clock tree. No chain ends on a flop that a port feeds straight.
 
 Clock distribution
 ------------------

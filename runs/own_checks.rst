@@ -125,19 +125,65 @@ Scan shift
 ----------
 
 The script follows each chain from ``scan_in`` to ``scan_out`` in the
-netlist through buffers and inverters, counting flops and inversions, and
-compares the length with the stitch log (``scan chain 0: 1101 flops``). It
-then simulates the netlist with ``scan_en`` at 1, shifts a 64-bit pattern
-into every chain, and finds the cycle at which each pattern comes out and its
-polarity. SDFH has only QN, so a chain of an odd number of flops inverts. At
-the top, chain ``4*s + i`` must pass through chain ``i`` of ``u_slice<s>``
-alone, and chains 16 to 19 through top flops alone.
+netlist through buffers, inverters and slice instances, counting flops and
+inversions. At the top, chain ``4*s + i`` must pass chain ``i`` of
+``u_slice<s>`` and then top flops, and chains 16 to 19 must hold top flops
+alone. Each chain's length must equal the sum of its figures in the stitch
+logs. The slice's log gives its chains (``scan chain 0: 1101 flops``), and
+the top's logs give the top flops of each chain (``scan chain 0: 580 flops
+after u_slice0 scan_out[0]``). The script then simulates the netlist with
+``scan_en`` at 1, shifts a 64-bit pattern into every chain, and finds the
+cycle at which each pattern comes out and its polarity. SDFH has only QN, so
+a chain of an odd number of flops inverts. It prints each chain's length and
+parts and the longest chain, and fails on a broken chain, on a length that
+differs from the logs and on a pattern that comes out late, early, with the
+wrong polarity or not at all.
 
-All four slice chains came out after exactly their length, inverted. The
-script was also tried on the top's clock tree netlist ``7_cts.v`` with its
-taps taken out. All 20 chains shifted, chains 16 to 19 with 3,996 flops each
-and true polarity. That netlist is not the final one, so the top stays
-unchecked.
+All four slice chains came out after exactly their length, inverted.
+
+The top's chains were tried on a clock tree netlist, which is not a
+sign-off input, so the top stays unchecked. The previous layout's
+``4_scan.odb`` was taken through global placement, detailed placement and
+the clock tree twice, with the flow of ``ee9eb8a`` and with the stitch of
+``fe89083``. Each ``7_cts.v`` was shifted with its taps taken out, with
+the slice's final netlist of that layout and with the script of its own
+commit. All 20 chains came out after exactly their length in both runs.
+With ``fe89083`` each slice chain holds its 1,101 or 1,099 slice flops and
+then 580 top flops, and chains 16 to 19 hold 1,676 each. The script of
+``280d04a`` needs a top figure for every chain in the top's logs, so it
+fails on a layout stitched before ``fe89083``.
+
+.. list-table:: The node's chains before and after the top's flops were shared
+   :header-rows: 1
+
+   * - figure
+     - ``ee9eb8a``
+     - ``fe89083``
+   * - longest chain (shift cycles of a full load)
+     - 3,996 (chains 16 to 19)
+     - 1,681 (chains 0 to 2 of each slice)
+   * - shortest chain
+     - 1,099
+     - 1,676
+   * - steps between clock leaves in the top's parts
+     - 950
+     - 1,403
+   * - scan wire, Manhattan distance between cell centres along the chains
+     - 72.2 mm
+     - 65.4 mm
+   * - hold cells after the tree, share of the top's cell area
+     - 2.22% (2,518 in the last repair)
+     - 2.59% (2,830 in the last repair)
+
+The leaf steps grow because a band of 580 flops covers parts of several
+leaves, and each leaf is now split among more chains. The hold cells grow
+with them. The two runs also built different trees (1,184 and 688 clock
+buffers) from the same placement, so neither the hold nor the setup figures
+measure the stitch alone.
+
+The floorplan check ``flow/check_floorplan.tcl`` still traces chains 16 to
+19 alone and misses on the shared stitch (``MISS 4 chains hold 6704 of
+15984 scan flops``). It passes that line on the stitch of ``ee9eb8a``.
 
 Reset check
 -----------
@@ -180,6 +226,11 @@ Each check was run once on an input made wrong on purpose in
      - chain 1 of the slice skips one flop
      - FAIL, the trace finds two scan stops after 9 flops, and the pattern
        comes out after 1,100 cycles, true, against 1,101, inverted
+   * - scan shift
+     - the top's ``7_cts.v`` of ``fe89083`` with the SI pin of the 300th top
+       flop of chain 5 left open, in ``build/scanwork/bad``
+     - FAIL, the trace finds no scan stop after 1,400 flops of chain 5, and
+       its pattern never comes out
    * - reset check
      - ``rcn_ingress.sv`` without the reset of its owed credit count
      - FAIL in all four runs: from X every port credit is unknown from
