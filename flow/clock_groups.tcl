@@ -117,9 +117,10 @@ proc sink_timing {pin} {
 }
 
 # Report each group
-set row "  %-24s %6s %9s %9s %7s %8s %7s"
+set row "  %-24s %6s %8s %8s %8s %8s %7s %8s %7s"
 puts "\nclock sinks at $corner, mode $mode (ps)"
-puts [format $row group pins "min" "max" skew mean slew]
+puts "  insertion min and max with derates, then the spread, skew and mean of the midway arrivals"
+puts [format $row group pins min max from to skew mean slew]
 set all_early {}
 set all_late {}
 set all_middle {}
@@ -127,7 +128,7 @@ set worst_slew -1
 set worst_pin ""
 dict for {group pins} $groups {
   if {![llength $pins]} {
-    puts [format $row $group 0 - - - - -]
+    puts [format $row $group 0 - - - - - - -]
     continue
   }
   set early {}
@@ -147,10 +148,12 @@ dict for {group pins} $groups {
   }
   set first [tcl::mathfunc::min {*}$early]
   set last [tcl::mathfunc::max {*}$late]
-  set skew [expr {[tcl::mathfunc::max {*}$middle] - [tcl::mathfunc::min {*}$middle]}]
+  set from [tcl::mathfunc::min {*}$middle]
+  set to [tcl::mathfunc::max {*}$middle]
+  set skew [expr {$to - $from}]
   set mean [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]
-  puts [format $row $group [llength $pins] [format %.1f $first] [format %.1f $last] [format %.1f $skew] \
-    [format %.1f $mean] [format %.1f [tcl::mathfunc::max {*}$slews]]]
+  puts [format $row $group [llength $pins] {*}[lmap value [list $first $last $from $to $skew $mean \
+    [tcl::mathfunc::max {*}$slews]] {format %.1f $value}]]
   if {$last > $max_insertion} {
     lappend misses [format "%s insertion %.1f ps" $group $last]
   }
@@ -168,10 +171,12 @@ if {![llength $all_middle]} {
 }
 set first [tcl::mathfunc::min {*}$all_early]
 set last [tcl::mathfunc::max {*}$all_late]
-set skew [expr {[tcl::mathfunc::max {*}$all_middle] - [tcl::mathfunc::min {*}$all_middle]}]
+set from [tcl::mathfunc::min {*}$all_middle]
+set to [tcl::mathfunc::max {*}$all_middle]
+set skew [expr {$to - $from}]
 set mean [expr {[tcl::mathop::+ {*}$all_middle] / [llength $all_middle]}]
-puts [format $row "all sinks" [llength $all_middle] [format %.1f $first] [format %.1f $last] [format %.1f $skew] \
-  [format %.1f $mean] [format %.1f $worst_slew]]
+puts [format $row "all sinks" [llength $all_middle] {*}[lmap value [list $first $last $from $to $skew $mean \
+  $worst_slew] {format %.1f $value}]]
 puts [format "worst sink slew: %.1f ps at %s" $worst_slew $worst_pin]
 if {$last > $max_insertion} {
   lappend misses [format "all sinks insertion %.1f ps" $last]
