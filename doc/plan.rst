@@ -367,49 +367,219 @@ clock tree. No chain ends on a flop that a port feeds straight.
 Clock distribution
 ------------------
 
-``clk`` enters at the centre of the north edge. A trunk runs south through
-the channel between ``u_slice1`` and ``u_slice2`` to the middle of the strip,
-where a balanced tree feeds the four slice root gates and the top's group
-gates. Each slice builds a tree from its clock pin. Each sink lies behind one
-root or group gate, so the gates cost insertion but not skew. The stage gates
-inside a slice lie in the slice's tree, which balances them.
+``clk`` enters on M7 at the centre of the north edge. The channels have no
+rows, so a plain trunk wire of 193 um runs south through the channel between
+``u_slice1`` and ``u_slice2`` to the root buffer (``clk_root_buffer``,
+BUFx16f) in the middle of the strip. The trunk is kept out of the tree
+builder's reach, which would otherwise buffer a long wire from a port. From
+the root buffer the tree builder builds one tree for the whole top, of
+BUFx4 to BUFx16f cells in LVT. Each slice builds its own tree from its clock
+pin. Every sink lies behind at most one root gate, so the root gates cost
+insertion but not skew.
+
+Each slice has a root gate (``u_gate_slice<s>``, ICGx2) in the top row of
+the strip directly below the slice's clock pin, with its enable register in
+the row below. Two slice branch buffers (``clk_slices01_buffer`` and
+``clk_slices23_buffer``, BUFx12f) stand in the strip's second row, each
+midway between the clock pins of two slices, so the four gates see the same
+wire. The tree builder balances the top's registers against these fixed
+buffers and the insertion that the slice views state.
+
+A delay buffer (``clk_slice<s>_delay``, BUFx2 in RVT, about 33 ps at SS) is
+placed ahead of each slice gate after the tree is balanced. The slice views
+state an insertion about 30 ps longer at SS than the routed slice has, so
+the tree clocks the slices that much ahead of the top's registers, and the
+crossbar's paths into the slices would lose it. The delay buffers take most
+of it back.
+
+The top's five group gates (``u_gate_ingress``, ``u_gate_allocator``,
+``u_gate_merge``, ``u_gate_multicast``, ``u_gate_config``) and the five
+ingress port gates stand behind 5 to 9 buffers from the port. The tree
+builder copies a gate where its registers lie apart, which gives 25 root
+gates at the top. The stage gates of the queues, lookups and buses lie below
+them, 156 gates at the top in all. Where the tree builder sizes a top gate to
+ICGx8DC, whose enable setup is about 110 ps at SS, the gate is swapped for an
+ICGx5 in SLVT with about 40 ps, because the port gates' enables come from
+the pins late in the cycle. Inside a slice, the 128 slot
+gates of the bitmap and the stage gates of the input, accumulate and output
+stages lie in the slice's tree, which balances them.
+
+The buffer levels of the built tree are given below, counted from the
+``clk`` port and from a slice's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - buffers
+     - gates
+   * - port to the top's flops
+     - 9 to 12
+     - 0 to 2
+   * - port to the top's register files and RAMs
+     - 11 or 12
+     - none
+   * - port to a slice clock pin
+     - 6 (root, two tree buffers, branch, delay, and one after the gate)
+     - 1
+   * - slice clock pin to the slice's flops
+     - 4 to 6
+     - 0 or 1
+   * - slice clock pin to the slice's register files
+     - 5
+     - none
+
+The register files and RAMs stay on the clock net. The tree builder gives
+each of their clock pins a leaf buffer of its own off the flops' tree,
+balanced with the flops, and the clock tree stage fails if a group of memory
+clock pins lies outside its level's flop spread by more than 30 ps. As built,
+every memory group lies inside the flops' spread of its level. An early
+memory clock would have to lead by about 65 ps at SS to cover the memories'
+hold, and that would leave only 35 ps of skew for five trees over two
+levels. Hold at the memory inputs is fixed with the kit's delay cells
+instead. At FF a memory input needs 50 ps of hold and 8 ps of uncertainty
+and gets about 26 ps from the driving flop, so each is about 40 ps short. A
+slice has 640 clocked memory inputs (64 data, 14 address and 2 enable bits
+for each of eight register files) and the top 548, about 3,100 in all. Two to
+three delay cells of about 0.08 um2 each come to about 0.2 um2 an input,
+about 650 um2 in all, against hold-buffer limits of about 360 um2 in a slice
+and 570 um2 at the top at the cell areas of the floorplan estimate.
+
+The top's sinks are balanced to the mean arrival at the slices' sinks. This
+matters most for the crossbar output registers, which launch into the slice
+input registers, and for the merge's queue registers, which capture the
+slice outputs, because those paths cross trees of unequal depth.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
 
 The insertion and skew targets hold across both levels, macros included.
-This plan splits them as follows.
+The plan split them between the levels as below. As built, the top takes
+more insertion and the slices less, and the sum meets the target. The
+figures are latest insertion and the spread of midway arrivals at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - segment
-     - insertion
-     - skew
-   * - port to the slice pins and the top's group gate outputs
+     - planned insertion
+     - built insertion
+     - planned skew
+     - built skew
+   * - port to the slice clock pins
      - 250 ps
+     - 329.4 to 331.3 ps
      - 30 ps
-   * - slice pin to the slice's flops and macro clock pins
+     - 1.9 ps
+   * - slice clock pin to the slice's sinks
      - 300 ps
+     - about 193 ps
      - 50 ps
-   * - margin
-     - 50 ps
-     - 20 ps
+     - 24.4 ps
+   * - port to every sink
+     - 600 ps
+     - 528.9 ps
+     - 100 ps
+     - 54.1 ps
 
-The top's sinks are balanced to the mean arrival at the slices' sinks.
-This matters most for the crossbar output registers, which launch into the
-slice input registers, and for the merge's queue registers, which capture
-the slice outputs, because those paths cross trees of unequal depth.
+``make clock-report`` measures every sink group flat across both levels at
+SS and FF in both modes, and fails past 600 ps of insertion or 100 ps of
+skew. On the build of ``15761f4`` it gave the figures below
+(``runs/clock_groups.rst``). Insertion runs from the earliest early arrival
+to the latest late arrival, derates included. Skew is the spread of each
+sink's arrival midway between early and late. Shift mode gives the same
+figures.
 
-The macro clock pins are hung on the register tree and stay within the
-flops' spread. An early macro clock would have to lead by about 65 ps at SS
-to cover the macros' hold, and that would leave only 35 ps of skew for five
-trees over two levels. Hold at the macro inputs is fixed with the kit's delay
-cells instead. At FF a macro input needs 50 ps of hold and 8 ps of
-uncertainty and gets about 26 ps from the driving flop, so each is about
-40 ps short. A slice has 640 clocked macro inputs (64 data, 14 address and 2
-enable bits for each of eight macros) and the top 548, about 3,100 in all.
-Two to three delay cells of about 0.08 um2 each come to about 0.2 um2 an
-input, about 650 um2 in all. That is about 130 um2 in a slice and 110 um2 at
-the top, against hold-buffer limits of about 360 and 570 um2 at the cell
-areas of the floorplan estimate.
+.. list-table::
+   :header-rows: 1
+
+   * - sink group
+     - pins
+     - insertion at SS
+     - skew at SS
+     - insertion at FF
+     - skew at FF
+   * - top flops
+     - 15,984
+     - 411.3 to 528.9 ps
+     - 54.1 ps
+     - 248.7 to 317.6 ps
+     - 31.2 ps
+   * - top egress buffer (``u_merge``)
+     - 10
+     - 427.4 to 498.5 ps
+     - 10.1 ps
+     - 260.9 to 303.6 ps
+     - 6.5 ps
+   * - top descriptor table (``u_desc_table``)
+     - 2
+     - 429.0 to 499.7 ps
+     - 11.1 ps
+     - 261.7 to 297.8 ps
+     - 0.8 ps
+   * - ``u_slice0`` flops
+     - 4,402
+     - 428.1 to 523.5 ps
+     - 24.4 ps
+     - 258.2 to 317.3 ps
+     - 18.6 ps
+   * - ``u_slice0`` register files
+     - 16
+     - 434.7 to 514.5 ps
+     - 10.9 ps
+     - 266.0 to 314.0 ps
+     - 7.9 ps
+   * - ``u_slice1`` flops
+     - 4,402
+     - 429.0 to 524.4 ps
+     - 24.4 ps
+     - 258.8 to 317.9 ps
+     - 18.6 ps
+   * - ``u_slice1`` register files
+     - 16
+     - 435.5 to 515.4 ps
+     - 10.9 ps
+     - 266.6 to 314.6 ps
+     - 7.9 ps
+   * - ``u_slice2`` flops
+     - 4,402
+     - 427.6 to 522.8 ps
+     - 24.4 ps
+     - 253.2 to 311.5 ps
+     - 18.6 ps
+   * - ``u_slice2`` register files
+     - 16
+     - 434.1 to 513.9 ps
+     - 10.9 ps
+     - 260.9 to 308.3 ps
+     - 7.9 ps
+   * - ``u_slice3`` flops
+     - 4,402
+     - 427.1 to 522.3 ps
+     - 24.4 ps
+     - 252.8 to 311.1 ps
+     - 18.6 ps
+   * - ``u_slice3`` register files
+     - 16
+     - 433.7 to 513.4 ps
+     - 10.9 ps
+     - 260.6 to 307.8 ps
+     - 7.9 ps
+   * - all sinks
+     - 33,668
+     - 411.3 to 528.9 ps
+     - 54.1 ps
+     - 248.7 to 317.9 ps
+     - 31.2 ps
+
+The midway arrivals of the memory groups at SS lie within those of their
+level's flops: 457.0 to 467.2 ps for the egress buffer and 459.0 to 470.1 ps
+for the descriptor table against 442.5 to 496.6 ps for the top's flops, and
+467.3 to 480.2 ps for the slices' register files against 462.3 to 488.7 ps
+for the slices' flops. The worst sink slew is 44.6 ps at SS, at a die egress
+data register. The worst slew in the tree is at the root buffer's input,
+157.8 ps at SS, because the trunk is one long wire. The memory groups rest on
+the memories' typical-only views and are estimates.
 
 Floorplan
 ---------
