@@ -2,62 +2,123 @@ RCN reduction node integration notes
 ====================================
 
 The switch chiplet carries four reduction nodes (``rcn_node``), one for each
-group of four compute dies. Each node connects to the die-link adapters of
-its four dies and to its parent node over an upstream port pair, all with
-the same credit-based flits. The ports, registers and protocols are in
-``interface.rst``, and the structure, floorplan and budgets behind them in
-``plan.rst``. This page states what the chip must provide around a node and
-what you receive from the block.
+group of four compute dies. A node connects to the die-link adapters of its
+four dies on its south edge and to its parent node over an upstream port
+pair on its north edge, all with the same credit-based flits. Inside, four
+copies of the hardened slice ``rcn_slice`` stand in a row above a strip of
+top logic. This guide tells you how to place, clock, reset, power, test and
+program a node. The flits, ports and registers are specified in
+``interface.rst``, and the structure and budgets behind them in ``plan.rst``.
 
-Placement
----------
+The node is **not signed off yet**. The figures below come from the build
+at ``15761f4`` unless a row names another run, and the open items are listed
+in ``signoff/pending``.
 
-The node is a 2:1 rectangle of about 356 x 178 um (a first estimate, see
-``plan.rst``). Its four die ports lie on the south edge in port order, die 0
-at the west, across the middle 160 um or so. The upstream pair lies on the
-north edge at the centre, with ``clk`` at its centre. Place each node so
-that its south edge faces its dies' adapters and its north edge faces the
-route to the parent.
+Outline and pins
+----------------
 
-The node uses M1 to M7 for signals and M8 and M9 for its power mesh, so no
-chip-level signal should cross it.
+The node is a rectangle with its origin at the south-west corner. The four
+slices stand in a row in orientation N, ``u_slice0`` at the west, and the top
+logic fills the strip below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size or place (um)
+   * - die
+     - 390.528 x 234.090
+   * - slice ``u_slice<s>``
+     - 89.424 x 150.390, west edges at 1.296, 100.800, 200.304 and 299.808,
+       south edge at 81.540
+   * - channel between two slices
+     - 10.080
+   * - strip of top logic
+     - the full width, from the south edge up to the slices
+
+Signals use M1 to M7 inside the node, and M8 and M9 carry its power mesh
+over the whole die, so no chip-level wire may cross the node on M1 to M9.
+Every signal pin is on the south or north edge. The die ports alternate
+between M5 and M7, the upstream ports and ``clk`` are on M7, and the scan
+ports and ``rst_n`` are on M5.
+
+The table below is generated from the final DEF by ``scripts/pin_map.py``.
+It lists each port's edge, layers and span along the edge (x on the north
+and south edges), and shows the build at ``15761f4``, in which the four die
+ports stand together across the middle of the south edge. The die ports are
+being moved so that the pins of die ``d`` stand under ``u_slice<d>``, still
+in port order from the west, so this table changes with the final build.
+Write it again from the final DEF with::
+
+  python3 scripts/pin_map.py build/rcn_node/eco/final.def doc/pin_map.rst --run <commit>
+
+.. include:: pin_map.rst
 
 Clock
 -----
 
-``clk`` is the only clock. It enters at the centre of the north edge, and
-the node's own tree reaches every register and macro clock pin within the
-insertion and skew targets of ``plan.rst`` (Targets). The node has no
-asynchronous input and does no clock crossing. The die-link adapters do all
-crossings, so the clock at their node-side registers must be the node's
-``clk``.
+``clk`` is the only clock. It enters at the centre of the north edge and
+the node's own tree reaches every register and memory clock pin (see
+``plan.rst``, Clock distribution). The node has no asynchronous input and
+does no clock crossing. The die-link adapters do all crossings, so their
+node-side registers must run on the node's ``clk``.
 
-The port budgets count from the node's mean register clock arrival, not from
-the ``clk`` pin. The chip must clock the port registers of every die-link
+Every port budget counts from the node's mean register clock arrival, not
+from the ``clk`` pin. You must clock the port registers of every die-link
 adapter and of the parent node within 25 ps of that mean arrival, at every
-corner. The outside of a port budget is then yours for clock-to-Q, wire and
-setup: 400 ps at a die port and 550 ps at the upstream pair. The node's mean
-arrival at each corner comes from its flat timing run (to be measured) and
-is to be delivered with the hand-off views.
+corner. The outside of a budget is then yours for clock-to-output, wire and
+setup: 400 ps at a die port and 550 ps at the upstream pair. The node's
+constraints widen each budget by the 25 ps window (425 ps and 575 ps) and
+set minimum delays of -25 ps, so that setup and hold are signed off over the
+whole window.
+
+The node's mean arrivals, from ``make clock-report`` on the build at
+``15761f4`` (``runs/clock_groups.rst``), are these. The node's own sign-off
+counts from the mean over the top's registers, and flat timing from the mean
+over all registers. TT was not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean over all registers
+     - mean over the top's registers
+     - latest insertion
+   * - SS (0.63 V, 100 C)
+     - 470.3 ps
+     - 465.9 ps
+     - 528.9 ps
+   * - FF
+     - 281.9 ps
+     - 279.6 ps
+     - 317.9 ps
 
 Reset
 -----
 
 ``rst_n`` is synchronous and active low, and the node has no reset
-synchronizer. Deliver it synchronous to ``clk`` at the node's pin, held low
-for at least 8 cycles (``interface.rst``, Reset).
+synchronizer. Deliver it synchronous to ``clk`` at the node's pin, and hold
+it low for at least 8 cycles, which clears the node's reset pipeline and
+leaves every register at least three edges in reset.
+
+Data registers, the memories and the descriptor table are not reset, so
+software must write the descriptors again after every reset (see
+Software).
 
 The reset must reach both ends of every link. The core side of each
 die-link adapter and the parent's port reset with the node, and a node must
 not be reset alone. The two ends of a link may leave reset up to 8 cycles
-apart, in either order. Each peer must keep two rules of its own:
+apart, in either order. The node keeps its credits and ingress closed until
+16 cycles after its release (edge R + 16), then returns its six initial
+credits on each ingress in the six cycles that follow, and counts the
+peer's credits from edge R + 4. Each peer must keep the same two rules:
 
 - it returns its initial credits no earlier than 16 cycles after its own
   release, and
 - it counts the node's credit pulses from 4 cycles after its own release.
 
-Data registers, the macros and the descriptor table are not reset, so
-software must write the descriptors again after every reset.
+With 8 cycles of release skew, either order leaves 4 cycles of margin before
+a credit could be missed (``plan.rst``, Reset).
 
 Links
 -----
@@ -66,66 +127,153 @@ Every ingress queue of the node holds six flits, and the node returns six
 initial credits on each of ``d<d>_in_credit`` and ``up_in_credit``. A peer
 that answers a credit pulse in cycle ``t`` with a flit on the node's pins by
 cycle ``t + 3`` gets the full rate of one flit a cycle. A slower peer loses
-throughput and nothing else.
-
-On its egress ports the node sends only with the peer's credits. The parent
-is another node, whose die ingress queue holds six flits. An adapter sizes
-its own ingress queue from the node's egress turnaround, which
-``interface.rst`` does not state yet.
-
-The throughput goal of ``plan.rst`` assumes that all four dies and the
-parent keep the turnaround above.
-
-Software
---------
-
-Software on the member dies must keep the four rules of ``interface.rst``
-(Opening and closing a collective). Two of them need more than one die to
-agree. The answer to an OPEN goes only to the die that sent it, and that die
-must pass it on before any other member sends DATA. A collective's slot
-count at a node must be at most its slot count at the parent. No hardware
-checks this second rule across nodes, and a break of it hangs the reduction
-at the parent.
-
-The error counters of ``interface.rst`` (Registers) show breaks of the other
-rules and any flit that the node dropped.
+throughput and nothing else. On its egress ports the node sends only with
+the peer's credits, and a credit pulse sampled at one edge can carry a flit
+onto the egress pins in the next cycle. Size each adapter's ingress queue
+for that turnaround of one cycle. The parent is another node, whose ingress
+queues hold six flits.
 
 Power
 -----
 
-The node's grid is an M8 and M9 mesh over the whole block. It assumes power
-bumps at a 35 um pitch for each rail, fed along the M9 straps under each
-bump, about 50 bumps for each rail over one node. Sign-off takes its IR drop
-with these feed points. If the chip gives a coarser pitch or feeds the mesh
-elsewhere, the IR check must be run again, because the top's share of the
-drop rests on this pitch.
+The node's grid ends in an M8 and M9 mesh over the whole die, with straps of
+1.6 um on a 5.6 um pitch for each rail pair. The IR drop was signed off with
+power bumps at a 35 um pitch for each rail and VSS offset from VDD by half a
+pitch both ways, each with a 15 um pad that feeds every M9 strap of its rail
+under it at three points 5 um apart along the strap.
 
-The static drop inside the node is at most 3% for each rail, 2% at the top
-and 1% in a slice. The drop from the package to the bumps is outside this
-budget. For IR each of the 39 macros is taken at 3 mW. The standard-cell
-power comes from the sustained workload at sign-off (to be measured).
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first bump (x, y)
+     - bumps over the node
+     - feed points
+   * - VDD
+     - 8.75, 8.75 um
+     - 77 (11 x 7)
+     - 588
+   * - VSS
+     - 26.25, 26.25 um
+     - 66 (11 x 6)
+     - 432
+
+The feed points are written by the power grid stage and copied into the
+node's sign-off configuration by ``flow/rcn_node/power_sources.py``. If the
+chip gives a coarser pitch or feeds the mesh elsewhere, you must run the IR
+check again, because the top's share of the drop rests on this pitch.
+
+The static drop inside the node is at most 3% of the supply for each rail,
+2% at the top and 1% in a slice, because the drops of the two levels add.
+The drop from the package to the bumps is outside this budget. On the build
+at ``15761f4`` a slice drops 0.435% and the top 2.40% on VDD and 2.33% on
+VSS, which misses its 2% at the egress buffer's register files. Sign-off's
+power check reads 424.2 mW for the node, and the IR check takes each of the
+39 memories at 3 mW (``runs/rcn_node_signoff.rst``).
 
 Scan
 ----
 
-The node has 20 scan chains of SDFH flops. Chain ``i`` of slice ``s`` is
-bit ``4*s + i`` of ``scan_in`` and ``scan_out``, and the top's own chains
-are bits 16 to 19. Hold ``scan_en`` at 1 to shift, which also opens every
-clock gate, and at 0 in functional mode. Shift runs at 100 MHz.
+The node has 20 scan chains of SDFH flops, shifted at 100 MHz. Hold
+``scan_en`` at 1 to shift, which also opens every clock gate, and at 0 in
+functional mode. Chain ``i`` of slice ``s`` is bit ``4*s + i`` of ``scan_in``
+and ``scan_out``, and bits 16 to 19 are chains of top flops alone. SDFH has
+only a QN output, so a chain of an odd number of flops inverts.
 
-SDFH has only a QN output, so the chains invert. The length and polarity of
-each chain come from the stitch after global placement and are recorded
-with the scan shift simulation (to be measured). At the first estimate a
-top chain holds about 3,500 flops and a slice chain about 1,250, so the
-top's chains set the shift time.
+The chains are being rebalanced so that each slice chain runs on through a
+share of the top's flops to its port, about 1,680 flops in every chain. The
+lengths below are those of the stitch at ``fe89083``, shifted on a trial
+layout (``runs/own_checks.rst``). The lengths of the final build are to be
+filled in from its scan shift check (``make scan-shift``), which prints each
+chain's length, parts and polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - slice flops
+     - top flops
+     - length
+   * - ``4*s`` to ``4*s + 2`` (each slice ``s``)
+     - 1,101
+     - 580
+     - 1,681
+   * - ``4*s + 3`` (each slice ``s``)
+     - 1,099
+     - 580
+     - 1,679
+   * - 16 to 19
+     - none
+     - 1,676
+     - 1,676
+
+A full load then takes 1,681 cycles, 16.8 us at 100 MHz.
+
+Software
+--------
+
+Software on the member dies configures the node with CFG_WR flits, opens a
+collective with an OPEN write, and then sends DATA. It must keep four rules
+(``interface.rst``, Opening and closing a collective):
+
+1. No member die sends DATA of a collective before it has received the
+   answer to that collective's OPEN. The answer goes only to the die that
+   sent the OPEN, and that die must pass it on to the other members.
+2. Each member die sends the chunks of one collective in increasing order.
+3. A die sends chunk ``k`` only after it has received the RESULT of chunk
+   ``k - 4*window``.
+4. A collective's slot count at a node (``4*window``) is at most its slot
+   count at the parent.
+
+The hardware catches a break of rule 2 or 3 by its generation and duplicate
+checks and counts it in ERR_GEN or ERR_DUP. No hardware checks rule 4,
+which spans two nodes, and a break of it hangs the reduction at the parent.
+Descriptor half B must name every member, or a member that receives no
+RESULT flits waits for ever under rule 3. An open collective closes itself
+once ``chunks`` reduced flits have left the slices, and its OCT entry and
+window may be opened again once every member has received the last RESULT.
+
+Read the error counters (``interface.rst``, Registers) to find breaks of the
+rules and every flit that the node dropped. After a reset, write both
+descriptor halves of every collective again before its OPEN.
+
+Slice abstracts and budgets
+---------------------------
+
+The slice is delivered as a LEF abstract and a Liberty view at each of SS,
+TT and FF, written from its routed database. Its 597 signal pins are on the
+south edge, facing the strip, with ``clk`` at the middle. Use the views to
+time the top without the slice's netlist. For timing across both levels,
+link the slice's final netlist and read its SPEF under each instance, as
+``make flat-timing`` and ``make clock-report`` do.
+
+The slice's ports are budgeted from flat timing against the mean clock
+arrival, with the 25 ps window included: its inputs get 700 ps outside and
+its outputs 575 ps. Every signal between the top and a slice is launched
+from a register at one level and captured by a register at the other.
+
+Take these points into account when you time with the views:
+
+- The views carry the slice's derates in their setup and hold constraints
+  but not in their clock-to-output arcs, and no clock uncertainty. Apply
+  your uncertainty once, at the top.
+- The views state a clock insertion about 30 ps longer at SS than the
+  routed slice has. The top's tree makes up for it with a delay buffer ahead
+  of each slice's root gate (``plan.rst``, Clock distribution), so a top
+  timed on the views sees the slices' registers about 30 ps later than flat
+  timing does. Flat timing is the reference for paths between the levels.
+- Flat timing on the build at ``15761f4`` misses setup by 2.4 ps from
+  ``rst_n`` to two die port registers and hold by 1.4 ps at FF on die output
+  ports of ``d1``. It counts the port budgets from the mean over all
+  registers, while the top's sign-off counts from the top's registers and
+  passes both.
 
 Hand-off views
 --------------
 
-``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
-sign-off on each, and ``make views`` writes the hand-off views from that
-build. All of them are written under ``build/``, and the Makefile names each
-file.
+The hand-off views are written under ``build/`` from the final databases of
+both levels, and ``make signoff`` rebuilds both levels from a clean checkout
+before the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -133,50 +281,39 @@ file.
    * - view
      - content
    * - GDS
-     - flat layout of the node with its four slices
+     - flat layout of the node with its four slices and fill
    * - LEF
-     - abstract of ``rcn_node``, with its pins and obstructions
+     - abstract of ``rcn_node`` and of ``rcn_slice``
    * - Liberty
-     - timing model of ``rcn_node``, one for each corner (SS, TT, FF)
+     - timing model of ``rcn_node`` and of ``rcn_slice`` at SS, TT and FF
    * - netlist
-     - final netlist of both levels, with scan
+     - final netlist of each level, with scan
    * - SPEF
-     - extracted parasitics of both levels, one for each corner
+     - extracted parasitics of each level, one file, since the kit has one
+       set of extraction rules
    * - SDC
      - constraints of each mode (func, shift)
-
-The slice abstracts and the slice port budgets are delivered with them, and
-``plan.rst`` gives the clock distribution.
 
 Estimates
 ---------
 
-These figures are estimates until the run named beside them replaces them.
+The kit's memories (``fakeregfile_128x64`` and ``fakeram_256x64``) have a
+typical Liberty view only and no layout. Every figure that rests on them is
+an estimate and stays one in this kit.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - rests on
-     - replaced by
-   * - outline and pin spans
-     - first estimates of cell counts and areas
-     - first synthesis and floorplan of each level (``runs/``)
-   * - macro read delay, setup and hold
-     - typical-only macro Liberty, derated by 10%
-     - nothing in this kit, so these stay estimates
-   * - macro power
-     - 3 mW for each macro
-     - nothing in this kit, so this stays an estimate
-   * - standard-cell power and idle power
-     - the sustained workload and idle runs
-     - sign-off power and the idle power script
-   * - IR drop
-     - the assumed bump pitch and feed points
-     - sign-off ir at each level
-   * - insertion, skew and mean clock arrival
-     - the clock budget of ``plan.rst``
-     - flat timing across both levels
-   * - scan chain lengths
-     - the flop estimate
-     - the stitch and the scan shift simulation
+   * - memory read delay, setup and hold at SS and FF
+     - the typical view, derated by 10% each way
+   * - insertion and skew of the memory clock groups
+     - the typical view's clock pin load
+   * - memory power and its share of IR drop
+     - 3 mW for each memory at full load
+   * - the memories' place in the GDS
+     - empty cells of their LEF outline
+   * - pin map, outline and scan chain lengths
+     - the build at ``15761f4`` and the trial stitch at ``fe89083``, until
+       the final build replaces them
