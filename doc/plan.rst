@@ -399,10 +399,10 @@ builder copies a gate where its registers lie apart, which gives 25 root
 gates at the top. The stage gates of the queues, lookups and buses lie below
 them, 156 gates at the top in all. Where the tree builder sizes a top gate to
 ICGx8DC, whose enable setup is about 110 ps at SS, the gate is swapped for an
-ICGx5 in SLVT with about 40 ps, because the port gates' enables come from
-the pins late in the cycle. Inside a slice, the 128 slot
-gates of the bitmap and the stage gates of the input, accumulate and output
-stages lie in the slice's tree, which balances them.
+ICGx5 in SLVT with about 40 ps, because the enables of the port, entry and
+bus gates arrive late in the cycle. Inside a slice, the 128 slot gates of
+the bitmap and the stage gates of the input, accumulate and output stages
+lie in the slice's tree, which balances them.
 
 The buffer levels of the built tree are given below, counted from the
 ``clk`` port and from a slice's clock pin.
