@@ -137,10 +137,10 @@ Power
 -----
 
 The node's grid ends in an M8 and M9 mesh over the whole die, with straps of
-1.6 um on a 5.6 um pitch for each rail pair. The IR drop was signed off with
-power bumps at a 35 um pitch for each rail and VSS offset from VDD by half a
-pitch both ways, each with a 15 um pad that feeds every M9 strap of its rail
-under it at three points 5 um apart along the strap.
+1.6 um on a 5.6 um pitch for each rail pair. Sign-off's IR check takes
+power bumps at a 35 um pitch for each rail, with VSS offset from VDD by half
+a pitch both ways. Each bump has a 15 um pad that feeds every M9 strap of
+its rail under it, at three points 5 um apart along the strap.
 
 .. list-table::
    :header-rows: 1
