@@ -140,6 +140,7 @@ clean-slice:
 
 # The node reads the slice's views, GDS and file lists, so its rules come after the slice's
 -include tools/node.mk
+include handoff.mk
 include clock.mk
 
 # Sign-off runs
