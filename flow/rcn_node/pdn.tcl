@@ -51,11 +51,14 @@ set slice_centre [expr {[um [[[ord::get_db] findMaster $slice_master] getWidth]]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
 add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
   -pitch $m7_strap_pitch -offset [expr {fmod($slice_centre - $slice_pair_gap_offset, $m7_strap_pitch)}]
-add_pdn_stripe -grid slices -layer M7 -width $centre_vdd_width -pitch $slice_centre -offset $slice_centre \
-  -nets VDD -number_of_straps 1
-foreach side {-1 1} {
-  add_pdn_stripe -grid slices -layer M7 -width $centre_vss_width -pitch $slice_centre -nets VSS -number_of_straps 1 \
-    -offset [expr {$slice_centre + $side * ($centre_vdd_width / 2 + $centre_strap_spacing + $centre_vss_width / 2)}]
+# M7 allows straps of 0.64 um at most, so the centre straps are groups of narrow ones: VDD in the middle, VSS
+# on each side.
+set centre_nets [concat [lrepeat $centre_vss_straps VSS] [lrepeat $centre_vdd_straps VDD] [lrepeat $centre_vss_straps VSS]]
+set centre_step [expr {$centre_strap_width + $centre_strap_spacing}]
+foreach net $centre_nets index [lsearch -all $centre_nets *] {
+  set offset [expr {$slice_centre + ($index - ([llength $centre_nets] - 1) / 2.0) * $centre_step}]
+  add_pdn_stripe -grid slices -layer M7 -width $centre_strap_width -pitch $slice_centre -offset $offset \
+    -nets $net -number_of_straps 1
 }
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}

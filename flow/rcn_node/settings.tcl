@@ -60,7 +60,9 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+# At a 5.4 um pitch an 8.36 um register file met one or two pairs, and once the pair at its pin edge was cut
+# the egress buffer dropped 2.4%. At half that pitch each meets at least two pairs clear of its pin edge.
+set m5_strap_pitch 2.7
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
@@ -74,9 +76,11 @@ set m7_strap_offset 2.0
 set pin_edge_strap_clearance 1.5
 # Over each slice the regular M7 pairs leave a gap of 13.5 um around its centre line for the centre straps.
 set slice_pair_gap_offset 6.744
-set centre_vdd_width 1.0
-set centre_vss_width 1.5
+# The centre groups carry 1.09 um of VDD between 1.63 um of VSS on each side.
+set centre_strap_width 0.544
 set centre_strap_spacing 0.3
+set centre_vdd_straps 2
+set centre_vss_straps 3
 # M8 and M9 carry no signal, so they are a dense mesh. At 1.6 um on a 17.5 um pitch the drop was 5.6%.
 set top_strap_width 1.6
 set top_strap_spacing 1.2
