@@ -43,27 +43,26 @@ puts [format "area: cells with scan %.1f um2, macros %.1f um2" $cell_area $macro
 
 # Size the core
 # The core holds cells and macros at the target utilization. With the outline's height tied to its width
-# (H = 2W + 1.5 channel - strip), the core width u solves 2u^2 + (2 margin + k)u = area, where
-# k = 1.5 channel - strip. Height snaps to a whole number of rows, width to the M5 and site grids.
+# (H = 2W + offset), the core width u solves 2u^2 + (4 margin_x - 2 margin_y + offset)u = area. Height snaps
+# to a whole number of rows, width to the M5 and site grids.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set k [expr {1.5 * $channel_width - $strip_height}]
-set b [expr {2 * $core_margin + $k}]
+set b [expr {4 * $core_margin_x - 2 * $core_margin_y + $outline_offset}]
 set core_width [expr {(-$b + sqrt($b * $b + 8 * $core_area)) / 4}]
 set core_height [expr {$core_area / $core_width}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height / 0.27) * 0.27}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "core %.3f x %.3f um, outline %.3f x %.3f um, utilization %.1f%%" \
-  $core_width $core_height $die_width $die_height \
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "core %.3f x %.3f um, outline %.3f x %.3f um (%.1f um2), utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}] \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Make the rows and tracks
-set core_x1 [expr {$core_margin + $core_width}]
-set core_y1 [expr {$core_margin + $core_height}]
+set core_x1 [expr {$core_margin_x + $core_width}]
+set core_y1 [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_x1 $core_y1]
+  -core_area [list $core_margin_x $core_margin_y $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the register files
@@ -79,9 +78,9 @@ set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 set corridor [expr {($core_width - 4 * $macro_width) / 2}]
-set column_x [list $core_margin \
-  [expr {$core_margin + $macro_width + $corridor}] \
-  [expr {$core_margin + 2 * $macro_width + $corridor}] \
+set column_x [list $core_margin_x \
+  [expr {$core_margin_x + $macro_width + $corridor}] \
+  [expr {$core_margin_x + 2 * $macro_width + $corridor}] \
   [expr {$core_x1 - $macro_width}]]
 set column_orientation {MY R0 MY R0}
 set upper_y [expr {floor(($core_y1 - $macro_height) / 0.048) * 0.048}]

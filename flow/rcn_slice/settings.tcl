@@ -6,11 +6,14 @@ set sdc_file flow/constraints/rcn_slice_func.sdc
 
 # Floorplan
 set core_utilization 0.54
-set core_margin 1.08
-# The die is a 2:1 outline holding four slices in a row, 10 um channels between them and a 43 um strip of
-# top logic, so a slice W um wide stands 2W + 15 - 43 um tall.
-set channel_width 10.0
-set strip_height 43.0
+# Two rows below and above the core. The side margin keeps the core on the site grid and the outline on the
+# top's 0.144 um grid. At 1.08 um all round the outline came to 13,448 um2.
+set core_margin_x 0.648
+set core_margin_y 0.54
+# The node is a 2:1 outline of four slices in a row, three 10.08 um channels and a strip of top logic below
+# them. With the top's own area at 54% the strip is about 50.4 um tall, and with the node's core margins
+# (1.296 um at the sides, 2.16 um at top and bottom) a slice W um wide stands 2W - 38.27 um tall.
+set outline_offset -38.27
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
