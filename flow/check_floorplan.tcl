@@ -316,16 +316,44 @@ proc fed_by_port {net} {
   return 0
 }
 
+# Find where each chain's own flops begin
+# A chain of the level starts at its scan_in port. At the node, chains 0 to 15 first pass through a slice,
+# scan_in[4s + j] into pin scan_in[j] of u_slice<s>, and go on through the top's flops from its scan_out[j].
+proc chain_start {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return ""
+  }
+  if {$chain >= [dict get $::target first_chain]} {
+    return [$port getNet]
+  }
+  set slice [$block findInst "u_slice[expr {$chain / 4}]"]
+  if {$slice eq "NULL"} {
+    return ""
+  }
+  set index [expr {$chain % 4}]
+  set slice_in [$slice findITerm "scan_in\[$index\]"]
+  if {$slice_in eq "NULL" || [$slice_in getNet] eq "NULL" || ![fed_by_port [$slice_in getNet]]} {
+    return ""
+  }
+  set slice_out [$slice findITerm "scan_out\[$index\]"]
+  if {$slice_out eq "NULL"} {
+    return ""
+  }
+  return [$slice_out getNet]
+}
+
 set on_chains 0
 set chains_found 0
 set first_chain [dict get $target first_chain]
-for {set chain $first_chain} {$chain < $first_chain + [dict get $target chains]} {incr chain} {
-  set port [$block findBTerm "scan_in\[$chain\]"]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+set chain_count [expr {$first_chain + [dict get $target chains]}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [chain_start $chain]
+  if {$net eq "" || $net eq "NULL"} {
     result 0 "scan chain $chain has no scan_in"
     continue
   }
-  set net [$port getNet]
   set length 0
   set last ""
   while {1} {
@@ -352,7 +380,7 @@ foreach inst [$block getInsts] {
     incr plain_flops
   }
 }
-result [expr {$chains_found == [dict get $target chains] && $on_chains == $flops && $plain_flops == 0}] \
+result [expr {$chains_found == $chain_count && $on_chains == $flops && $plain_flops == 0}] \
   "$chains_found chains hold $on_chains of $flops scan flops, $plain_flops flops without scan"
 
 # Check the routing layers

@@ -148,7 +148,7 @@ lappend hold_strips [list [expr {$core_x1 - $descriptor_width - $macro_halo_x - 
   [expr {$core_x1 - $descriptor_width - $macro_halo_x}] [expr {$core_y0 + $descriptor_height}]]
 
 # List the die ports
-# Each die has 562 pins in port order, ingress before egress.
+# Each die has 562 pins, in port order from die 0 at the west, ingress before egress.
 proc bus_bits {name width} {
   if {$width == 1} {
     return [list $name]
@@ -161,60 +161,31 @@ proc bus_bits {name width} {
 }
 set die_ports {}
 for {set die 0} {$die < 4} {incr die} {
-  set ports {}
   foreach {bus width} {in_hdr 24 in_data 256 in_credit 1 out_hdr 24 out_data 256 out_credit 1} {
-    lappend ports {*}[bus_bits d${die}_$bus $width]
+    lappend die_ports {*}[bus_bits d${die}_$bus $width]
   }
-  lappend die_ports $ports
 }
-set die_span [expr {[llength [lindex $die_ports 0]] * $die_pin_pitch}]
+set die_span [expr {[llength $die_ports] * $die_pin_pitch}]
+set span_x0 [expr {$centre_x - $die_span / 2}]
+set span_x1 [expr {$centre_x + $die_span / 2}]
+puts [format "die ports: %d pins over %.1f um, die groups %.1f um wide" \
+  [llength $die_ports] $die_span [expr {$die_span / 4}]]
 
 # Place the egress buffer
-# The five register files stand together on the cut between u_slice0 and u_slice1, flush with the south core
-# edge, because that cut carries only two flit buses and the register files close M1 to M4 over their height.
-# They pair up back to back, so that each corridor serves two pin edges, and the last pin edge faces the
-# centre: FN corridor N FN corridor N FN. A corridor holds both pin edges' halos, one hold-buffer strip and room
-# for the pins' way out. Each pin edge has 212 pins at a 0.144 um pitch.
+# The five register files stand together in the west wing, flush with the south core edge and a corridor's
+# width west of die 0's pins, so none stands in a die-group cut or the centre cut. They pair up back to back,
+# so that each corridor serves two pin edges, and the last pin edge faces the die ports: FN corridor N FN
+# corridor N FN. A corridor holds both pin edges' halos, one hold-buffer strip and room for the pins' way out.
+# Each pin edge has 212 pins at a 0.144 um pitch.
 set buffer_width [um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set corridor $buffer_corridor_width
 set group_width [expr {5 * $buffer_width + 2 * $corridor}]
-set west_cut [expr {$core_x0 + $slice_width + $channel_width / 2}]
-set group_x0 [snap [expr {$west_cut - $group_width / 2}] $placement_grid]
-set group_x1 [expr {$group_x0 + $group_width}]
-
-# Place the die ports
-# Each die's pins stand under its own slice, so that its ingress queue and egress gather there and only the
-# flits that change sides cross a cut. Die 0 ends at the egress buffer's halo, die 1 stands between the egress
-# buffer and the centre, and dies 2 and 3 mirror them. Neighbouring pins alternate
-# between the two layers.
-set buffer_end [expr {$group_x1 + $macro_halo_x + $hold_strip_width + $corridor}]
-set die_x0 [list \
-  [expr {$group_x0 - $macro_halo_x - $die_span}] \
-  [expr {$buffer_end + ($centre_x - $channel_width / 2 - $buffer_end - $die_span) / 2}]]
-if {[lindex $die_x0 0] < $core_x0 + $descriptor_width} {
-  error "die 0's pins reach over the descriptor macro"
+set group_x1 [snap [expr {$span_x0 - $macro_halo_x - $hold_strip_width - $corridor}] $placement_grid]
+set group_x0 [expr {$group_x1 - $group_width}]
+if {$group_x0 < $core_x0 + $descriptor_width + 2 * $macro_halo_x + $hold_strip_width} {
+  error "the egress buffer does not fit between the descriptor macro and the die ports"
 }
-lappend die_x0 [expr {2 * $centre_x - [lindex $die_x0 1] - $die_span}] [expr {2 * $centre_x - [lindex $die_x0 0] - $die_span}]
-foreach die {0 1 2 3} {
-  set x0 [lindex $die_x0 $die]
-  set slice_x0 [expr {$core_x0 + $die * ($slice_width + $channel_width)}]
-  if {$x0 < $slice_x0 || $x0 + $die_span > $slice_x0 + $slice_width} {
-    error [format "die %d pins (%.1f to %.1f um) leave u_slice%d" $die $x0 [expr {$x0 + $die_span}] $die]
-  }
-  set index 0
-  foreach name [lindex $die_ports $die] {
-    set x [expr {$x0 + ($index + 0.5) * $die_pin_pitch}]
-    place_pin -pin_name $name -layer [lindex $die_pin_layers [expr {$index % 2}]] -location [list $x 0] \
-      -force_to_die_boundary
-    incr index
-  }
-  puts [format "die %d: %d pins from %.2f to %.2f um" $die $index $x0 [expr {$x0 + $die_span}]]
-}
-if {[lindex $die_x0 0] + $die_span > $group_x0 - $macro_halo_x || [lindex $die_x0 1] < $buffer_end} {
-  error "the die ports overlap the egress buffer"
-}
-
 # Each macro is moved east to the next place where its pin column keeps the M5 tracks clear of its own M4.
 # g_bank[0] and g_bank[1] stood 8 nm off that place, and the router's vias onto their pins broke the
 # end-of-line rules against the macros' M4 supply rails at about 800 markers. Back-to-back macros can't both
@@ -259,8 +230,10 @@ create_blockage -region [list [expr {$centre_x - $centre_cut_width / 2}] $core_y
   [expr {$centre_x + $centre_cut_width / 2}] $strip_y1] -max_density $centre_cut_density
 
 # Keep the corridors for the pins' way out
-# Beyond its hold strip each corridor is kept free of cells by a soft blockage, so its lower layers are left to the pins. With cells at up to 30% there the router was left with 350 to 540 markers in the
+# Beyond its hold strip each corridor, and the gap before die 0's pins, is kept free of cells by a soft
+# blockage, so its lower layers are left to the pins. With cells at up to 30% there the router was left with 350 to 540 markers in the
 # corridor of g_bank[0] and g_bank[1].
+lset corridors end 2 $span_x0
 foreach region $corridors {
   lassign $region x0 y0 x1 y1
   create_blockage -region [list [expr {$x0 + $macro_halo_x + $hold_strip_width}] $y0 $x1 $y1] -soft
@@ -271,6 +244,11 @@ foreach region $corridors {
 # layers that dense cells take.
 create_blockage -region [list $core_x0 [expr {$strip_y1 - $pin_band_height}] $core_x1 $strip_y1] \
   -max_density $pin_band_density
+
+# Thin out the band over the die ports
+# Each die's ingress registers gather above its pins, and the router ran short of tracks there.
+create_blockage -region [list $span_x0 $core_y0 $span_x1 [expr {$core_y0 + $port_band_height}]] \
+  -max_density $port_band_density
 
 # Thin out the mouth of the centre channel
 # The trunk and the wires that turn at the corners of u_slice1 and u_slice2 meet here.
@@ -300,6 +278,16 @@ foreach row [$block getRows] {
 }
 puts "channels: $removed row pieces removed"
 
+# Place the die ports
+# Centred on the south edge. Neighbouring pins alternate between the two layers.
+set index 0
+foreach name $die_ports {
+  set x [expr {$span_x0 + ($index + 0.5) * $die_pin_pitch}]
+  place_pin -pin_name $name -layer [lindex $die_pin_layers [expr {$index % 2}]] -location [list $x 0] \
+    -force_to_die_boundary
+  incr index
+}
+
 # Place the upstream pair
 # Upstream ingress to the west of clk and egress to the east, on the north edge at the centre.
 set upstream_ports [concat [bus_bits up_in_data 256] [bus_bits up_in_hdr 24] [bus_bits up_in_credit 1] clk \
@@ -315,42 +303,31 @@ puts [format "upstream pair: %d pins over %.1f um" [llength $upstream_ports] \
   [expr {[llength $upstream_ports] * $upstream_pin_pitch}]]
 
 # Place reset and scan
-# Each slice's four chains enter and leave beside its die's pins, on the side away from the egress buffer
-# for the west half. Reset, scan enable and the top's chains 16 to 19 stand at the centre, between the pins of
-# dies 1 and 2.
-set side_ports {}
-for {set die 0} {$die < 4} {incr die} {
-  set names {}
-  for {set chain [expr {4 * $die}]} {$chain < 4 * $die + 4} {incr chain} {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-  }
-  set x0 [lindex $die_x0 $die]
-  set index 0
-  foreach name $names {
-    if {$die == 0 || $die == 2} {
-      set x [expr {$x0 - ($index + 1) * $side_pin_pitch}]
-    } else {
-      set x [expr {$x0 + $die_span + ($index + 1) * $side_pin_pitch}]
-    }
-    place_pin -pin_name $name -layer $side_pin_layer -location [list $x 0] -force_to_die_boundary
-    incr index
-  }
-  lappend side_ports {*}$names
+# Slices 0 and 1 and the top's chains 16 and 17 enter west of the die ports, the rest east of them.
+set west_ports {}
+set east_ports {}
+foreach chain {0 1 2 3 4 5 6 7 16 17} {
+  lappend west_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-set names {rst_n scan_en}
-foreach chain {16 17 18 19} {
-  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+foreach chain {8 9 10 11 12 13 14 15 18 19} {
+  lappend east_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+lappend west_ports rst_n scan_en
 set index 0
-foreach name $names {
-  set x [expr {$centre_x + ($index - ([llength $names] - 1) / 2.0) * $side_pin_pitch}]
-  place_pin -pin_name $name -layer $side_pin_layer -location [list $x 0] -force_to_die_boundary
+foreach name [lreverse $west_ports] {
+  place_pin -pin_name $name -layer $side_pin_layer \
+    -location [list [expr {$span_x0 - ($index + 1) * $side_pin_pitch}] 0] -force_to_die_boundary
   incr index
 }
-lappend side_ports {*}$names
+set index 0
+foreach name $east_ports {
+  place_pin -pin_name $name -layer $side_pin_layer \
+    -location [list [expr {$span_x1 + ($index + 1) * $side_pin_pitch}] 0] -force_to_die_boundary
+  incr index
+}
 
 # Stop on ports left without a place
-set placed [concat {*}$die_ports $upstream_ports $side_ports]
+set placed [concat $die_ports $upstream_ports $west_ports $east_ports]
 set signal_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {

@@ -14,57 +14,6 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Fence each die's port logic
-# Without fences the placer drew every die's ingress towards the allocator and the crossbar, so the queues of
-# dies 0 to 2 stood under u_slice2 and u_slice3 and all their flits crossed the centre. Each die's ingress,
-# egress and payload stage, and the input registers of its own slice, are held in a fence over the middle of
-# its pins, the full height of the strip, sized for its cells at the fence density. A fence is closed to all
-# other cells, so it holds no more than these. The fences are made here because the scan stage replaces the
-# flops.
-set dbu [$block getDbUnitsPerMicron]
-set strip_y0 [[$block getCoreArea] yMin]
-set strip_y1 [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_master} {
-    set strip_y1 [expr {min($strip_y1, [[$inst getBBox] yMin])}]
-  }
-}
-set fenced {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  foreach die {0 1 2 3} {
-    foreach pattern [list "g_die_ingress\\\[$die\\\].*" "g_die_egress\\\[$die\\\].*"] {
-      if {[string match $pattern $name]} {
-        dict lappend fenced $die $inst
-        break
-      }
-    }
-  }
-}
-foreach die {0 1 2 3} {
-  set pin_x {}
-  foreach bterm [$block getBTerms] {
-    if {[string match "d${die}_*" [$bterm getName]]} {
-      lappend pin_x [[$bterm getBBox] xMin]
-    }
-  }
-  set centre [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2}]
-  set area 0
-  foreach inst [dict get $fenced $die] {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  set width [expr {$area / $fence_density / ($strip_y1 - $strip_y0)}]
-  set region [odb::dbRegion_create $block die${die}_fence]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($centre - $width / 2)}] $strip_y0 [expr {round($centre + $width / 2)}] $strip_y1
-  foreach inst [dict get $fenced $die] {
-    $region addInst $inst
-  }
-  puts [format "die %d fence: %.2f to %.2f um, %d cells of %.1f um2" $die [expr {($centre - $width / 2) / $dbu}] \
-    [expr {($centre + $width / 2) / $dbu}] [llength [dict get $fenced $die]] [expr {$area / $dbu / $dbu}]]
-}
-
 # Place for timing
 global_placement -timing_driven -density $place_density
 

@@ -6,9 +6,11 @@ set slice_master rcn_slice
 set sdc_file flow/constraints/rcn_node_func.sdc
 
 # Floorplan
-# The strip is sized at 54% of the top's own area, 50.5 um tall, with each die's pins and port logic under its
-# own slice.
-set strip_utilization 0.54
+# The strip is sized at 45% of the top's own area, 60.5 um tall, not the 54% target. At 54% it is 50.5 um tall
+# and global route left 70,732 tracks over capacity on M2, M4 and M6, where about 2,600 nets cross the centre
+# cut. With each die's pins and port logic under its own slice it left 136,810 to 348,153, and at 48% 12,253.
+# At 45% 619 remain.
+set strip_utilization 0.45
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
@@ -30,13 +32,15 @@ set buffer_corridor_width 11.88
 set pin_track_phase {MY 36 R0 20}
 set macro_pair_gap 0.2
 # Cells stay sparse across the centre cut, where every flit bus of the strip crosses or turns.
-set centre_cut_width 21.6
+set centre_cut_width 43.2
 set centre_cut_density 40
 # Cells stay sparse in the band under the slices, where the slices' buses, about 1,200 slice pins and the
 # upstream buses are met. With a band of 8.64 um at 50% the router was left with about 180 markers where it
 # meets the centre channel.
-set pin_band_height 8.64
+set pin_band_height 17.28
 set pin_band_density 40
+set port_band_height 8.64
+set port_band_density 50
 # No cell stands at the mouth of the centre channel, where the router ran short of tracks at the corner of
 # u_slice1.
 set mouth_margin 4.32
@@ -96,8 +100,6 @@ set scan_enable scan_en
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
-# Cells of a die fence fill it to this density.
-set fence_density 0.6
 set max_fanout 24
 
 # Floorplan check
