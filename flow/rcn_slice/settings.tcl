@@ -11,9 +11,9 @@ set core_utilization 0.54
 set core_margin_x 0.648
 set core_margin_y 0.54
 # The node is a 2:1 outline of four slices in a row, three 10.08 um channels and a strip of top logic below
-# them. With the top's own area at 54% the strip is about 50.4 um tall, and with the node's core margins
-# (1.296 um at the sides, 2.16 um at top and bottom) a slice W um wide stands 2W - 38.27 um tall.
-set outline_offset -38.27
+# them. The strip is 72.9 um tall, at 35% of the top's own area, and with the node's core margins (1.296 um at
+# the sides, 2.16 um at top and bottom) a slice W um wide stands 2W - 60.8 um tall.
+set outline_offset -60.8
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
