@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(__file__))
 from netlist import read_netlist, standard_cells  # noqa: E402
 
 SLICE_COPIES = 4
-HOLD_NAME = re.compile(r"^(eco_)?hold\d+$")
+HOLD_NAME = re.compile(r"^(eco_)?hold(_port)?\d+$")
 BUFFER_MASTER = re.compile(r"^(BUF|HB|CKINV|INV)")
 
 

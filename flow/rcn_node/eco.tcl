@@ -77,6 +77,24 @@ foreach path [find_timing_paths -path_delay max -scene slow -slack_max $eco_setu
 }
 puts "eco: [dict size $edits] upstream input paths to mend"
 
+# Find the output ports short of hold
+# Flat timing counts the port budgets from the mean clock arrival over the slices' flops too, which lies up
+# to 3 ps later at FF than the top's own, so an output port that holds by less than that at the top misses
+# there. Each such port gets delay cells after its driver until it holds by the target at the top.
+set eco_port_hold_target 8
+set port_edits {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {[string match scan_out* $name]} continue
+  set paths [find_timing_paths -path_delay min -scene fast -to $port]
+  if {![llength $paths]} continue
+  set hold [get_property [lindex $paths 0] slack]
+  if {$hold >= $eco_port_hold_target} continue
+  dict set port_edits $name [expr {int(ceil(($eco_port_hold_target - $hold) / $eco_hold_step))}]
+  puts [format "  %s: hold %.1f ps at FF, %d delay cells" $name $hold [dict get $port_edits $name]]
+}
+puts "eco: [dict size $port_edits] output ports to hold"
+
 # Edit the netlist
 # The touched nets lose their wires, so that the router lays them again from new guides.
 remove_fillers
@@ -106,6 +124,19 @@ dict for {pin edit} $edits {
     incr delay_cells
   }
   lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+}
+dict for {name cells} $port_edits {
+  set bterm [$block findBTerm $name]
+  for {set i 0} {$i < $cells} {incr i} {
+    set net [$bterm getNet]
+    set driver [lsearch -inline -not -exact [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}
+    }] ""]
+    lassign [$driver getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell $eco_hold_cell -buffer_name eco_hold_port \
+      -net_name eco_hold_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr delay_cells
+  }
 }
 puts "eco: [llength [lsort -unique $removed_cells]] buffers removed, $delay_cells delay cells put in"
 detailed_placement
