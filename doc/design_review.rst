@@ -198,3 +198,74 @@ by a run in ``runs/`` stays open until that run is recorded there.
        it and its cell density is kept low, but the strip routes only at
        44% utilization, so the 54% target is still open (``signoff/pending``).
      - global route of the placed top (``runs/rcn_node_place.rst``)
+
+Strip change
+------------
+
+The strip arrangement was reviewed again when each die's ports were to move
+under its own slice (the data-flow arrangement in ``plan.rst``, Strip). The
+review worked the cut budget, the outline, the allocator's round trip and the
+new data paths through the changed plan. Rows T1 to T7 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The west cut with the egress buffer keeps 1,574 tracks at 50.5 um, and
+       the budget leaves out the west descriptor RAM's wires, the register
+       files that stand wholly west of the cut, and pops and valids. About
+       1,700 wires then cross it (108%), and about 2,690 the centre (86%).
+       The built layouts exceed the budget at every cut.
+     - high
+     - The data-flow arrangement is not kept. The kept arrangement's budget
+       counts every macro and status bus, and the strip is sized from the
+       routed runs, not from the budget.
+     - global route cut counts of every attempt (``runs/rcn_node_strip.rst``)
+   * - T2
+     - The strip height was not backed by a routed run.
+     - medium
+     - Each height from 54% down to 37% was taken to global route, and 45%,
+       40% and 37% to detailed route. The strip is built at 35%, below the
+       lowest height that closed.
+     - ``runs/rcn_node_strip.rst``
+   * - T3
+     - At 45% the outline is 399.2 x 209.3 um, 1.91:1, not 2:1, and the top
+       is below its 54%.
+     - high
+     - The slice is shaped for the built strip height (98.1 x 134.7 um), so
+       the node is 425.1 x 212.0 um, 2.0:1. The top's 35% and the die area
+       against its 80,800 um2 goal stay in ``signoff/pending``.
+     - floorplan check (``make check-floorplan-node``)
+   * - T4
+     - The reshaped slice is not the same area as the slice built before.
+     - low
+     - Each shape is sized by the slice's own floorplan at 54% of its own
+       area within the check's 2 points (53.8% at 98.1 x 134.7 um).
+     - slice floorplan check
+   * - T5
+     - Scaling the measured drop by power density and pitch predicts 2.6% on
+       the smaller die, against the top's 2%.
+     - high
+     - The grid feeds every register file from two M5 pairs clear of its pin
+       edge, and the slice centre straps are groups within M7's width rule.
+       The die stays larger than planned. What sign-off reads stands in the
+       run record, and a miss stays in ``signoff/pending``.
+     - ``signoff`` ir (``runs/rcn_node_signoff.rst``)
+   * - T6
+     - The plan placed the die ports both in the middle 162 um and under
+       each slice.
+     - medium
+     - The Strip section states the kept arrangement with its own cut budget,
+       and the data-flow arrangement as an attempt that is not built.
+     - ``plan.rst``, Strip
+   * - T7
+     - The clock trunk length of 193 um is stale for a lower die.
+     - low
+     - The clocking section gives the trunk of the final build.
+     - ``make clock-report`` on the final build

@@ -663,52 +663,187 @@ Strip
 ~~~~~
 
 The die ports lie on the south edge in port order, die 0 at the west, across
-the middle 160 um or so. Each die has 562 pins, about 2,250 in all, on M5 at
-every third track and M7 at every second, which give about 2,360 places in
-160 um. Each die's ingress and egress logic sits above its pins, and the
-allocator, the crossbar, the merge and the multicast lie in the middle of the
-strip.
+the middle 162 um. Each die has 562 pins, about 2,250 in all, on M5 at every
+third track and M7 at every second. Each die's ingress and egress logic sits
+above its pins, and the allocator, the crossbar, the merge and the multicast
+lie in the middle of the strip. The five egress-buffer register files stand
+together in the west wing, west of die 0's pins and out of the centre cut.
+The descriptor RAMs stand at the ends of the strip.
 
 The upstream pair lies on the north edge at the centre, on M7 at every second
 track, with ``clk`` at its centre. Its 562 pins take about 72 um, across the
 channel and over the inner parts of ``u_slice1`` and ``u_slice2``. The
 upstream buses run south on M7 over those slices to the middle of the strip.
-A 150 um run on M7 is about 1.9 kohm and 22 fF, about 20 ps of wire delay,
+A 140 um run on M7 is about 1.8 kohm and 20 fF, about 20 ps of wire delay,
 so it needs no repeater.
 
-The descriptor macros sit at the ends of the strip, outside the die groups,
-with the config decoder beside them. They stand (N or FN) if the strip's
-rows give their 42 um, and otherwise lie flat with their pin edge towards the
-decoder. The five
-egress-buffer macros stand together beside the merge, with their pin edges
-towards it, but out of the centre cut. Pin access at the macros is checked
-at the first detailed route.
-
-The busiest vertical cuts of the strip are these:
+The strip is sized at 35% of the top's own area, 72.9 um tall, not at 54%
+(50.5 um). Its height is set by the horizontal tracks that the flit buses
+need across the strip's vertical cuts, on M2, M4 and M6, and the top's own
+area leaves too few of them. The slice is shaped to 98.1 x 134.7 um, so that
+four slices and this strip still make a 2:1 outline of 425.1 x 212.0 um. The
+layouts that decided the height, all with the die ports centred:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+
+   * - strip
+     - height
+     - global route overflow (tracks)
+     - detailed route
+   * - 54%
+     - 50.5 um
+     - 70,732
+     - not tried
+   * - 48%
+     - 56.7 um
+     - 12,253
+     - not tried
+   * - 45%
+     - 60.5 um
+     - 619
+     - 133,000 markers after six passes, mostly shorts on M2, M4 and M6;
+       stopped
+   * - 40%
+     - 68.0 um
+     - 1
+     - about 1,000 markers after nine passes, mostly M7 shorts; stopped
+   * - 37%
+     - 73.7 um
+     - 3
+     - closed, no marker
+
+The cut budget of the kept arrangement at the built height follows. A flit bus
+is 256 data bits. A 72.9 um cut has about 1,870 tracks on M2, 1,520 on M4 and
+1,140 on M6, 4,530 in all before rails and straps. The egress buffer's
+register files close M2 and M4 over 33.6 um of the height where they stand in
+the west wing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 12 12
 
    * - cut
-     - what crosses it
+     - what must cross it
      - wires
+     - share
    * - between two die groups
-     - one die's ingress and egress (562) and one slice's two buses with
-       credits, acks and ``busy`` (586)
-     - about 1,150
+     - one die's ingress and egress (562), one slice's input and reduced
+       flit with their headers, credits, acknowledgements and ``busy``
+       (586), the multicast flit to the far dies (280)
+     - about 1,430
+     - 32%
    * - centre
-     - the four die queue heads of about 290 bits each, exchanged between the
-       halves for the crossbar (1,160), the merge's selected reduced flit
-       (280) and the multicast's RESULT flit to the far half (280)
-     - about 1,720
+     - four flit buses exchanged between the halves for the crossbar
+       (1,024) with the headers of the lookup (about 180), two reduced flits
+       to the merge in the west wing (560), the multicast flit (280), the
+       configuration writes to the east descriptor RAM and the responses
+       (about 200), the upstream egress flit from the merge towards the
+       centre channel (280)
+     - about 2,520
+     - 56%
 
-A 44 um cut has 1,222 tracks on M2, 917 on M4 and 688 on M6, 2,827 in all
-before rails and straps. A die-group cut needs 41% of them. The centre cut
-needs 61%, which is more than M4 and M6 hold together (1,605), so it needs M2
-as well, where cell pins and rails compete. No macro stands in the centre cut
-or a die-group cut, because a macro blocks M2 and M4, and cell density is kept
-low in the centre cut. Global route of the first placed top judges the cuts.
+The counts that global route gave at each cut are in ``runs/rcn_node_strip.rst``.
+
+Data-flow arrangement
+^^^^^^^^^^^^^^^^^^^^^
+
+This arrangement was built at 54% and is not the one kept. Every die-to-slice
+bus, the merge inputs and the multicast meet in the middle 162 um, so about
+2,600 nets cross the centre cut of a 50.5 um strip. The data-flow arrangement
+moves each die's pins, ingress queue and egress
+under its own slice and splits the crossbar's selection by half, so that a
+cut carries only the flits that can cross it in one cycle:
+
+* Each die's 256-bit payload is registered beside its ingress in
+  ``u_flit_stage``, and the allocator and the configuration decoder at the
+  centre see the 24-bit headers and the 64 configuration bits only.
+* Each slice selects between its own die and one flit already selected on the
+  far side of each cut. Two flit buses cross the cut between the two dies of a
+  half (die 0's flit going east, and the flit that ``u_slice0`` takes from the
+  east), and four cross the centre (``far_pick`` in ``rcn_crossbar``).
+* The egress buffer stands on the cut between ``u_slice0`` and ``u_slice1``,
+  which carries two flit buses, and the descriptor RAMs at the strip's ends.
+* The slice is reshaped to the same area at 91.6 x 144.5 um, which gives a
+  2:1 node outline with a 50.5 um strip. That shape passed the slice's
+  sign-off run, but the kept strip height needs the 98.1 x 134.7 um shape
+  above.
+
+The cut budget at 54% follows. A flit bus is 256 data bits, and the header,
+control and credit wires of each die and slice come on top. A cut of
+50.5 um has 1,309 tracks on M2, 1,052 on M4 and 789 on M6, 3,150 in all before
+rails and straps. A register file closes M1 to M4 over 33.6 um of the
+strip's height, so the egress buffer's cut keeps 437, 352 and 789.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 12 11 11
+
+   * - cut
+     - what must cross it
+     - wires
+     - tracks
+     - share
+   * - west, with the egress buffer
+     - two flit buses (512), die 0's header and configuration bits (91),
+       ``u_slice0``'s header and status (51), ``u_slice0``'s reduced flit
+       (280), the multicast flit (280), the configuration response (70)
+     - 1,284
+     - 1,578
+     - 81%
+   * - centre
+     - four flit buses (1,024), four die headers (96), two dies'
+       configuration bits (128), two slice headers (86), two reduced flits
+       (560), the multicast flit (280), the configuration response (70)
+     - 2,244
+     - 3,150
+     - 71%
+   * - east
+     - two flit buses (512), die 3's header and configuration bits (91),
+       ``u_slice3``'s header and status (51), ``u_slice3``'s reduced flit
+       (280), the multicast flit (280), the configuration response (70)
+     - 1,284
+     - 3,150
+     - 41%
+
+The budget already shows the west cut at 81% of its tracks, because the egress
+buffer closes M2 and M4 there. The layouts built from it were judged at
+global route by ``flow/rcn_node/cut_count.tcl``, which counts the nets whose
+horizontal route guides cross each cut. All were built at 54% with the
+reshaped slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - west / centre / east (nets)
+     - overflow (tracks)
+     - worst slack on global routes
+   * - die ports centred (the arrangement kept)
+     - 1,426 / 2,585 / 2,262
+     - 70,732
+     - -642 ps
+   * - data flow, each die under its slice, unfenced
+     - 1,827 / 2,638 / 2,408
+     - 136,810
+     - -406 ps
+   * - data flow, each die's ingress, egress and payload in a fence over its
+       pins
+     - 1,517 / 2,827 / 2,049
+     - 348,153
+     - -472 ps
+   * - as the last, with the payload stage and the split crossbar in the RTL
+     - 1,543 / 2,761 / 1,979
+     - 300,985
+     - -519 ps
+
+The data-flow layouts lower no cut. The centre still carries about 2,700
+nets, because the placer keeps the allocator, the crossbar's selection and
+the merge queues where their many fan-ins meet, and every die's flit now
+travels the length of the strip to reach the far slices. Their total wire
+length is 1.81 to 1.85 m, against 1.65 m with the die ports centred at 45%.
+The records are in ``runs/rcn_node_strip.rst``. The payload stage and the
+split crossbar stay in the RTL, since they cost 550 cells and no cycle.
 
 Layers
 ~~~~~~
