@@ -161,16 +161,17 @@ ci-early: $(SLICE)/5_gpl.odb $(BUILD)/rcn_node/1_synth.v
 # Continuous integration, the README's test command
 ci: model-test ci-signoff ci-flow ci-early
 
+# A whole run writes its figures to runs/signoff.csv, so the record of a release is the release run's own.
 signoff-slice: gds-slice views-slice
-	signoff run signoff/rcn_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rcn_slice
+	signoff run signoff/rcn_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rcn_slice
 
-signoff-node: signoff-slice gds-node
-	signoff run signoff/rcn_node.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rcn_node
+signoff-node: signoff-slice gds-node power-sources-node
+	signoff run signoff/rcn_node.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rcn_node
 
 # Every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff
 signoff: signoff-node
-	$(MAKE) flat-timing own-checks
+	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node own-checks
 
 # Own checks
 # The targets that the sign-off command does not measure, on the final netlists of both levels. Each check

@@ -60,27 +60,30 @@ sources.VDD = [
   ["M9", 318.696, 3.750], ["M9", 318.696, 8.750], ["M9", 318.696, 13.750], ["M9", 363.496, 3.750],
   ["M9", 363.496, 8.750], ["M9", 363.496, 13.750], ["M9", 357.896, 3.750], ["M9", 357.896, 8.750],
   ["M9", 357.896, 13.750], ["M9", 352.296, 3.750], ["M9", 352.296, 8.750], ["M9", 352.296, 13.750],
-  ["M9", 10.696, 38.750], ["M9", 10.696, 43.750], ["M9", 10.696, 48.750], ["M9", 5.096, 38.750],
-  ["M9", 5.096, 43.750], ["M9", 5.096, 48.750], ["M9", 49.896, 38.750], ["M9", 49.896, 43.750],
-  ["M9", 49.896, 48.750], ["M9", 44.296, 38.750], ["M9", 44.296, 43.750], ["M9", 44.296, 48.750],
-  ["M9", 38.696, 38.750], ["M9", 38.696, 43.750], ["M9", 38.696, 48.750], ["M9", 83.496, 38.750],
-  ["M9", 83.496, 43.750], ["M9", 83.496, 48.750], ["M9", 77.896, 38.750], ["M9", 77.896, 43.750],
-  ["M9", 77.896, 48.750], ["M9", 72.296, 38.750], ["M9", 72.296, 43.750], ["M9", 72.296, 48.750],
-  ["M9", 117.096, 38.750], ["M9", 117.096, 43.750], ["M9", 117.096, 48.750], ["M9", 111.496, 38.750],
-  ["M9", 111.496, 43.750], ["M9", 111.496, 48.750], ["M9", 150.696, 38.750], ["M9", 150.696, 43.750],
-  ["M9", 150.696, 48.750], ["M9", 145.096, 38.750], ["M9", 145.096, 43.750], ["M9", 145.096, 48.750],
-  ["M9", 189.896, 38.750], ["M9", 189.896, 43.750], ["M9", 189.896, 48.750], ["M9", 184.296, 38.750],
-  ["M9", 184.296, 43.750], ["M9", 184.296, 48.750], ["M9", 178.696, 38.750], ["M9", 178.696, 43.750],
-  ["M9", 178.696, 48.750], ["M9", 223.496, 38.750], ["M9", 223.496, 43.750], ["M9", 223.496, 48.750],
-  ["M9", 217.896, 38.750], ["M9", 217.896, 43.750], ["M9", 217.896, 48.750], ["M9", 212.296, 38.750],
-  ["M9", 212.296, 43.750], ["M9", 212.296, 48.750], ["M9", 257.096, 38.750], ["M9", 257.096, 43.750],
-  ["M9", 257.096, 48.750], ["M9", 251.496, 38.750], ["M9", 251.496, 43.750], ["M9", 251.496, 48.750],
-  ["M9", 290.696, 38.750], ["M9", 290.696, 43.750], ["M9", 290.696, 48.750], ["M9", 285.096, 38.750],
-  ["M9", 285.096, 43.750], ["M9", 285.096, 48.750], ["M9", 329.896, 38.750], ["M9", 329.896, 43.750],
-  ["M9", 329.896, 48.750], ["M9", 324.296, 38.750], ["M9", 324.296, 43.750], ["M9", 324.296, 48.750],
-  ["M9", 318.696, 38.750], ["M9", 318.696, 43.750], ["M9", 318.696, 48.750], ["M9", 363.496, 38.750],
-  ["M9", 363.496, 43.750], ["M9", 363.496, 48.750], ["M9", 357.896, 38.750], ["M9", 357.896, 43.750],
-  ["M9", 357.896, 48.750], ["M9", 352.296, 38.750], ["M9", 352.296, 43.750], ["M9", 352.296, 48.750],
+  ["M9", 397.096, 3.750], ["M9", 397.096, 8.750], ["M9", 397.096, 13.750], ["M9", 391.496, 3.750],
+  ["M9", 391.496, 8.750], ["M9", 391.496, 13.750], ["M9", 10.696, 38.750], ["M9", 10.696, 43.750],
+  ["M9", 10.696, 48.750], ["M9", 5.096, 38.750], ["M9", 5.096, 43.750], ["M9", 5.096, 48.750],
+  ["M9", 49.896, 38.750], ["M9", 49.896, 43.750], ["M9", 49.896, 48.750], ["M9", 44.296, 38.750],
+  ["M9", 44.296, 43.750], ["M9", 44.296, 48.750], ["M9", 38.696, 38.750], ["M9", 38.696, 43.750],
+  ["M9", 38.696, 48.750], ["M9", 83.496, 38.750], ["M9", 83.496, 43.750], ["M9", 83.496, 48.750],
+  ["M9", 77.896, 38.750], ["M9", 77.896, 43.750], ["M9", 77.896, 48.750], ["M9", 72.296, 38.750],
+  ["M9", 72.296, 43.750], ["M9", 72.296, 48.750], ["M9", 117.096, 38.750], ["M9", 117.096, 43.750],
+  ["M9", 117.096, 48.750], ["M9", 111.496, 38.750], ["M9", 111.496, 43.750], ["M9", 111.496, 48.750],
+  ["M9", 150.696, 38.750], ["M9", 150.696, 43.750], ["M9", 150.696, 48.750], ["M9", 145.096, 38.750],
+  ["M9", 145.096, 43.750], ["M9", 145.096, 48.750], ["M9", 189.896, 38.750], ["M9", 189.896, 43.750],
+  ["M9", 189.896, 48.750], ["M9", 184.296, 38.750], ["M9", 184.296, 43.750], ["M9", 184.296, 48.750],
+  ["M9", 178.696, 38.750], ["M9", 178.696, 43.750], ["M9", 178.696, 48.750], ["M9", 223.496, 38.750],
+  ["M9", 223.496, 43.750], ["M9", 223.496, 48.750], ["M9", 217.896, 38.750], ["M9", 217.896, 43.750],
+  ["M9", 217.896, 48.750], ["M9", 212.296, 38.750], ["M9", 212.296, 43.750], ["M9", 212.296, 48.750],
+  ["M9", 257.096, 38.750], ["M9", 257.096, 43.750], ["M9", 257.096, 48.750], ["M9", 251.496, 38.750],
+  ["M9", 251.496, 43.750], ["M9", 251.496, 48.750], ["M9", 290.696, 38.750], ["M9", 290.696, 43.750],
+  ["M9", 290.696, 48.750], ["M9", 285.096, 38.750], ["M9", 285.096, 43.750], ["M9", 285.096, 48.750],
+  ["M9", 329.896, 38.750], ["M9", 329.896, 43.750], ["M9", 329.896, 48.750], ["M9", 324.296, 38.750],
+  ["M9", 324.296, 43.750], ["M9", 324.296, 48.750], ["M9", 318.696, 38.750], ["M9", 318.696, 43.750],
+  ["M9", 318.696, 48.750], ["M9", 363.496, 38.750], ["M9", 363.496, 43.750], ["M9", 363.496, 48.750],
+  ["M9", 357.896, 38.750], ["M9", 357.896, 43.750], ["M9", 357.896, 48.750], ["M9", 352.296, 38.750],
+  ["M9", 352.296, 43.750], ["M9", 352.296, 48.750], ["M9", 397.096, 38.750], ["M9", 397.096, 43.750],
+  ["M9", 397.096, 48.750], ["M9", 391.496, 38.750], ["M9", 391.496, 43.750], ["M9", 391.496, 48.750],
   ["M9", 10.696, 73.750], ["M9", 10.696, 78.750], ["M9", 10.696, 83.750], ["M9", 5.096, 73.750],
   ["M9", 5.096, 78.750], ["M9", 5.096, 83.750], ["M9", 49.896, 73.750], ["M9", 49.896, 78.750],
   ["M9", 49.896, 83.750], ["M9", 44.296, 73.750], ["M9", 44.296, 78.750], ["M9", 44.296, 83.750],
@@ -102,27 +105,30 @@ sources.VDD = [
   ["M9", 318.696, 73.750], ["M9", 318.696, 78.750], ["M9", 318.696, 83.750], ["M9", 363.496, 73.750],
   ["M9", 363.496, 78.750], ["M9", 363.496, 83.750], ["M9", 357.896, 73.750], ["M9", 357.896, 78.750],
   ["M9", 357.896, 83.750], ["M9", 352.296, 73.750], ["M9", 352.296, 78.750], ["M9", 352.296, 83.750],
-  ["M9", 10.696, 108.750], ["M9", 10.696, 113.750], ["M9", 10.696, 118.750], ["M9", 5.096, 108.750],
-  ["M9", 5.096, 113.750], ["M9", 5.096, 118.750], ["M9", 49.896, 108.750], ["M9", 49.896, 113.750],
-  ["M9", 49.896, 118.750], ["M9", 44.296, 108.750], ["M9", 44.296, 113.750], ["M9", 44.296, 118.750],
-  ["M9", 38.696, 108.750], ["M9", 38.696, 113.750], ["M9", 38.696, 118.750], ["M9", 83.496, 108.750],
-  ["M9", 83.496, 113.750], ["M9", 83.496, 118.750], ["M9", 77.896, 108.750], ["M9", 77.896, 113.750],
-  ["M9", 77.896, 118.750], ["M9", 72.296, 108.750], ["M9", 72.296, 113.750], ["M9", 72.296, 118.750],
-  ["M9", 117.096, 108.750], ["M9", 117.096, 113.750], ["M9", 117.096, 118.750], ["M9", 111.496, 108.750],
-  ["M9", 111.496, 113.750], ["M9", 111.496, 118.750], ["M9", 150.696, 108.750], ["M9", 150.696, 113.750],
-  ["M9", 150.696, 118.750], ["M9", 145.096, 108.750], ["M9", 145.096, 113.750], ["M9", 145.096, 118.750],
-  ["M9", 189.896, 108.750], ["M9", 189.896, 113.750], ["M9", 189.896, 118.750], ["M9", 184.296, 108.750],
-  ["M9", 184.296, 113.750], ["M9", 184.296, 118.750], ["M9", 178.696, 108.750], ["M9", 178.696, 113.750],
-  ["M9", 178.696, 118.750], ["M9", 223.496, 108.750], ["M9", 223.496, 113.750], ["M9", 223.496, 118.750],
-  ["M9", 217.896, 108.750], ["M9", 217.896, 113.750], ["M9", 217.896, 118.750], ["M9", 212.296, 108.750],
-  ["M9", 212.296, 113.750], ["M9", 212.296, 118.750], ["M9", 257.096, 108.750], ["M9", 257.096, 113.750],
-  ["M9", 257.096, 118.750], ["M9", 251.496, 108.750], ["M9", 251.496, 113.750], ["M9", 251.496, 118.750],
-  ["M9", 290.696, 108.750], ["M9", 290.696, 113.750], ["M9", 290.696, 118.750], ["M9", 285.096, 108.750],
-  ["M9", 285.096, 113.750], ["M9", 285.096, 118.750], ["M9", 329.896, 108.750], ["M9", 329.896, 113.750],
-  ["M9", 329.896, 118.750], ["M9", 324.296, 108.750], ["M9", 324.296, 113.750], ["M9", 324.296, 118.750],
-  ["M9", 318.696, 108.750], ["M9", 318.696, 113.750], ["M9", 318.696, 118.750], ["M9", 363.496, 108.750],
-  ["M9", 363.496, 113.750], ["M9", 363.496, 118.750], ["M9", 357.896, 108.750], ["M9", 357.896, 113.750],
-  ["M9", 357.896, 118.750], ["M9", 352.296, 108.750], ["M9", 352.296, 113.750], ["M9", 352.296, 118.750],
+  ["M9", 397.096, 73.750], ["M9", 397.096, 78.750], ["M9", 397.096, 83.750], ["M9", 391.496, 73.750],
+  ["M9", 391.496, 78.750], ["M9", 391.496, 83.750], ["M9", 10.696, 108.750], ["M9", 10.696, 113.750],
+  ["M9", 10.696, 118.750], ["M9", 5.096, 108.750], ["M9", 5.096, 113.750], ["M9", 5.096, 118.750],
+  ["M9", 49.896, 108.750], ["M9", 49.896, 113.750], ["M9", 49.896, 118.750], ["M9", 44.296, 108.750],
+  ["M9", 44.296, 113.750], ["M9", 44.296, 118.750], ["M9", 38.696, 108.750], ["M9", 38.696, 113.750],
+  ["M9", 38.696, 118.750], ["M9", 83.496, 108.750], ["M9", 83.496, 113.750], ["M9", 83.496, 118.750],
+  ["M9", 77.896, 108.750], ["M9", 77.896, 113.750], ["M9", 77.896, 118.750], ["M9", 72.296, 108.750],
+  ["M9", 72.296, 113.750], ["M9", 72.296, 118.750], ["M9", 117.096, 108.750], ["M9", 117.096, 113.750],
+  ["M9", 117.096, 118.750], ["M9", 111.496, 108.750], ["M9", 111.496, 113.750], ["M9", 111.496, 118.750],
+  ["M9", 150.696, 108.750], ["M9", 150.696, 113.750], ["M9", 150.696, 118.750], ["M9", 145.096, 108.750],
+  ["M9", 145.096, 113.750], ["M9", 145.096, 118.750], ["M9", 189.896, 108.750], ["M9", 189.896, 113.750],
+  ["M9", 189.896, 118.750], ["M9", 184.296, 108.750], ["M9", 184.296, 113.750], ["M9", 184.296, 118.750],
+  ["M9", 178.696, 108.750], ["M9", 178.696, 113.750], ["M9", 178.696, 118.750], ["M9", 223.496, 108.750],
+  ["M9", 223.496, 113.750], ["M9", 223.496, 118.750], ["M9", 217.896, 108.750], ["M9", 217.896, 113.750],
+  ["M9", 217.896, 118.750], ["M9", 212.296, 108.750], ["M9", 212.296, 113.750], ["M9", 212.296, 118.750],
+  ["M9", 257.096, 108.750], ["M9", 257.096, 113.750], ["M9", 257.096, 118.750], ["M9", 251.496, 108.750],
+  ["M9", 251.496, 113.750], ["M9", 251.496, 118.750], ["M9", 290.696, 108.750], ["M9", 290.696, 113.750],
+  ["M9", 290.696, 118.750], ["M9", 285.096, 108.750], ["M9", 285.096, 113.750], ["M9", 285.096, 118.750],
+  ["M9", 329.896, 108.750], ["M9", 329.896, 113.750], ["M9", 329.896, 118.750], ["M9", 324.296, 108.750],
+  ["M9", 324.296, 113.750], ["M9", 324.296, 118.750], ["M9", 318.696, 108.750], ["M9", 318.696, 113.750],
+  ["M9", 318.696, 118.750], ["M9", 363.496, 108.750], ["M9", 363.496, 113.750], ["M9", 363.496, 118.750],
+  ["M9", 357.896, 108.750], ["M9", 357.896, 113.750], ["M9", 357.896, 118.750], ["M9", 352.296, 108.750],
+  ["M9", 352.296, 113.750], ["M9", 352.296, 118.750], ["M9", 397.096, 108.750], ["M9", 397.096, 113.750],
+  ["M9", 397.096, 118.750], ["M9", 391.496, 108.750], ["M9", 391.496, 113.750], ["M9", 391.496, 118.750],
   ["M9", 10.696, 143.750], ["M9", 10.696, 148.750], ["M9", 10.696, 153.750], ["M9", 5.096, 143.750],
   ["M9", 5.096, 148.750], ["M9", 5.096, 153.750], ["M9", 49.896, 143.750], ["M9", 49.896, 148.750],
   ["M9", 49.896, 153.750], ["M9", 44.296, 143.750], ["M9", 44.296, 148.750], ["M9", 44.296, 153.750],
@@ -144,48 +150,30 @@ sources.VDD = [
   ["M9", 318.696, 143.750], ["M9", 318.696, 148.750], ["M9", 318.696, 153.750], ["M9", 363.496, 143.750],
   ["M9", 363.496, 148.750], ["M9", 363.496, 153.750], ["M9", 357.896, 143.750], ["M9", 357.896, 148.750],
   ["M9", 357.896, 153.750], ["M9", 352.296, 143.750], ["M9", 352.296, 148.750], ["M9", 352.296, 153.750],
-  ["M9", 10.696, 178.750], ["M9", 10.696, 183.750], ["M9", 10.696, 188.750], ["M9", 5.096, 178.750],
-  ["M9", 5.096, 183.750], ["M9", 5.096, 188.750], ["M9", 49.896, 178.750], ["M9", 49.896, 183.750],
-  ["M9", 49.896, 188.750], ["M9", 44.296, 178.750], ["M9", 44.296, 183.750], ["M9", 44.296, 188.750],
-  ["M9", 38.696, 178.750], ["M9", 38.696, 183.750], ["M9", 38.696, 188.750], ["M9", 83.496, 178.750],
-  ["M9", 83.496, 183.750], ["M9", 83.496, 188.750], ["M9", 77.896, 178.750], ["M9", 77.896, 183.750],
-  ["M9", 77.896, 188.750], ["M9", 72.296, 178.750], ["M9", 72.296, 183.750], ["M9", 72.296, 188.750],
-  ["M9", 117.096, 178.750], ["M9", 117.096, 183.750], ["M9", 117.096, 188.750], ["M9", 111.496, 178.750],
-  ["M9", 111.496, 183.750], ["M9", 111.496, 188.750], ["M9", 150.696, 178.750], ["M9", 150.696, 183.750],
-  ["M9", 150.696, 188.750], ["M9", 145.096, 178.750], ["M9", 145.096, 183.750], ["M9", 145.096, 188.750],
-  ["M9", 189.896, 178.750], ["M9", 189.896, 183.750], ["M9", 189.896, 188.750], ["M9", 184.296, 178.750],
-  ["M9", 184.296, 183.750], ["M9", 184.296, 188.750], ["M9", 178.696, 178.750], ["M9", 178.696, 183.750],
-  ["M9", 178.696, 188.750], ["M9", 223.496, 178.750], ["M9", 223.496, 183.750], ["M9", 223.496, 188.750],
-  ["M9", 217.896, 178.750], ["M9", 217.896, 183.750], ["M9", 217.896, 188.750], ["M9", 212.296, 178.750],
-  ["M9", 212.296, 183.750], ["M9", 212.296, 188.750], ["M9", 257.096, 178.750], ["M9", 257.096, 183.750],
-  ["M9", 257.096, 188.750], ["M9", 251.496, 178.750], ["M9", 251.496, 183.750], ["M9", 251.496, 188.750],
-  ["M9", 290.696, 178.750], ["M9", 290.696, 183.750], ["M9", 290.696, 188.750], ["M9", 285.096, 178.750],
-  ["M9", 285.096, 183.750], ["M9", 285.096, 188.750], ["M9", 329.896, 178.750], ["M9", 329.896, 183.750],
-  ["M9", 329.896, 188.750], ["M9", 324.296, 178.750], ["M9", 324.296, 183.750], ["M9", 324.296, 188.750],
-  ["M9", 318.696, 178.750], ["M9", 318.696, 183.750], ["M9", 318.696, 188.750], ["M9", 363.496, 178.750],
-  ["M9", 363.496, 183.750], ["M9", 363.496, 188.750], ["M9", 357.896, 178.750], ["M9", 357.896, 183.750],
-  ["M9", 357.896, 188.750], ["M9", 352.296, 178.750], ["M9", 352.296, 183.750], ["M9", 352.296, 188.750],
-  ["M9", 10.696, 213.750], ["M9", 10.696, 218.750], ["M9", 10.696, 223.750], ["M9", 5.096, 213.750],
-  ["M9", 5.096, 218.750], ["M9", 5.096, 223.750], ["M9", 49.896, 213.750], ["M9", 49.896, 218.750],
-  ["M9", 49.896, 223.750], ["M9", 44.296, 213.750], ["M9", 44.296, 218.750], ["M9", 44.296, 223.750],
-  ["M9", 38.696, 213.750], ["M9", 38.696, 218.750], ["M9", 38.696, 223.750], ["M9", 83.496, 213.750],
-  ["M9", 83.496, 218.750], ["M9", 83.496, 223.750], ["M9", 77.896, 213.750], ["M9", 77.896, 218.750],
-  ["M9", 77.896, 223.750], ["M9", 72.296, 213.750], ["M9", 72.296, 218.750], ["M9", 72.296, 223.750],
-  ["M9", 117.096, 213.750], ["M9", 117.096, 218.750], ["M9", 117.096, 223.750], ["M9", 111.496, 213.750],
-  ["M9", 111.496, 218.750], ["M9", 111.496, 223.750], ["M9", 150.696, 213.750], ["M9", 150.696, 218.750],
-  ["M9", 150.696, 223.750], ["M9", 145.096, 213.750], ["M9", 145.096, 218.750], ["M9", 145.096, 223.750],
-  ["M9", 189.896, 213.750], ["M9", 189.896, 218.750], ["M9", 189.896, 223.750], ["M9", 184.296, 213.750],
-  ["M9", 184.296, 218.750], ["M9", 184.296, 223.750], ["M9", 178.696, 213.750], ["M9", 178.696, 218.750],
-  ["M9", 178.696, 223.750], ["M9", 223.496, 213.750], ["M9", 223.496, 218.750], ["M9", 223.496, 223.750],
-  ["M9", 217.896, 213.750], ["M9", 217.896, 218.750], ["M9", 217.896, 223.750], ["M9", 212.296, 213.750],
-  ["M9", 212.296, 218.750], ["M9", 212.296, 223.750], ["M9", 257.096, 213.750], ["M9", 257.096, 218.750],
-  ["M9", 257.096, 223.750], ["M9", 251.496, 213.750], ["M9", 251.496, 218.750], ["M9", 251.496, 223.750],
-  ["M9", 290.696, 213.750], ["M9", 290.696, 218.750], ["M9", 290.696, 223.750], ["M9", 285.096, 213.750],
-  ["M9", 285.096, 218.750], ["M9", 285.096, 223.750], ["M9", 329.896, 213.750], ["M9", 329.896, 218.750],
-  ["M9", 329.896, 223.750], ["M9", 324.296, 213.750], ["M9", 324.296, 218.750], ["M9", 324.296, 223.750],
-  ["M9", 318.696, 213.750], ["M9", 318.696, 218.750], ["M9", 318.696, 223.750], ["M9", 363.496, 213.750],
-  ["M9", 363.496, 218.750], ["M9", 363.496, 223.750], ["M9", 357.896, 213.750], ["M9", 357.896, 218.750],
-  ["M9", 357.896, 223.750], ["M9", 352.296, 213.750], ["M9", 352.296, 218.750], ["M9", 352.296, 223.750],
+  ["M9", 397.096, 143.750], ["M9", 397.096, 148.750], ["M9", 397.096, 153.750], ["M9", 391.496, 143.750],
+  ["M9", 391.496, 148.750], ["M9", 391.496, 153.750], ["M9", 10.696, 178.750], ["M9", 10.696, 183.750],
+  ["M9", 10.696, 188.750], ["M9", 5.096, 178.750], ["M9", 5.096, 183.750], ["M9", 5.096, 188.750],
+  ["M9", 49.896, 178.750], ["M9", 49.896, 183.750], ["M9", 49.896, 188.750], ["M9", 44.296, 178.750],
+  ["M9", 44.296, 183.750], ["M9", 44.296, 188.750], ["M9", 38.696, 178.750], ["M9", 38.696, 183.750],
+  ["M9", 38.696, 188.750], ["M9", 83.496, 178.750], ["M9", 83.496, 183.750], ["M9", 83.496, 188.750],
+  ["M9", 77.896, 178.750], ["M9", 77.896, 183.750], ["M9", 77.896, 188.750], ["M9", 72.296, 178.750],
+  ["M9", 72.296, 183.750], ["M9", 72.296, 188.750], ["M9", 117.096, 178.750], ["M9", 117.096, 183.750],
+  ["M9", 117.096, 188.750], ["M9", 111.496, 178.750], ["M9", 111.496, 183.750], ["M9", 111.496, 188.750],
+  ["M9", 150.696, 178.750], ["M9", 150.696, 183.750], ["M9", 150.696, 188.750], ["M9", 145.096, 178.750],
+  ["M9", 145.096, 183.750], ["M9", 145.096, 188.750], ["M9", 189.896, 178.750], ["M9", 189.896, 183.750],
+  ["M9", 189.896, 188.750], ["M9", 184.296, 178.750], ["M9", 184.296, 183.750], ["M9", 184.296, 188.750],
+  ["M9", 178.696, 178.750], ["M9", 178.696, 183.750], ["M9", 178.696, 188.750], ["M9", 223.496, 178.750],
+  ["M9", 223.496, 183.750], ["M9", 223.496, 188.750], ["M9", 217.896, 178.750], ["M9", 217.896, 183.750],
+  ["M9", 217.896, 188.750], ["M9", 212.296, 178.750], ["M9", 212.296, 183.750], ["M9", 212.296, 188.750],
+  ["M9", 257.096, 178.750], ["M9", 257.096, 183.750], ["M9", 257.096, 188.750], ["M9", 251.496, 178.750],
+  ["M9", 251.496, 183.750], ["M9", 251.496, 188.750], ["M9", 290.696, 178.750], ["M9", 290.696, 183.750],
+  ["M9", 290.696, 188.750], ["M9", 285.096, 178.750], ["M9", 285.096, 183.750], ["M9", 285.096, 188.750],
+  ["M9", 329.896, 178.750], ["M9", 329.896, 183.750], ["M9", 329.896, 188.750], ["M9", 324.296, 178.750],
+  ["M9", 324.296, 183.750], ["M9", 324.296, 188.750], ["M9", 318.696, 178.750], ["M9", 318.696, 183.750],
+  ["M9", 318.696, 188.750], ["M9", 363.496, 178.750], ["M9", 363.496, 183.750], ["M9", 363.496, 188.750],
+  ["M9", 357.896, 178.750], ["M9", 357.896, 183.750], ["M9", 357.896, 188.750], ["M9", 352.296, 178.750],
+  ["M9", 352.296, 183.750], ["M9", 352.296, 188.750], ["M9", 397.096, 178.750], ["M9", 397.096, 183.750],
+  ["M9", 397.096, 188.750], ["M9", 391.496, 178.750], ["M9", 391.496, 183.750], ["M9", 391.496, 188.750],
 ]
 sources.VSS = [
   ["M9", 30.296, 21.250], ["M9", 30.296, 26.250], ["M9", 30.296, 31.250], ["M9", 24.696, 21.250],
@@ -206,60 +194,69 @@ sources.VSS = [
   ["M9", 343.896, 21.250], ["M9", 343.896, 26.250], ["M9", 343.896, 31.250], ["M9", 338.296, 21.250],
   ["M9", 338.296, 26.250], ["M9", 338.296, 31.250], ["M9", 377.496, 21.250], ["M9", 377.496, 26.250],
   ["M9", 377.496, 31.250], ["M9", 371.896, 21.250], ["M9", 371.896, 26.250], ["M9", 371.896, 31.250],
-  ["M9", 30.296, 56.250], ["M9", 30.296, 61.250], ["M9", 30.296, 66.250], ["M9", 24.696, 56.250],
-  ["M9", 24.696, 61.250], ["M9", 24.696, 66.250], ["M9", 63.896, 56.250], ["M9", 63.896, 61.250],
-  ["M9", 63.896, 66.250], ["M9", 58.296, 56.250], ["M9", 58.296, 61.250], ["M9", 58.296, 66.250],
-  ["M9", 97.496, 56.250], ["M9", 97.496, 61.250], ["M9", 97.496, 66.250], ["M9", 91.896, 56.250],
-  ["M9", 91.896, 61.250], ["M9", 91.896, 66.250], ["M9", 136.696, 56.250], ["M9", 136.696, 61.250],
-  ["M9", 136.696, 66.250], ["M9", 131.096, 56.250], ["M9", 131.096, 61.250], ["M9", 131.096, 66.250],
-  ["M9", 125.496, 56.250], ["M9", 125.496, 61.250], ["M9", 125.496, 66.250], ["M9", 170.296, 56.250],
-  ["M9", 170.296, 61.250], ["M9", 170.296, 66.250], ["M9", 164.696, 56.250], ["M9", 164.696, 61.250],
-  ["M9", 164.696, 66.250], ["M9", 203.896, 56.250], ["M9", 203.896, 61.250], ["M9", 203.896, 66.250],
-  ["M9", 198.296, 56.250], ["M9", 198.296, 61.250], ["M9", 198.296, 66.250], ["M9", 237.496, 56.250],
-  ["M9", 237.496, 61.250], ["M9", 237.496, 66.250], ["M9", 231.896, 56.250], ["M9", 231.896, 61.250],
-  ["M9", 231.896, 66.250], ["M9", 276.696, 56.250], ["M9", 276.696, 61.250], ["M9", 276.696, 66.250],
-  ["M9", 271.096, 56.250], ["M9", 271.096, 61.250], ["M9", 271.096, 66.250], ["M9", 265.496, 56.250],
-  ["M9", 265.496, 61.250], ["M9", 265.496, 66.250], ["M9", 310.296, 56.250], ["M9", 310.296, 61.250],
-  ["M9", 310.296, 66.250], ["M9", 304.696, 56.250], ["M9", 304.696, 61.250], ["M9", 304.696, 66.250],
-  ["M9", 343.896, 56.250], ["M9", 343.896, 61.250], ["M9", 343.896, 66.250], ["M9", 338.296, 56.250],
-  ["M9", 338.296, 61.250], ["M9", 338.296, 66.250], ["M9", 377.496, 56.250], ["M9", 377.496, 61.250],
-  ["M9", 377.496, 66.250], ["M9", 371.896, 56.250], ["M9", 371.896, 61.250], ["M9", 371.896, 66.250],
-  ["M9", 30.296, 91.250], ["M9", 30.296, 96.250], ["M9", 30.296, 101.250], ["M9", 24.696, 91.250],
-  ["M9", 24.696, 96.250], ["M9", 24.696, 101.250], ["M9", 63.896, 91.250], ["M9", 63.896, 96.250],
-  ["M9", 63.896, 101.250], ["M9", 58.296, 91.250], ["M9", 58.296, 96.250], ["M9", 58.296, 101.250],
-  ["M9", 97.496, 91.250], ["M9", 97.496, 96.250], ["M9", 97.496, 101.250], ["M9", 91.896, 91.250],
-  ["M9", 91.896, 96.250], ["M9", 91.896, 101.250], ["M9", 136.696, 91.250], ["M9", 136.696, 96.250],
-  ["M9", 136.696, 101.250], ["M9", 131.096, 91.250], ["M9", 131.096, 96.250], ["M9", 131.096, 101.250],
-  ["M9", 125.496, 91.250], ["M9", 125.496, 96.250], ["M9", 125.496, 101.250], ["M9", 170.296, 91.250],
-  ["M9", 170.296, 96.250], ["M9", 170.296, 101.250], ["M9", 164.696, 91.250], ["M9", 164.696, 96.250],
-  ["M9", 164.696, 101.250], ["M9", 203.896, 91.250], ["M9", 203.896, 96.250], ["M9", 203.896, 101.250],
-  ["M9", 198.296, 91.250], ["M9", 198.296, 96.250], ["M9", 198.296, 101.250], ["M9", 237.496, 91.250],
-  ["M9", 237.496, 96.250], ["M9", 237.496, 101.250], ["M9", 231.896, 91.250], ["M9", 231.896, 96.250],
-  ["M9", 231.896, 101.250], ["M9", 276.696, 91.250], ["M9", 276.696, 96.250], ["M9", 276.696, 101.250],
-  ["M9", 271.096, 91.250], ["M9", 271.096, 96.250], ["M9", 271.096, 101.250], ["M9", 265.496, 91.250],
-  ["M9", 265.496, 96.250], ["M9", 265.496, 101.250], ["M9", 310.296, 91.250], ["M9", 310.296, 96.250],
-  ["M9", 310.296, 101.250], ["M9", 304.696, 91.250], ["M9", 304.696, 96.250], ["M9", 304.696, 101.250],
-  ["M9", 343.896, 91.250], ["M9", 343.896, 96.250], ["M9", 343.896, 101.250], ["M9", 338.296, 91.250],
-  ["M9", 338.296, 96.250], ["M9", 338.296, 101.250], ["M9", 377.496, 91.250], ["M9", 377.496, 96.250],
-  ["M9", 377.496, 101.250], ["M9", 371.896, 91.250], ["M9", 371.896, 96.250], ["M9", 371.896, 101.250],
-  ["M9", 30.296, 126.250], ["M9", 30.296, 131.250], ["M9", 30.296, 136.250], ["M9", 24.696, 126.250],
-  ["M9", 24.696, 131.250], ["M9", 24.696, 136.250], ["M9", 63.896, 126.250], ["M9", 63.896, 131.250],
-  ["M9", 63.896, 136.250], ["M9", 58.296, 126.250], ["M9", 58.296, 131.250], ["M9", 58.296, 136.250],
-  ["M9", 97.496, 126.250], ["M9", 97.496, 131.250], ["M9", 97.496, 136.250], ["M9", 91.896, 126.250],
-  ["M9", 91.896, 131.250], ["M9", 91.896, 136.250], ["M9", 136.696, 126.250], ["M9", 136.696, 131.250],
-  ["M9", 136.696, 136.250], ["M9", 131.096, 126.250], ["M9", 131.096, 131.250], ["M9", 131.096, 136.250],
-  ["M9", 125.496, 126.250], ["M9", 125.496, 131.250], ["M9", 125.496, 136.250], ["M9", 170.296, 126.250],
-  ["M9", 170.296, 131.250], ["M9", 170.296, 136.250], ["M9", 164.696, 126.250], ["M9", 164.696, 131.250],
-  ["M9", 164.696, 136.250], ["M9", 203.896, 126.250], ["M9", 203.896, 131.250], ["M9", 203.896, 136.250],
-  ["M9", 198.296, 126.250], ["M9", 198.296, 131.250], ["M9", 198.296, 136.250], ["M9", 237.496, 126.250],
-  ["M9", 237.496, 131.250], ["M9", 237.496, 136.250], ["M9", 231.896, 126.250], ["M9", 231.896, 131.250],
-  ["M9", 231.896, 136.250], ["M9", 276.696, 126.250], ["M9", 276.696, 131.250], ["M9", 276.696, 136.250],
-  ["M9", 271.096, 126.250], ["M9", 271.096, 131.250], ["M9", 271.096, 136.250], ["M9", 265.496, 126.250],
-  ["M9", 265.496, 131.250], ["M9", 265.496, 136.250], ["M9", 310.296, 126.250], ["M9", 310.296, 131.250],
-  ["M9", 310.296, 136.250], ["M9", 304.696, 126.250], ["M9", 304.696, 131.250], ["M9", 304.696, 136.250],
-  ["M9", 343.896, 126.250], ["M9", 343.896, 131.250], ["M9", 343.896, 136.250], ["M9", 338.296, 126.250],
-  ["M9", 338.296, 131.250], ["M9", 338.296, 136.250], ["M9", 377.496, 126.250], ["M9", 377.496, 131.250],
-  ["M9", 377.496, 136.250], ["M9", 371.896, 126.250], ["M9", 371.896, 131.250], ["M9", 371.896, 136.250],
+  ["M9", 416.696, 21.250], ["M9", 416.696, 26.250], ["M9", 416.696, 31.250], ["M9", 411.096, 21.250],
+  ["M9", 411.096, 26.250], ["M9", 411.096, 31.250], ["M9", 405.496, 21.250], ["M9", 405.496, 26.250],
+  ["M9", 405.496, 31.250], ["M9", 30.296, 56.250], ["M9", 30.296, 61.250], ["M9", 30.296, 66.250],
+  ["M9", 24.696, 56.250], ["M9", 24.696, 61.250], ["M9", 24.696, 66.250], ["M9", 63.896, 56.250],
+  ["M9", 63.896, 61.250], ["M9", 63.896, 66.250], ["M9", 58.296, 56.250], ["M9", 58.296, 61.250],
+  ["M9", 58.296, 66.250], ["M9", 97.496, 56.250], ["M9", 97.496, 61.250], ["M9", 97.496, 66.250],
+  ["M9", 91.896, 56.250], ["M9", 91.896, 61.250], ["M9", 91.896, 66.250], ["M9", 136.696, 56.250],
+  ["M9", 136.696, 61.250], ["M9", 136.696, 66.250], ["M9", 131.096, 56.250], ["M9", 131.096, 61.250],
+  ["M9", 131.096, 66.250], ["M9", 125.496, 56.250], ["M9", 125.496, 61.250], ["M9", 125.496, 66.250],
+  ["M9", 170.296, 56.250], ["M9", 170.296, 61.250], ["M9", 170.296, 66.250], ["M9", 164.696, 56.250],
+  ["M9", 164.696, 61.250], ["M9", 164.696, 66.250], ["M9", 203.896, 56.250], ["M9", 203.896, 61.250],
+  ["M9", 203.896, 66.250], ["M9", 198.296, 56.250], ["M9", 198.296, 61.250], ["M9", 198.296, 66.250],
+  ["M9", 237.496, 56.250], ["M9", 237.496, 61.250], ["M9", 237.496, 66.250], ["M9", 231.896, 56.250],
+  ["M9", 231.896, 61.250], ["M9", 231.896, 66.250], ["M9", 276.696, 56.250], ["M9", 276.696, 61.250],
+  ["M9", 276.696, 66.250], ["M9", 271.096, 56.250], ["M9", 271.096, 61.250], ["M9", 271.096, 66.250],
+  ["M9", 265.496, 56.250], ["M9", 265.496, 61.250], ["M9", 265.496, 66.250], ["M9", 310.296, 56.250],
+  ["M9", 310.296, 61.250], ["M9", 310.296, 66.250], ["M9", 304.696, 56.250], ["M9", 304.696, 61.250],
+  ["M9", 304.696, 66.250], ["M9", 343.896, 56.250], ["M9", 343.896, 61.250], ["M9", 343.896, 66.250],
+  ["M9", 338.296, 56.250], ["M9", 338.296, 61.250], ["M9", 338.296, 66.250], ["M9", 377.496, 56.250],
+  ["M9", 377.496, 61.250], ["M9", 377.496, 66.250], ["M9", 371.896, 56.250], ["M9", 371.896, 61.250],
+  ["M9", 371.896, 66.250], ["M9", 416.696, 56.250], ["M9", 416.696, 61.250], ["M9", 416.696, 66.250],
+  ["M9", 411.096, 56.250], ["M9", 411.096, 61.250], ["M9", 411.096, 66.250], ["M9", 405.496, 56.250],
+  ["M9", 405.496, 61.250], ["M9", 405.496, 66.250], ["M9", 30.296, 91.250], ["M9", 30.296, 96.250],
+  ["M9", 30.296, 101.250], ["M9", 24.696, 91.250], ["M9", 24.696, 96.250], ["M9", 24.696, 101.250],
+  ["M9", 63.896, 91.250], ["M9", 63.896, 96.250], ["M9", 63.896, 101.250], ["M9", 58.296, 91.250],
+  ["M9", 58.296, 96.250], ["M9", 58.296, 101.250], ["M9", 97.496, 91.250], ["M9", 97.496, 96.250],
+  ["M9", 97.496, 101.250], ["M9", 91.896, 91.250], ["M9", 91.896, 96.250], ["M9", 91.896, 101.250],
+  ["M9", 136.696, 91.250], ["M9", 136.696, 96.250], ["M9", 136.696, 101.250], ["M9", 131.096, 91.250],
+  ["M9", 131.096, 96.250], ["M9", 131.096, 101.250], ["M9", 125.496, 91.250], ["M9", 125.496, 96.250],
+  ["M9", 125.496, 101.250], ["M9", 170.296, 91.250], ["M9", 170.296, 96.250], ["M9", 170.296, 101.250],
+  ["M9", 164.696, 91.250], ["M9", 164.696, 96.250], ["M9", 164.696, 101.250], ["M9", 203.896, 91.250],
+  ["M9", 203.896, 96.250], ["M9", 203.896, 101.250], ["M9", 198.296, 91.250], ["M9", 198.296, 96.250],
+  ["M9", 198.296, 101.250], ["M9", 237.496, 91.250], ["M9", 237.496, 96.250], ["M9", 237.496, 101.250],
+  ["M9", 231.896, 91.250], ["M9", 231.896, 96.250], ["M9", 231.896, 101.250], ["M9", 276.696, 91.250],
+  ["M9", 276.696, 96.250], ["M9", 276.696, 101.250], ["M9", 271.096, 91.250], ["M9", 271.096, 96.250],
+  ["M9", 271.096, 101.250], ["M9", 265.496, 91.250], ["M9", 265.496, 96.250], ["M9", 265.496, 101.250],
+  ["M9", 310.296, 91.250], ["M9", 310.296, 96.250], ["M9", 310.296, 101.250], ["M9", 304.696, 91.250],
+  ["M9", 304.696, 96.250], ["M9", 304.696, 101.250], ["M9", 343.896, 91.250], ["M9", 343.896, 96.250],
+  ["M9", 343.896, 101.250], ["M9", 338.296, 91.250], ["M9", 338.296, 96.250], ["M9", 338.296, 101.250],
+  ["M9", 377.496, 91.250], ["M9", 377.496, 96.250], ["M9", 377.496, 101.250], ["M9", 371.896, 91.250],
+  ["M9", 371.896, 96.250], ["M9", 371.896, 101.250], ["M9", 416.696, 91.250], ["M9", 416.696, 96.250],
+  ["M9", 416.696, 101.250], ["M9", 411.096, 91.250], ["M9", 411.096, 96.250], ["M9", 411.096, 101.250],
+  ["M9", 405.496, 91.250], ["M9", 405.496, 96.250], ["M9", 405.496, 101.250], ["M9", 30.296, 126.250],
+  ["M9", 30.296, 131.250], ["M9", 30.296, 136.250], ["M9", 24.696, 126.250], ["M9", 24.696, 131.250],
+  ["M9", 24.696, 136.250], ["M9", 63.896, 126.250], ["M9", 63.896, 131.250], ["M9", 63.896, 136.250],
+  ["M9", 58.296, 126.250], ["M9", 58.296, 131.250], ["M9", 58.296, 136.250], ["M9", 97.496, 126.250],
+  ["M9", 97.496, 131.250], ["M9", 97.496, 136.250], ["M9", 91.896, 126.250], ["M9", 91.896, 131.250],
+  ["M9", 91.896, 136.250], ["M9", 136.696, 126.250], ["M9", 136.696, 131.250], ["M9", 136.696, 136.250],
+  ["M9", 131.096, 126.250], ["M9", 131.096, 131.250], ["M9", 131.096, 136.250], ["M9", 125.496, 126.250],
+  ["M9", 125.496, 131.250], ["M9", 125.496, 136.250], ["M9", 170.296, 126.250], ["M9", 170.296, 131.250],
+  ["M9", 170.296, 136.250], ["M9", 164.696, 126.250], ["M9", 164.696, 131.250], ["M9", 164.696, 136.250],
+  ["M9", 203.896, 126.250], ["M9", 203.896, 131.250], ["M9", 203.896, 136.250], ["M9", 198.296, 126.250],
+  ["M9", 198.296, 131.250], ["M9", 198.296, 136.250], ["M9", 237.496, 126.250], ["M9", 237.496, 131.250],
+  ["M9", 237.496, 136.250], ["M9", 231.896, 126.250], ["M9", 231.896, 131.250], ["M9", 231.896, 136.250],
+  ["M9", 276.696, 126.250], ["M9", 276.696, 131.250], ["M9", 276.696, 136.250], ["M9", 271.096, 126.250],
+  ["M9", 271.096, 131.250], ["M9", 271.096, 136.250], ["M9", 265.496, 126.250], ["M9", 265.496, 131.250],
+  ["M9", 265.496, 136.250], ["M9", 310.296, 126.250], ["M9", 310.296, 131.250], ["M9", 310.296, 136.250],
+  ["M9", 304.696, 126.250], ["M9", 304.696, 131.250], ["M9", 304.696, 136.250], ["M9", 343.896, 126.250],
+  ["M9", 343.896, 131.250], ["M9", 343.896, 136.250], ["M9", 338.296, 126.250], ["M9", 338.296, 131.250],
+  ["M9", 338.296, 136.250], ["M9", 377.496, 126.250], ["M9", 377.496, 131.250], ["M9", 377.496, 136.250],
+  ["M9", 371.896, 126.250], ["M9", 371.896, 131.250], ["M9", 371.896, 136.250], ["M9", 416.696, 126.250],
+  ["M9", 416.696, 131.250], ["M9", 416.696, 136.250], ["M9", 411.096, 126.250], ["M9", 411.096, 131.250],
+  ["M9", 411.096, 136.250], ["M9", 405.496, 126.250], ["M9", 405.496, 131.250], ["M9", 405.496, 136.250],
   ["M9", 30.296, 161.250], ["M9", 30.296, 166.250], ["M9", 30.296, 171.250], ["M9", 24.696, 161.250],
   ["M9", 24.696, 166.250], ["M9", 24.696, 171.250], ["M9", 63.896, 161.250], ["M9", 63.896, 166.250],
   ["M9", 63.896, 171.250], ["M9", 58.296, 161.250], ["M9", 58.296, 166.250], ["M9", 58.296, 171.250],
@@ -278,22 +275,27 @@ sources.VSS = [
   ["M9", 343.896, 161.250], ["M9", 343.896, 166.250], ["M9", 343.896, 171.250], ["M9", 338.296, 161.250],
   ["M9", 338.296, 166.250], ["M9", 338.296, 171.250], ["M9", 377.496, 161.250], ["M9", 377.496, 166.250],
   ["M9", 377.496, 171.250], ["M9", 371.896, 161.250], ["M9", 371.896, 166.250], ["M9", 371.896, 171.250],
-  ["M9", 30.296, 196.250], ["M9", 30.296, 201.250], ["M9", 30.296, 206.250], ["M9", 24.696, 196.250],
-  ["M9", 24.696, 201.250], ["M9", 24.696, 206.250], ["M9", 63.896, 196.250], ["M9", 63.896, 201.250],
-  ["M9", 63.896, 206.250], ["M9", 58.296, 196.250], ["M9", 58.296, 201.250], ["M9", 58.296, 206.250],
-  ["M9", 97.496, 196.250], ["M9", 97.496, 201.250], ["M9", 97.496, 206.250], ["M9", 91.896, 196.250],
-  ["M9", 91.896, 201.250], ["M9", 91.896, 206.250], ["M9", 136.696, 196.250], ["M9", 136.696, 201.250],
-  ["M9", 136.696, 206.250], ["M9", 131.096, 196.250], ["M9", 131.096, 201.250], ["M9", 131.096, 206.250],
-  ["M9", 125.496, 196.250], ["M9", 125.496, 201.250], ["M9", 125.496, 206.250], ["M9", 170.296, 196.250],
-  ["M9", 170.296, 201.250], ["M9", 170.296, 206.250], ["M9", 164.696, 196.250], ["M9", 164.696, 201.250],
-  ["M9", 164.696, 206.250], ["M9", 203.896, 196.250], ["M9", 203.896, 201.250], ["M9", 203.896, 206.250],
-  ["M9", 198.296, 196.250], ["M9", 198.296, 201.250], ["M9", 198.296, 206.250], ["M9", 237.496, 196.250],
-  ["M9", 237.496, 201.250], ["M9", 237.496, 206.250], ["M9", 231.896, 196.250], ["M9", 231.896, 201.250],
-  ["M9", 231.896, 206.250], ["M9", 276.696, 196.250], ["M9", 276.696, 201.250], ["M9", 276.696, 206.250],
-  ["M9", 271.096, 196.250], ["M9", 271.096, 201.250], ["M9", 271.096, 206.250], ["M9", 265.496, 196.250],
-  ["M9", 265.496, 201.250], ["M9", 265.496, 206.250], ["M9", 310.296, 196.250], ["M9", 310.296, 201.250],
-  ["M9", 310.296, 206.250], ["M9", 304.696, 196.250], ["M9", 304.696, 201.250], ["M9", 304.696, 206.250],
-  ["M9", 343.896, 196.250], ["M9", 343.896, 201.250], ["M9", 343.896, 206.250], ["M9", 338.296, 196.250],
-  ["M9", 338.296, 201.250], ["M9", 338.296, 206.250], ["M9", 377.496, 196.250], ["M9", 377.496, 201.250],
-  ["M9", 377.496, 206.250], ["M9", 371.896, 196.250], ["M9", 371.896, 201.250], ["M9", 371.896, 206.250],
+  ["M9", 416.696, 161.250], ["M9", 416.696, 166.250], ["M9", 416.696, 171.250], ["M9", 411.096, 161.250],
+  ["M9", 411.096, 166.250], ["M9", 411.096, 171.250], ["M9", 405.496, 161.250], ["M9", 405.496, 166.250],
+  ["M9", 405.496, 171.250], ["M9", 30.296, 196.250], ["M9", 30.296, 201.250], ["M9", 30.296, 206.250],
+  ["M9", 24.696, 196.250], ["M9", 24.696, 201.250], ["M9", 24.696, 206.250], ["M9", 63.896, 196.250],
+  ["M9", 63.896, 201.250], ["M9", 63.896, 206.250], ["M9", 58.296, 196.250], ["M9", 58.296, 201.250],
+  ["M9", 58.296, 206.250], ["M9", 97.496, 196.250], ["M9", 97.496, 201.250], ["M9", 97.496, 206.250],
+  ["M9", 91.896, 196.250], ["M9", 91.896, 201.250], ["M9", 91.896, 206.250], ["M9", 136.696, 196.250],
+  ["M9", 136.696, 201.250], ["M9", 136.696, 206.250], ["M9", 131.096, 196.250], ["M9", 131.096, 201.250],
+  ["M9", 131.096, 206.250], ["M9", 125.496, 196.250], ["M9", 125.496, 201.250], ["M9", 125.496, 206.250],
+  ["M9", 170.296, 196.250], ["M9", 170.296, 201.250], ["M9", 170.296, 206.250], ["M9", 164.696, 196.250],
+  ["M9", 164.696, 201.250], ["M9", 164.696, 206.250], ["M9", 203.896, 196.250], ["M9", 203.896, 201.250],
+  ["M9", 203.896, 206.250], ["M9", 198.296, 196.250], ["M9", 198.296, 201.250], ["M9", 198.296, 206.250],
+  ["M9", 237.496, 196.250], ["M9", 237.496, 201.250], ["M9", 237.496, 206.250], ["M9", 231.896, 196.250],
+  ["M9", 231.896, 201.250], ["M9", 231.896, 206.250], ["M9", 276.696, 196.250], ["M9", 276.696, 201.250],
+  ["M9", 276.696, 206.250], ["M9", 271.096, 196.250], ["M9", 271.096, 201.250], ["M9", 271.096, 206.250],
+  ["M9", 265.496, 196.250], ["M9", 265.496, 201.250], ["M9", 265.496, 206.250], ["M9", 310.296, 196.250],
+  ["M9", 310.296, 201.250], ["M9", 310.296, 206.250], ["M9", 304.696, 196.250], ["M9", 304.696, 201.250],
+  ["M9", 304.696, 206.250], ["M9", 343.896, 196.250], ["M9", 343.896, 201.250], ["M9", 343.896, 206.250],
+  ["M9", 338.296, 196.250], ["M9", 338.296, 201.250], ["M9", 338.296, 206.250], ["M9", 377.496, 196.250],
+  ["M9", 377.496, 201.250], ["M9", 377.496, 206.250], ["M9", 371.896, 196.250], ["M9", 371.896, 201.250],
+  ["M9", 371.896, 206.250], ["M9", 416.696, 196.250], ["M9", 416.696, 201.250], ["M9", 416.696, 206.250],
+  ["M9", 411.096, 196.250], ["M9", 411.096, 201.250], ["M9", 411.096, 206.250], ["M9", 405.496, 196.250],
+  ["M9", 405.496, 201.250], ["M9", 405.496, 206.250],
 ]
