@@ -159,8 +159,10 @@ puts "router: [count_route_markers $eco/route_drc.rpt] markers left"
 
 # Repair setup on the extracted wires
 # A few paths inside the top still miss on weak buffers at slow slews. Hold and limit repair stay off, so
-# the upstream paths keep the delay that was set above.
-repair_routed_timing -rounds 2 -setup_margin 10 -skip_hold -skip_design \
+# the upstream paths keep the delay that was set above. Flat timing counts the input budgets from the mean
+# clock arrival over every flop of the node, which lay 12 ps after the top's own at SS, so the top's paths
+# aim for 20 ps.
+repair_routed_timing -rounds 2 -setup_margin 20 -skip_hold -skip_design \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed]
 detailed_route -check_only -output_drc $eco/route_drc.rpt -verbose 0
