@@ -95,6 +95,33 @@ foreach port [all_outputs] {
 }
 puts "eco: [dict size $port_edits] output ports to hold"
 
+# Find the input port registers short of hold
+# The port inputs hold against the same mean arrival with a -25 ps window, and the routed repair left some
+# within a picosecond at FF. Each such register gets delay cells before its D pin until it holds by the
+# target, where its setup at SS keeps the repair's aim after about 30 ps for each cell.
+set eco_input_setup_cost 30
+set input_edits {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in {clk rst_n scan_en} || [string match scan_in* $name]} continue
+  foreach path [find_timing_paths -path_delay min -scene fast -from $port -slack_max $eco_port_hold_target \
+      -group_path_count 8 -endpoint_path_count 1] {
+    set d_pin [get_property $path endpoint]
+    set pin_name [get_full_name $d_pin]
+    if {[dict exists $edits $pin_name] || [dict exists $input_edits $pin_name]} continue
+    set hold [get_property $path slack]
+    set cells [expr {int(ceil(($eco_port_hold_target - $hold) / $eco_hold_step))}]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to $d_pin] 0] slack]
+    if {$setup - $cells * $eco_input_setup_cost < 20} {
+      puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, left as it is" $pin_name $hold $setup]
+      continue
+    }
+    dict set input_edits $pin_name $cells
+    puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, %d delay cells" $pin_name $hold $setup $cells]
+  }
+}
+puts "eco: [dict size $input_edits] input port registers to hold"
+
 # Edit the netlist
 # The touched nets lose their wires, so that the router lays them again from new guides.
 remove_fillers
@@ -116,6 +143,17 @@ if {[llength $removed_cells]} {
 set delay_cells 0
 dict for {pin edit} $edits {
   for {set i 0} {$i < [lindex $edit 1]} {incr i} {
+    set d_pin [get_pins $pin]
+    set inst [[sta::sta_to_db_pin $d_pin] getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -load_pins $d_pin -buffer_cell $eco_hold_cell -buffer_name eco_hold \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr delay_cells
+  }
+  lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+}
+dict for {pin cells} $input_edits {
+  for {set i 0} {$i < $cells} {incr i} {
     set d_pin [get_pins $pin]
     set inst [[sta::sta_to_db_pin $d_pin] getInst]
     lassign [$inst getLocation] x y
