@@ -200,9 +200,14 @@ puts "router: [count_route_markers $eco/route_drc.rpt] markers left"
 # the upstream paths keep the delay that was set above. Flat timing counts the input budgets from the mean
 # clock arrival over every flop of the node, which lay 12 ps after the top's own at SS, so the top's paths
 # aim for 20 ps.
+# Sign-off's extraction timed an upstream input 21 ps slower than this session did, so the repair sees those
+# inputs with 25 ps more outside delay, which is taken back after it.
+set upstream_inputs [get_ports {up_in_hdr* up_in_data* up_out_credit}]
+set_input_delay {*}[at_mean_arrival core_clk] -max [expr {575 + 25}] $upstream_inputs
 repair_routed_timing -rounds 2 -setup_margin 20 -skip_hold -skip_design \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed]
+set_input_delay {*}[at_mean_arrival core_clk] -max 575 $upstream_inputs
 detailed_route -check_only -output_drc $eco/route_drc.rpt -verbose 0
 puts "router: [count_route_markers $eco/route_drc.rpt] markers left after the repair"
 
