@@ -834,8 +834,8 @@ reshaped slice:
      - -472 ps
    * - as the last, with the payload stage and the split crossbar in the RTL
      - 1,543 / 2,761 / 1,979
-     - 300,985
-     - -519 ps
+     - 301,902
+     - -521 ps
 
 The data-flow layouts lower no cut. The centre still carries about 2,700
 nets, because the placer keeps the allocator, the crossbar's selection and
@@ -1162,3 +1162,30 @@ own area gives is the goal for die area.
 At 54% the strip is 51.4 um tall. It is built at 79.4 um (35%), because the
 router could not close it lower (see ``runs/rcn_node_route.rst``). That miss
 is listed in ``signoff/pending``.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Two RTL changes followed the freeze, both asked for by the route records'
+count of about 3,000 wires across the strip's centre cut
+(``runs/rcn_node_route.rst``). Neither changes a port's behaviour in any
+cycle, and the bench, mutants, coverage and the equivalence proof pass on
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+   * - ``7c8ce9d``
+     - Each die's 256-bit payload is registered beside its ingress in
+       ``u_flit_stage``. The allocator keeps the headers, and the
+       configuration decoder reads the 64 configuration bits only.
+   * - ``ee9eb8a``
+     - The crossbar selects each slice's flit in steps by half
+       (``far_pick``), kept through synthesis, so that each cut carries only
+       the flits that cross it (550 cells more).
+
+The slice's own area is unchanged by them, and the top's grew by 9.1 um2 to
+10,785.8 um2. The slice was then reshaped twice for the strip (``plan.rst``,
+Strip), each time at 54% of its own area.

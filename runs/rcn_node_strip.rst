@@ -69,8 +69,8 @@ much.
    * - a4
      - data flow, fences, payload stage and split crossbar
      - 1,543 (98%) / 2,761 (88%) / 1,979 (63%)
-     - 300,985
-     - -519 ps
+     - 301,902
+     - -521 ps
      - 1.81 m
 
 The west cut, where the egress buffer closes M2 and M4 over two thirds of

@@ -24,3 +24,12 @@ rcn_node_upstream_2,rcn_node,final,-47.4,-534.0,1.9,0,0,9618.1,d1385bb,40 ps set
 rcn_node_upstream_3,rcn_node,final,-60.9,-253.7,7.0,0,0,9809.3,5787737,hold relief before routing and every ICGx*DC to ICGx5; wire-length buffers on the upstream paths
 rcn_node_eco,rcn_node,eco,16.4,0,7.0,0,0,9793.0,5787737,ECO on the previous row; flat WNS -2.4 ps hold -1.4 ps skew 54.1 ps insertion 528.9 ps; sign-off setup +7.6 ps IR 2.40%
 rcn_node_eco_variant,rcn_node,eco,5.4,0,7.6,0,0,9869.1,,not taken; port budgets tightened 10 ps in the repair; flat WNS +6.9 ps hold +0.9 ps
+rcn_node_strip_a3,rcn_node,8_grt,-642.3,-83092.7,-45.3,70732,,9260.4,7f87532,strip 54% with die ports centred; centre cut 2585 nets (82% of tracks)
+rcn_node_strip_a1,rcn_node,8_grt,-406.0,,,136810,,,7f87532,strip 54% data flow unfenced; old RTL
+rcn_node_strip_a1f,rcn_node,8_grt,-472.2,-140780.5,-26.7,348153,,9404.5,7f87532,strip 54% data flow with die fences and slice input registers; centre 2827 nets (90%)
+rcn_node_strip_a2,rcn_node,8_grt,-519.4,-209936.8,-95.8,454491,,9580.0,7f87532,strip 54% data flow with merge queues in the fences
+rcn_node_strip_a4,rcn_node,8_grt,-521.0,-184562.3,-94.4,301902,,9352.6,7f87532,strip 54% data flow with fences; payload stage and split crossbar in the RTL (ee9eb8a)
+rcn_node_strip_48,rcn_node,8_grt,-81.5,-645.2,-7.7,12253,,10183.8,e807c9d,strip 48% die ports centred
+rcn_node_strip_45,rcn_node,8_grt,-55.3,-572.5,0.1,619,,10150.9,e807c9d,strip 45%; detailed route 67586 to 134990 markers over six passes; stopped
+rcn_node_strip_40,rcn_node,8_grt,10.5,0,-0.1,1,,9630.0,e807c9d,strip 40%; detailed route about 1000 markers after nine passes (862 M7 shorts); stopped
+rcn_node_strip_37,rcn_node,9_route,-80.4,-82.4,0.1,3,0,9683.9,e807c9d,strip 37%; detailed route closed
