@@ -10,9 +10,10 @@ top logic. This guide tells you how to place, clock, reset, power, test and
 program a node. The flits, ports and registers are specified in
 ``interface.rst``, and the structure and budgets behind them in ``plan.rst``.
 
-The node is **not signed off yet**. The figures below come from the build
-at ``15761f4`` unless a row names another run, and the open items are listed
-in ``signoff/pending``.
+The node is **not signed off yet**. The figures below come from the release
+build of ``abefa0e``. Its sign-off results are recorded in
+``runs/release_1.0.rst``, and the open items are listed in
+``signoff/pending``.
 
 Outline and pins
 ----------------
@@ -27,14 +28,15 @@ logic fills the strip below them.
    * - item
      - size or place (um)
    * - die
-     - 390.528 x 234.090
+     - 425.088 x 212.220
    * - slice ``u_slice<s>``
-     - 89.424 x 150.390, west edges at 1.296, 100.800, 200.304 and 299.808,
-       south edge at 81.540
+     - 98.064 x 134.730, west edges at 1.296, 109.440, 217.584 and 325.728,
+       south edge at 75.330
    * - channel between two slices
      - 10.080
    * - strip of top logic
-     - the full width, from the south edge up to the slices
+     - the full width, from the south edge up to the slices at 75.330, with
+       placement rows from 2.160 (73.170 tall)
 
 Signals use M1 to M7 inside the node, and M8 and M9 carry its power mesh
 over the whole die, so no chip-level wire may cross the node on M1 to M9.
@@ -42,13 +44,13 @@ Every signal pin is on the south or north edge. The die ports alternate
 between M5 and M7, the upstream ports and ``clk`` are on M7, and the scan
 ports and ``rst_n`` are on M5.
 
-The table below is generated from the final DEF by ``scripts/pin_map.py``.
-It lists each port's edge, layers and span along the edge (x on the north
-and south edges), and shows the build at ``15761f4``, in which the four die
-ports stand together across the middle of the south edge. The die ports are
-being moved so that the pins of die ``d`` stand under ``u_slice<d>``, still
-in port order from the west, so this table changes with the final build.
-Write it again from the final DEF with::
+The table below is generated from the final DEF of the release build by
+``scripts/pin_map.py``. It lists each port's edge, layers and span along the
+edge (x on the north and south edges). The four die ports stand together
+across the middle of the south edge in port order from the west, with the
+scan ports on both sides of them, and the upstream pair stands on both sides
+of ``clk`` at the middle of the north edge. If you rebuild the node, write
+the table again from its final DEF with::
 
   python3 scripts/pin_map.py build/rcn_node/eco/final.def doc/pin_map.rst --run <commit>
 
@@ -72,8 +74,8 @@ constraints widen each budget by the 25 ps window (425 ps and 575 ps) and
 set minimum delays of -25 ps, so that setup and hold are signed off over the
 whole window.
 
-The node's mean arrivals, from ``make clock-report`` on the build at
-``15761f4`` (``runs/clock_groups.rst``), are these. The node's own sign-off
+The node's mean arrivals, from ``make clock-report`` on the release build
+(``runs/clock_groups.rst``), are these. The node's own sign-off
 counts from the mean over the top's registers, and flat timing from the mean
 over all registers. TT was not measured.
 
@@ -85,13 +87,13 @@ over all registers. TT was not measured.
      - mean over the top's registers
      - latest insertion
    * - SS (0.63 V, 100 C)
-     - 470.3 ps
-     - 465.9 ps
-     - 528.9 ps
+     - 441.6 ps
+     - 443.1 ps
+     - 516.2 ps
    * - FF
-     - 281.9 ps
-     - 279.6 ps
-     - 317.9 ps
+     - 260.8 ps
+     - 262.4 ps
+     - 309.3 ps
 
 Reset
 -----
@@ -151,12 +153,12 @@ its rail under it, at three points 5 um apart along the strap.
      - feed points
    * - VDD
      - 8.75, 8.75 um
-     - 77 (11 x 7)
-     - 588
+     - 72 (12 x 6)
+     - 540
    * - VSS
      - 26.25, 26.25 um
-     - 66 (11 x 6)
-     - 432
+     - 72 (12 x 6)
+     - 486
 
 The feed points are written by the power grid stage and copied into the
 node's sign-off configuration by ``flow/rcn_node/power_sources.py``. If the
@@ -165,11 +167,9 @@ check again, because the top's share of the drop rests on this pitch.
 
 The static drop inside the node is at most 3% of the supply for each rail,
 2% at the top and 1% in a slice, because the drops of the two levels add.
-The drop from the package to the bumps is outside this budget. On the build
-at ``15761f4`` a slice drops 0.435% and the top 2.40% on VDD and 2.33% on
-VSS, which misses its 2% at the egress buffer's register files. Sign-off's
-power check reads 424.2 mW for the node, and the IR check takes each of the
-39 memories at 3 mW (``runs/rcn_node_signoff.rst``).
+The drop from the package to the bumps is outside this budget. The IR check
+takes each of the 39 memories at 3 mW. The drops and the power of the release
+build are recorded in ``runs/release_1.0.rst``.
 
 Scan
 ----
@@ -180,12 +180,11 @@ functional mode. Chain ``i`` of slice ``s`` is bit ``4*s + i`` of ``scan_in``
 and ``scan_out``, and bits 16 to 19 are chains of top flops alone. SDFH has
 only a QN output, so a chain of an odd number of flops inverts.
 
-The chains are being rebalanced so that each slice chain runs on through a
-share of the top's flops to its port, about 1,680 flops in every chain. The
-lengths below are those of the stitch at ``fe89083``, shifted on a trial
-layout (``runs/own_checks.rst``). The lengths of the final build are to be
-filled in from its scan shift check (``make scan-shift``), which prints each
-chain's length, parts and polarity.
+Each slice chain runs on through a share of the top's flops to its port, so
+every chain holds about 1,680 flops. The lengths below are those stitched in
+the release build, as the global placement logs of both levels and the
+reorder after the clock tree report them. The scan shift check
+(``make scan-shift``) prints each chain's length, parts and polarity.
 
 .. list-table::
    :header-rows: 1
@@ -262,18 +261,18 @@ Take these points into account when you time with the views:
   of each slice's root gate (``plan.rst``, Clock distribution), so a top
   timed on the views sees the slices' registers about 30 ps later than flat
   timing does. Flat timing is the reference for paths between the levels.
-- Flat timing on the build at ``15761f4`` misses setup by 2.4 ps from
-  ``rst_n`` to two die port registers and hold by 1.4 ps at FF on die output
-  ports of ``d1``. It counts the port budgets from the mean over all
-  registers, while the top's sign-off counts from the top's registers and
-  passes both.
+- Flat timing on the release build meets setup with 2.3 ps to spare at SS,
+  at the enable of a port gate of ``d0``, and hold with 1.3 ps at FF, at
+  ``scan_out[13]``. It counts the port budgets from the mean over all
+  registers, while the top's own sign-off counts from the top's registers.
 
 Hand-off views
 --------------
 
-The hand-off views are written under ``build/`` from the final databases of
-both levels, and ``make signoff`` rebuilds both levels from a clean checkout
-before the sign-off run.
+``make handoff`` writes the hand-off views under ``build/handoff/`` from the
+final databases of both levels, reads every view back, and compares the
+node's Liberty view with flat timing at its ports. ``make signoff`` rebuilds
+both levels from a clean checkout before the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +291,18 @@ before the sign-off run.
      - extracted parasitics of each level, one file, since the kit has one
        set of extraction rules
    * - SDC
-     - constraints of each mode (func, shift)
+     - constraints of ``rcn_node`` in each mode (func, shift), and the
+       budgets of ``rcn_slice`` from flat timing in each mode
+
+The node's SDC sources the sign-off command's own helper
+(``/opt/signoff/sdc.tcl``) and takes the clock of its port budgets from
+``at_mean_arrival``, which adds a reference pin at the mean register clock
+arrival once the tree is built. If you time the node without that helper,
+you must give the port delays that reference yourself. Either name a
+register clock pin at the mean arrival with ``-reference_pin``, or shift
+the budgets by the mean arrival of the corner (see Clock, or the clock
+report). The mean arrival is added to every input delay and subtracted from
+every output delay, maximum and minimum alike.
 
 Estimates
 ---------
@@ -314,6 +324,3 @@ an estimate and stays one in this kit.
      - 3 mW for each memory at full load
    * - the memories' place in the GDS
      - empty cells of their LEF outline
-   * - pin map, outline and scan chain lengths
-     - the build at ``15761f4`` and the trial stitch at ``fe89083``, until
-       the final build replaces them
