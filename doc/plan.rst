@@ -368,7 +368,7 @@ Clock distribution
 ------------------
 
 ``clk`` enters on M7 at the centre of the north edge. The channels have no
-rows, so a plain trunk wire of 193 um runs south through the channel between
+rows, so a plain trunk wire of 174 um runs south through the channel between
 ``u_slice1`` and ``u_slice2`` to the root buffer (``clk_root_buffer``,
 BUFx16f) in the middle of the strip. The trunk is kept out of the tree
 builder's reach, which would otherwise buffer a long wire from a port. From
@@ -394,18 +394,18 @@ of it back.
 
 The top's five group gates (``u_gate_ingress``, ``u_gate_allocator``,
 ``u_gate_merge``, ``u_gate_multicast``, ``u_gate_config``) and the five
-ingress port gates stand behind 5 to 9 buffers from the port. The tree
-builder copies a gate where its registers lie apart, which gives 25 root
+ingress port gates stand behind 4 to 8 buffers from the port. The tree
+builder copies a gate where its registers lie apart, which gives 28 root
 gates at the top. The stage gates of the queues, lookups and buses lie below
-them, 156 gates at the top in all. Where the tree builder sizes a top gate to
-ICGx8DC, whose enable setup is about 110 ps at SS, the gate is swapped for an
-ICGx5 in SLVT with about 40 ps, because the enables of the port, entry and
-bus gates arrive late in the cycle. Inside a slice, the 128 slot gates of
+them, 208 gates at the top in all with the four slice gates. Where the tree
+builder sizes a top gate to ICGx8DC, whose enable setup is about 110 ps at
+SS, the gate is swapped for an ICGx5 in SLVT with about 40 ps, because the
+enables of the port, entry and bus gates arrive late in the cycle. Inside a slice, the 128 slot gates of
 the bitmap and the stage gates of the input, accumulate and output stages
 lie in the slice's tree, which balances them.
 
-The buffer levels of the built tree are given below, counted from the
-``clk`` port and from a slice's clock pin.
+The buffer levels of the release build of ``abefa0e`` are given below,
+counted from the ``clk`` port and from a slice's clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -414,26 +414,27 @@ The buffer levels of the built tree are given below, counted from the
      - buffers
      - gates
    * - port to the top's flops
-     - 9 to 12
+     - 7 to 11
      - 0 to 2
    * - port to the top's register files and RAMs
-     - 11 or 12
+     - 9 or 10
      - none
    * - port to a slice clock pin
-     - 6 (root, two tree buffers, branch, delay, and one after the gate)
+     - 5 (root, one tree buffer, branch, delay, and one after the gate)
      - 1
    * - slice clock pin to the slice's flops
-     - 4 to 6
+     - 3 or 4
      - 0 or 1
    * - slice clock pin to the slice's register files
-     - 5
+     - 4
      - none
 
 The register files and RAMs stay on the clock net. The tree builder gives
 each of their clock pins a leaf buffer of its own off the flops' tree,
 balanced with the flops, and the clock tree stage fails if a group of memory
 clock pins lies outside its level's flop spread by more than 30 ps. As built,
-every memory group lies inside the flops' spread of its level. An early
+the top's memory groups lie inside the spread of the top's flops, and the
+slices' register files end at most 5.4 ps after the slices' flops. An early
 memory clock would have to lead by about 65 ps at SS to cover the memories'
 hold, and that would leave only 35 ps of skew for five trees over two
 levels. Hold at the memory inputs is fixed with the kit's delay cells
@@ -468,23 +469,23 @@ figures are latest insertion and the spread of midway arrivals at SS.
      - built skew
    * - port to the slice clock pins
      - 250 ps
-     - 329.4 to 331.3 ps
+     - 302.1 to 305.3 ps
      - 30 ps
-     - 1.9 ps
+     - 3.1 ps
    * - slice clock pin to the slice's sinks
      - 300 ps
-     - about 193 ps
+     - about 187 ps
      - 50 ps
-     - 24.4 ps
+     - 22.4 ps
    * - port to every sink
      - 600 ps
-     - 528.9 ps
+     - 516.2 ps
      - 100 ps
-     - 54.1 ps
+     - 62.9 ps
 
 ``make clock-report`` measures every sink group flat across both levels at
 SS and FF in both modes, and fails past 600 ps of insertion or 100 ps of
-skew. On the build of ``15761f4`` it gave the figures below
+skew. On the release build of ``abefa0e`` it gave the figures below
 (``runs/clock_groups.rst``). Insertion runs from the earliest early arrival
 to the latest late arrival, derates included. Skew is the spread of each
 sink's arrival midway between early and late. Shift mode gives the same
@@ -501,85 +502,86 @@ figures.
      - skew at FF
    * - top flops
      - 15,984
-     - 411.3 to 528.9 ps
-     - 54.1 ps
-     - 248.7 to 317.6 ps
-     - 31.2 ps
+     - 390.8 to 516.2 ps
+     - 62.9 ps
+     - 230.1 to 309.3 ps
+     - 42.5 ps
    * - top egress buffer (``u_merge``)
      - 10
-     - 427.4 to 498.5 ps
-     - 10.1 ps
-     - 260.9 to 303.6 ps
-     - 6.5 ps
+     - 410.9 to 487.1 ps
+     - 17.5 ps
+     - 235.5 to 279.8 ps
+     - 11.6 ps
    * - top descriptor table (``u_desc_table``)
      - 2
-     - 429.0 to 499.7 ps
-     - 11.1 ps
-     - 261.7 to 297.8 ps
-     - 0.8 ps
+     - 412.6 to 475.5 ps
+     - 7.3 ps
+     - 239.4 to 273.2 ps
+     - 2.2 ps
    * - ``u_slice0`` flops
      - 4,402
-     - 428.1 to 523.5 ps
-     - 24.4 ps
-     - 258.2 to 317.3 ps
-     - 18.6 ps
+     - 400.5 to 488.8 ps
+     - 17.0 ps
+     - 234.4 to 288.7 ps
+     - 15.7 ps
    * - ``u_slice0`` register files
      - 16
-     - 434.7 to 514.5 ps
-     - 10.9 ps
-     - 266.0 to 314.0 ps
-     - 7.9 ps
+     - 412.3 to 492.2 ps
+     - 11.1 ps
+     - 244.1 to 292.2 ps
+     - 9.1 ps
    * - ``u_slice1`` flops
      - 4,402
-     - 429.0 to 524.4 ps
-     - 24.4 ps
-     - 258.8 to 317.9 ps
-     - 18.6 ps
+     - 400.2 to 488.5 ps
+     - 17.0 ps
+     - 234.2 to 288.4 ps
+     - 15.7 ps
    * - ``u_slice1`` register files
      - 16
-     - 435.5 to 515.4 ps
-     - 10.9 ps
-     - 266.6 to 314.6 ps
-     - 7.9 ps
+     - 412.0 to 491.8 ps
+     - 11.1 ps
+     - 243.8 to 291.9 ps
+     - 9.1 ps
    * - ``u_slice2`` flops
      - 4,402
-     - 427.6 to 522.8 ps
-     - 24.4 ps
-     - 253.2 to 311.5 ps
-     - 18.6 ps
+     - 397.3 to 485.4 ps
+     - 17.0 ps
+     - 232.7 to 286.9 ps
+     - 15.7 ps
    * - ``u_slice2`` register files
      - 16
-     - 434.1 to 513.9 ps
-     - 10.9 ps
-     - 260.9 to 308.3 ps
-     - 7.9 ps
+     - 409.1 to 488.8 ps
+     - 11.1 ps
+     - 242.3 to 290.4 ps
+     - 9.1 ps
    * - ``u_slice3`` flops
      - 4,402
-     - 427.1 to 522.3 ps
-     - 24.4 ps
-     - 252.8 to 311.1 ps
-     - 18.6 ps
+     - 397.3 to 485.4 ps
+     - 17.0 ps
+     - 232.7 to 286.9 ps
+     - 15.7 ps
    * - ``u_slice3`` register files
      - 16
-     - 433.7 to 513.4 ps
-     - 10.9 ps
-     - 260.6 to 307.8 ps
-     - 7.9 ps
+     - 409.1 to 488.7 ps
+     - 11.1 ps
+     - 242.4 to 290.4 ps
+     - 9.1 ps
    * - all sinks
      - 33,668
-     - 411.3 to 528.9 ps
-     - 54.1 ps
-     - 248.7 to 317.9 ps
-     - 31.2 ps
+     - 390.8 to 516.2 ps
+     - 62.9 ps
+     - 230.1 to 309.3 ps
+     - 42.5 ps
 
-The midway arrivals of the memory groups at SS lie within those of their
-level's flops: 457.0 to 467.2 ps for the egress buffer and 459.0 to 470.1 ps
-for the descriptor table against 442.5 to 496.6 ps for the top's flops, and
-467.3 to 480.2 ps for the slices' register files against 462.3 to 488.7 ps
-for the slices' flops. The worst sink slew is 44.6 ps at SS, at a die egress
-data register. The worst slew in the tree is at the root buffer's input,
-157.8 ps at SS, because the trunk is one long wire. The memory groups rest on
-the memories' typical-only views and are estimates.
+At SS the midway arrivals of the top's memory groups lie within those of the
+top's flops: 440.6 to 458.1 ps for the egress buffer and 440.1 to 447.4 ps
+for the descriptor table against 420.6 to 483.5 ps. The slices' register
+files arrive at 442.6 to 457.1 ps against 431.3 to 451.7 ps for the slices'
+flops, so in each slice they end 5.4 ps after its latest flop, well inside
+the clock tree stage's 30 ps. The worst sink slew is 43.0 ps at SS, at a die
+ingress queue register. The worst slew in the tree is at the root buffer's
+input, 149.2 ps at SS, because the trunk is one long wire. The memory groups
+rest on the memories' typical-only views and are estimates.
 
 Floorplan
 ---------
