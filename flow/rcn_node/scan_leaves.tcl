@@ -52,19 +52,24 @@ proc chain_flops {net} {
 }
 
 # Find what reads the last flop for scan_out
-# The port hangs on the last QN net, straight or through its port buffer.
+# The port hangs on the last QN net, straight or through its port buffer. The walk back stops at a net
+# that feeds anything else: repair can put one buffer on a flop's functional loads and the port together,
+# and that buffer must stay on the flop.
 proc chain_tail {chain} {
   set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
   set net [$port getNet]
   set reader $port
   while {1} {
     set driver ""
+    set readers [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } else {
+        incr readers
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || $readers != 1 || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $reader
     }
     set reader [$driver findITerm A]
