@@ -36,7 +36,7 @@ $(ABSTRACT)/rcn_slice.lef: $(SLICE_VIEWS_DIR)/rcn_slice.lef
 # Layout stages
 # The slice's timing view joins the memories' Liberty, and the floorplan reads its LEF.
 NODE_LAYOUT_LIBS := $(NODE_MACRO_LIBS) $(SLICE_VIEW_LIBS)
-NODE_COMMON := flow/platform.tcl flow/checks.tcl flow/rcn_node/settings.tcl $(NODE_SDC)
+NODE_COMMON := flow/platform.tcl flow/checks.tcl flow/reports.tcl flow/rcn_node/settings.tcl $(NODE_SDC)
 
 .PHONY: floorplan-node
 floorplan-node: $(NODE)/2_floorplan.odb
@@ -79,7 +79,8 @@ gds-node: $(NODE_FINAL)/final.gds
 
 $(NODE)/7_cts.odb $(NODE)/8_grt.odb $(NODE)/9_route.odb $(NODE)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
 
-$(NODE)/7_cts.odb: $(NODE)/6_dpl.odb $(call src,flow/rcn_node/clock_tree.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
+$(NODE)/7_cts.odb: $(NODE)/6_dpl.odb $(call src,flow/rcn_node/clock_tree.tcl flow/rcn_node/scan_leaves.tcl flow/scan_stitch.tcl \
+  flow/rcn_node/timing.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/clock_tree.tcl,7_cts,$(NODE_STAGE_LIBS))
 
 $(NODE)/8_grt.odb: $(NODE)/7_cts.odb $(call src,flow/rcn_node/route_global.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
