@@ -250,5 +250,29 @@ Open
 - The scan port budgets of the slice SDC are short of flat timing, as above.
 - The typical views are written and read back but not compared, since flat
   timing has no typical corner.
-- ``make handoff`` on the live databases was not run, because they were
-  being rebuilt.
+- The figures above come from the saved databases of ``15761f4``.
+
+Release 1.0
+-----------
+
+``make handoff`` ran on the release build (``runs/release_1.0.rst``) and
+passed: every view was written and read back. The node's SDC reads back with
+32.4 ps of setup slack at SS in func mode, and the slice budget SDC with
+14.9 ps. The node's Liberty against flat timing, view slack less flat slack
+in ps, func mode (shift gives the same):
+
+::
+
+  group      ports  setup at SS: most over     most under         hold at FF: most over   most under
+  die_in      1124     +8.5 d0_in_data[68]     -5.4 d0_in_data[102]   +0.9 d1_in_data[110]   -7.0 d0_in_data[68]
+  die_out     1124    -10.1 d1_out_data[199]  -10.7 d0_out_data[52]   +6.0 d1_out_hdr[5]     +5.7 d3_out_data[21]
+  reset          1     +8.4 rst_n              +8.4 rst_n             -7.0 rst_n             -7.0 rst_n
+  scan_in       20     +8.7 scan_in[11]        +5.3 scan_in[10]       -4.5 scan_in[10]       -7.3 scan_in[11]
+  scan_out      20    -10.2 scan_out[10]      -10.5 scan_out[5]       +5.9 scan_out[3]       +5.8 scan_out[7]
+  up_in        281     +4.1 up_in_data[216]    -6.4 up_in_data[244]   +1.7 up_in_data[161]   -3.5 up_in_data[216]
+  up_out       281     -9.8 up_out_data[123]  -10.5 up_out_data[73]   +6.0 up_out_data[77]   +5.8 up_out_hdr[21]
+
+The view is optimistic by at most 8.7 ps on setup (``scan_in[11]``) and
+6.0 ps on hold (``d1_out_hdr[5]``). The outputs see the view's clock about
+10 ps late, as on the saved databases, which the lumped clock-pin load of the
+view explains in part. That cause is not confirmed.

@@ -33,3 +33,5 @@ rcn_node_strip_48,rcn_node,8_grt,-81.5,-645.2,-7.7,12253,,10183.8,e807c9d,strip 
 rcn_node_strip_45,rcn_node,8_grt,-55.3,-572.5,0.1,619,,10150.9,e807c9d,strip 45%; detailed route 67586 to 134990 markers over six passes; stopped
 rcn_node_strip_40,rcn_node,8_grt,10.5,0,-0.1,1,,9630.0,e807c9d,strip 40%; detailed route about 1000 markers after nine passes (862 M7 shorts); stopped
 rcn_node_strip_37,rcn_node,9_route,-80.4,-82.4,0.1,3,0,9683.9,e807c9d,strip 37%; detailed route closed
+release_1.0_slice,rcn_slice,signoff,1.4,0,6.6,,0,5088.9,d0c269a,SIGNOFF PASS; 98.1 x 134.7 um; IR 0.45%
+release_1.0_node,rcn_node,signoff,21.9,0,0.2,0,0,9852.1,d0c269a,SIGNOFF OPEN on die area goal (90212 um2); strip 35%; flat +29.6/+1.5 ps; IR 1.98%

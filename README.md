@@ -7,48 +7,67 @@ back to the member dies. It is built in ASAP7 for 1.0 GHz at the SS corner
 allocator, the crossbar, the egress merge and the multicast in a strip along
 the south edge. One hardened partition, `rcn_slice`, with sixteen FP32 adder
 lanes and eight register files, is placed four times above it. There are 39
-SRAM macros in all.
+SRAM macros in all. The node is 425.1 x 212.2 um (2.00:1), each slice
+98.1 x 134.7 um.
 
 ![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off yet**. `rcn_slice` gives SIGNOFF PASS
-(`runs/rcn_node_signoff.rst`). `rcn_node` is routed without router markers
-and repaired by a scripted ECO stage. Its whole sign-off run gives SIGNOFF
-FAIL: drc finds the new grid's slice centre straps on M7 wider than the
-kit's 0.64 um, and static IR drop is 2.40% against the top's 2%. Every other
-check passes, setup and hold included. Flat timing across both levels meets insertion and skew
-and misses setup by 2.4 ps and hold by 1.4 ps on die ports. The strip is
-at 35% of its own area, not 54%. Each open item stands in
-[signoff/pending](signoff/pending) with its figure and cause.
-
-The RTL is frozen at `958bc29` (see `doc/plan.rst`, RTL freeze).
+The design is **not signed off**. In release 1.0 `rcn_slice` gives SIGNOFF
+PASS, and `rcn_node` gives SIGNOFF OPEN: all 28 of its checks pass, setup and
+hold, DRC, LVS and IR drop included, and only its die-area goal is open,
+because the strip of top logic stands at 35% of its own area rather than 54%.
+Flat timing across both levels and every own check pass.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that produced them. Memory timing,
-power and IR rest on typical-only register-file views and are estimates.
+Each figure names the run that produced it. Release 1.0 is commit
+`d0c269a`, built from a clean checkout (`runs/release_1.0.rst`). Memory
+timing, power and IR drop rest on typical-only register-file views and are
+estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS | slice: setup +6.1 ps, hold +6.4 ps; top: setup +7.6 ps at sign-off | `runs/rcn_node_signoff.rst` |
-| clock, shift mode | 10 ns | both levels pass sign-off slack | `runs/rcn_node_signoff.rst` |
+| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +1.4 ps, hold +6.6 ps; top: setup +21.9 ps, hold +0.2 ps | sign-off `slack` |
+| clock, shift mode | 10 ns | both levels pass | sign-off `slack` |
 | die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
-| slice port budgets | from flat timing | inputs 700 ps, outputs 575 ps outside | `runs/rcn_node_signoff.rst` |
-| setup and hold across both levels | no negative slack | setup -2.4 ps, hold -1.4 ps at FF on die ports (missed) | `make flat-timing`, `runs/rcn_node_signoff.rst` |
-| insertion delay | at most 600 ps | 528.9 ps at SS, flat | `runs/rcn_node_signoff.rst` |
-| skew across both levels | at most 100 ps | 54.1 ps at SS, 31.2 ps at FF, flat | `runs/rcn_node_signoff.rst` |
-| hold buffers | under 10% of cell area | slice 2.28%, top 4.60%, node 3.04% | `make hold-buffer-area` |
-| idle power | at most 15% of full load | slices 0.5%, top 5.6%, node 2.4% | `make idle-power` |
-| SLVT cells | at most 32% | slice 15.4%, top 7.3%, node 13.3% | `make slvt-share` |
-| utilization at RTL freeze | 54% in slices and at top | slice 53.7%; top strip 35% (missed) | `doc/plan.rst`, `runs/rcn_node_route.rst` |
-| channels between slices | at most 12 um | 10.08 um | `runs/rcn_node_route.rst` |
-| static IR drop | 3% (2% top, 1% slice) | slice 0.435%; top 2.40% VDD, 2.33% VSS (missed) | `runs/rcn_node_signoff.rst` |
-| scan | every chain shifts | 4 slice chains, 20 node chains | `make scan-shift` |
+| slice port budgets | from flat timing | inputs 700 ps, outputs 575 ps outside; the flat figures per port group are written as the slice's budget SDC | `make handoff` |
+| setup and hold across both levels | no negative slack | setup +29.6 ps at SS, hold +1.5 ps at FF, both modes | `make flat-timing` |
+| insertion delay | at most 600 ps | 513.0 ps at SS, 304.6 ps at FF | `make clock-report` |
+| skew across both levels | at most 100 ps | 57.7 ps at SS, 37.2 ps at FF | `make clock-report` |
+| hold buffers | under 10% of cell area | slice 2.26%, top 2.65%, node 2.39% | `make hold-buffer-area` |
+| idle power | at most 15% of full load | slices 0.3%, top 5.1%, node 2.2% | `make idle-power` |
+| SLVT cells | at most 32% | slice 9.2%, top 4.6%, node 8.0% | `make slvt-share` |
+| utilization at RTL freeze | 54% in slices and at top | slice 55.2%; top 37.5% (missed) | `make check-floorplan`, `make check-floorplan-node` |
+| outline | 2:1 | 425.1 x 212.2 um, 2.00:1 | `make check-floorplan-node` |
+| die area (goal) | node 80,800 um2, slice 13,400 um2 | node 90,212 um2 (missed), slice 13,212 um2 | sign-off `goals` |
+| channels between slices | at most 12 um | 10.08 um | `make check-floorplan-node` |
+| static IR drop | 3% (2% top, 1% slice) | top 1.78% VDD, 1.98% VSS; slice 0.44%, 0.45% | sign-off `ir` |
+| scan | every chain shifts | 20 node chains, longest 1,681 flops | `make scan-shift` |
 | reset | no unknown control output | passes on RTL and both netlists | `make reset-xcheck` |
 | throughput | at least 990 reduced flits per 1,000 cycles | 1000 | bench `+test=workload` |
 | latency | at most 15 cycles | 13 | bench `+test=latency` |
-| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,747, top 37,859 at synthesis | `runs/signoff.csv` |
+| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,747, top 38,408 at synthesis | `runs/signoff.csv` |
+
+Every row comes from the release 1.0 run (`runs/release_1.0.rst`).
+
+## Closed and open
+
+Closed in release 1.0: DRC (the slice centre straps now keep M7's width
+rule), static IR drop at the top (2.40% before, 1.98% now), flat timing
+(-2.4 ps and -1.4 ps before), the 2:1 outline (1.67:1 before), the slice's
+die-area goal, and the scan chain balance (longest chain 3,996 flops before).
+
+Open, each in [signoff/pending](signoff/pending) with its figure and cause:
+
+- The strip stands at 35% of the top's own area, not 54%. Three data-flow
+  arrangements at 54% and the die ports centred at 54%, 48%, 45% and 40% did
+  not route (`runs/rcn_node_strip.rst`).
+- The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
+  reason.
+
+Weaknesses: the node's hold slack at FF is 0.2 ps, and the slice's setup
+slack at SS 1.4 ps, so a rebuild with other thread counts can miss them.
 
 ## Using the repository
 
@@ -69,12 +88,29 @@ Other targets:
 | `make grt-node`, `make final-node eco-node gds-node` | the top through global route, then routed, repaired by the ECO stage and streamed |
 | `make signoff-slice`, `make signoff-node` | a whole sign-off run of a level |
 | `make bench-verilator`, `make bench-poppy` | every bench run in either simulator |
-| `make own-checks`, `make flat-timing` | the project's own checks of the targets that sign-off does not measure |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then flat timing, the clock report, the floorplan checks and the own checks |
+| `make own-checks`, `make flat-timing`, `make clock-report` | the project's own checks of the targets that sign-off does not measure; the clock report gives insertion and skew by sink group |
+| `make check-floorplan`, `make check-floorplan-node` | each level's floorplan against its utilization, keep-out, pin, macro, scan and layer targets |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make model-test` | the reference model's tests |
 
 Everything is built under `build/`. The tools that run each step, with their
 versions, are listed in [tools/README.rst](tools/README.rst).
+
+## Hand-off views
+
+`make handoff` writes every view that chip integration receives into
+`build/handoff/`, from the final databases of both levels, and reads each one
+back with the open tools:
+
+| level | views |
+|---|---|
+| `rcn_node` | flat GDS with the slices and fill, LEF abstract with its M9 supply pins, Liberty at SS, TT and FF, final netlist with the slices as instances, SPEF (the kit has one set of extraction rules), SDC of each mode |
+| `rcn_slice` | LEF, Liberty at SS, TT and FF, final netlist, SPEF, and its budgets from flat timing as an SDC of each mode |
+
+It also times the node from its own Liberty against flat timing's port paths
+(`runs/handoff_views.rst`). How to use the views is in
+[doc/integration.rst](doc/integration.rst).
 
 ## Required tools
 
@@ -90,6 +126,12 @@ versions, are listed in [tools/README.rst](tools/README.rst).
 
 - [doc/plan.rst](doc/plan.rst): the specification with its floorplan, clocking, power and derived budgets.
 - [doc/interface.rst](doc/interface.rst): ports, registers and protocols of both levels.
-- [doc/integration.rst](doc/integration.rst): what the chip integration needs to know.
+- [doc/integration.rst](doc/integration.rst): what the chip integration needs to know, with the pin map in [doc/pin_map.rst](doc/pin_map.rst).
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the runs that cover them.
 - [runs/](runs/): run records, the runs table `runs/runs.csv` and the layout pictures.
+
+## Releases
+
+| release | commit | signed off | record |
+|---|---|---|---|
+| 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal | [runs/release_1.0.rst](runs/release_1.0.rst) |
