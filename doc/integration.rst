@@ -10,10 +10,14 @@ top logic. This guide tells you how to place, clock, reset, power, test and
 program a node. The flits, ports and registers are specified in
 ``interface.rst``, and the structure and budgets behind them in ``plan.rst``.
 
-The node is **not signed off yet**. The figures below come from the release
-build of ``abefa0e``. Its sign-off results are recorded in
-``runs/release_1.0.rst``, and the open items are listed in
-``signoff/pending``.
+The node is **not signed off yet**: release 1.0 (``d0c269a``) gives
+``rcn_slice`` SIGNOFF PASS and ``rcn_node`` SIGNOFF OPEN on its die-area goal
+(``runs/release_1.0.rst``), and the open items are listed in
+``signoff/pending``. The figures below come from the build of ``abefa0e``.
+For release 1.0 the node was rebuilt from its clock tree stage with a fix to
+the scan reorder. Its outline, pins and grid are the same, and its clock
+report gave 513.0 ps of latest insertion and 57.7 ps of skew at SS (516.2 ps
+and 62.9 ps here).
 
 Outline and pins
 ----------------

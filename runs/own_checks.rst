@@ -1,6 +1,9 @@
 Own checks
 ==========
 
+The results of release 1.0 are in ``release_1.0.rst``. The record below is
+of an earlier build.
+
 The own checks measure the targets that the sign-off command does not: the
 SLVT share, the hold-buffer area, idle power, the scan shift through every
 chain and the four-state reset check. You run all five with
