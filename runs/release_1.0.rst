@@ -23,6 +23,10 @@ Verdicts
   SIGNOFF PASS rcn_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF OPEN rcn_node (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS rcn_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+  SIGNOFF FAIL rcn_node (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults   (--release)
+
+Under ``--release`` nothing may be open, so the node's open die-area goal
+(90,212 um2 against 80,800 um2) fails there.
 
 Each level's figures are in ``runs/signoff.csv``, written by these runs.
 
@@ -151,10 +155,6 @@ the chain itself was intact.
 What was not run
 ----------------
 
-- The node's ``signoff run --release`` was started beside the node's run, at
-  three jobs, and had not finished when this record was written. Its verdict
-  is not known. Since the die-area goal is open, it cannot pass the release
-  bars.
 - The node's hold slack at FF is 0.2 ps, on a scan path between two die port
   registers, so a rebuild with other thread counts can miss it.
 - The drc deck ran on 190 of the die's 946 windows, as the sign-off command

@@ -134,4 +134,4 @@ It also times the node from its own Liberty against flat timing's port paths
 
 | release | commit | signed off | record |
 |---|---|---|---|
-| 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal | [runs/release_1.0.rst](runs/release_1.0.rst) |
+| 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, which fails under `--release` | [runs/release_1.0.rst](runs/release_1.0.rst) |
