@@ -150,6 +150,27 @@ def corner_cases():
     groups.append(spread([0x7F00, 0x0080]))
     groups.append(spread([0x4B80, 0x3300, 0x3300, 0x3300]))
 
+    # a running sum with one exponent bit set, so that the zero test of the
+    # running sum sees each exponent bit alone
+    for bit in range(8):
+        value = (1 << bit) << 7
+        cases = spread([value, value])
+        groups.append([cases[bit % len(cases)]])
+
+    # cancellation of a running sum that holds FP32 bits below the BF16
+    # fraction, leaving 10 leading zeros in the near path's difference
+    groups.append(spread([ONE, 0x3A80, NEG_ONE]))
+
+    # An FP32 tie on the addend's guard bit after a carry. The addend's
+    # fraction bit 2 lies above the guard, so it must not set the sticky bit,
+    # and the tie lands on a BF16 tie that stays even.
+    groups.append(spread([0x3FFC, 0x3400, 0x3E84]))
+
+    # The running sum's bit 10 alone lies below the round bit when a larger
+    # addend is added 13 exponents up. It must set the sticky bit, so that the
+    # FP32 sum rounds up and the last addend moves it just past a BF16 tie.
+    groups.append([(0xF, [0x3900, 0x33A0, ONE, 0x3B78])])
+
     return [case for group in groups for case in group]
 
 

@@ -181,7 +181,7 @@ def test_vector_file_is_current():
 def test_vector_file_orders():
     orders = list(permutations(range(4)))
     rows = [row.split() for row in gen_fp_vectors.generate().splitlines() if not row.startswith("#")]
-    assert 350 <= len(rows) <= 450
+    assert 350 <= len(rows) <= 500
     dependent = 0
     for row in rows:
         mask = int(row[0], 16)
