@@ -69,6 +69,27 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 Weaknesses: the node's hold slack at FF is 0.2 ps, and the slice's setup
 slack at SS 1.4 ps, so a rebuild with other thread counts can miss them.
 
+The sign-off mutation draws of the clean release 1.0 runs, whose RTL and
+bench are those of `1fcf5dc`, left mutants that no test caught, four in the
+slice's draw and six in the node's (lines as of `1fcf5dc`):
+
+- Answered by the vector rows added since. Each was applied by hand and
+  fails bench `+test=vectors`, and every bench run passes without it. All four
+  are from the slice's draw: `lost_mask[10]` (lane 8) and `lost_mask[18]`
+  (lane 9) of the alignment, the pair-group zero test at
+  `rcn_fp32_add.sv:193` (lane 7) and `exp_a[5]` in the zero test (lane 1).
+- Out of reach of any test, in the node's draw: `a[10]` in the NaN test at
+  `rcn_fp32_add.sv:34`, because the running sum is -0 or an adder result and
+  the adder's only NaN is 7FC00000, and the padded-pair test at
+  `rcn_fp32_add.sv:187`, because with a BF16 addend the near path's
+  difference there is at least 2^16. A SAT proof of the adder in Yosys shows
+  both.
+- Open, in the node's draw, since vectors cannot reach them and they need
+  new bench runs: `xin_valid[2]` in `slice_work_next` (`rcn_node.sv:287`),
+  the `busy` term at `rcn_slice.sv:190`, `!rst_n` in the bitmap slot write
+  (`rcn_slice_bitmap.sv:91`) and `!sum_complete` in `sum_write`
+  (`rcn_slice_accumulate.sv:53`).
+
 ## Using the repository
 
 The test command is
