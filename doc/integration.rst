@@ -13,18 +13,21 @@ program a node. The flits, ports and registers are specified in
 The node is **not signed off yet**: release 1.0 (``d0c269a``) gives
 ``rcn_slice`` SIGNOFF PASS and ``rcn_node`` SIGNOFF OPEN on its die-area goal
 (``runs/release_1.0.rst``), and the open items are listed in
-``signoff/pending``. The figures below come from the build of ``abefa0e``.
-For release 1.0 the node was rebuilt from its clock tree stage with a fix to
-the scan reorder. Its outline, pins and grid are the same, and its clock
-report gave 513.0 ps of latest insertion and 57.7 ps of skew at SS (516.2 ps
-and 62.9 ps here).
+``signoff/pending``. The measured figures below come from the release 1.0
+run (``runs/release_1.0.rst``), either as that record gives them or from the
+reports of the same build where the record gives only totals, and each one
+names its source. For release 1.0 the node was rebuilt from its
+clock tree stage with a fix to the scan reorder, so its outline, pins and
+grid are those of the build of ``abefa0e``, on which the release build
+started.
 
 Outline and pins
 ----------------
 
 The node is a rectangle with its origin at the south-west corner. The four
 slices stand in a row in orientation N, ``u_slice0`` at the west, and the top
-logic fills the strip below them.
+logic fills the strip below them. The sizes and places below are those of the
+final DEF of the release 1.0 build.
 
 .. list-table::
    :header-rows: 1
@@ -48,9 +51,10 @@ Every signal pin is on the south or north edge. The die ports alternate
 between M5 and M7, the upstream ports and ``clk`` are on M7, and the scan
 ports and ``rst_n`` are on M5.
 
-The table below is generated from the final DEF of the release build by
-``scripts/pin_map.py``. It lists each port's edge, layers and span along the
-edge (x on the north and south edges). The four die ports stand together
+The table below is generated from a final DEF by ``scripts/pin_map.py``. It
+was written from the build of ``abefa0e``, and the final DEF of the release
+1.0 build gives the same table. It lists each port's edge, layers and span
+along the edge (x on the north and south edges). The four die ports stand together
 across the middle of the south edge in port order from the west, with the
 scan ports on both sides of them, and the upstream pair stands on both sides
 of ``clk`` at the middle of the north edge. If you rebuild the node, write
@@ -78,10 +82,12 @@ constraints widen each budget by the 25 ps window (425 ps and 575 ps) and
 set minimum delays of -25 ps, so that setup and hold are signed off over the
 whole window.
 
-The node's mean arrivals, from ``make clock-report`` on the release build
-(``runs/clock_groups.rst``), are these. The node's own sign-off
-counts from the mean over the top's registers, and flat timing from the mean
-over all registers. TT was not measured.
+The node's mean arrivals are these, from ``make clock-report`` in the release
+1.0 run (``runs/clock_groups.rst``). ``runs/release_1.0.rst`` records the
+latest insertion and skew of that report, and the means are taken from the
+report itself. The node's own sign-off counts from the mean over the top's
+registers, and flat timing from the mean over all registers. TT was not
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -91,13 +97,13 @@ over all registers. TT was not measured.
      - mean over the top's registers
      - latest insertion
    * - SS (0.63 V, 100 C)
-     - 441.6 ps
-     - 443.1 ps
-     - 516.2 ps
+     - 442.7 ps
+     - 445.0 ps
+     - 513.0 ps
    * - FF
-     - 260.8 ps
-     - 262.4 ps
-     - 309.3 ps
+     - 261.6 ps
+     - 263.6 ps
+     - 304.6 ps
 
 Reset
 -----
@@ -164,16 +170,17 @@ its rail under it, at three points 5 um apart along the strap.
      - 72 (12 x 6)
      - 486
 
-The feed points are written by the power grid stage and copied into the
-node's sign-off configuration by ``flow/rcn_node/power_sources.py``. If the
-chip gives a coarser pitch or feeds the mesh elsewhere, you must run the IR
-check again, because the top's share of the drop rests on this pitch.
+The feed points are written by the power grid stage, whose log in the
+release 1.0 build gives the counts above, and copied into the node's sign-off
+configuration by ``flow/rcn_node/power_sources.py``. If the chip gives a
+coarser pitch or feeds the mesh elsewhere, you must run the IR check again,
+because the top's share of the drop rests on this pitch.
 
 The static drop inside the node is at most 3% of the supply for each rail,
 2% at the top and 1% in a slice, because the drops of the two levels add.
 The drop from the package to the bumps is outside this budget. The IR check
 takes each of the 39 memories at 3 mW. The drops and the power of the release
-build are recorded in ``runs/release_1.0.rst``.
+1.0 run are recorded in ``runs/release_1.0.rst``.
 
 Scan
 ----
@@ -186,9 +193,10 @@ only a QN output, so a chain of an odd number of flops inverts.
 
 Each slice chain runs on through a share of the top's flops to its port, so
 every chain holds about 1,680 flops. The lengths below are those stitched in
-the release build, as the global placement logs of both levels and the
-reorder after the clock tree report them. The scan shift check
-(``make scan-shift``) prints each chain's length, parts and polarity.
+the release 1.0 build, as the global placement logs of both levels and the
+reorder after the clock tree report them, and the scan shift check of the
+release 1.0 run shifted each chain through at that length. The scan shift
+check (``make scan-shift``) prints each chain's length, parts and polarity.
 
 .. list-table::
    :header-rows: 1
@@ -261,14 +269,18 @@ Take these points into account when you time with the views:
   but not in their clock-to-output arcs, and no clock uncertainty. Apply
   your uncertainty once, at the top.
 - The views state a clock insertion about 30 ps longer at SS than the
-  routed slice has. The top's tree makes up for it with a delay buffer ahead
-  of each slice's root gate (``plan.rst``, Clock distribution), so a top
-  timed on the views sees the slices' registers about 30 ps later than flat
-  timing does. Flat timing is the reference for paths between the levels.
-- Flat timing on the release build meets setup with 2.3 ps to spare at SS,
-  at the enable of a port gate of ``d0``, and hold with 1.3 ps at FF, at
-  ``scan_out[13]``. It counts the port budgets from the mean over all
-  registers, while the top's own sign-off counts from the top's registers.
+  routed slice has. This figure was measured on the first routed node
+  (``runs/rcn_node_route.rst``), and the release 1.0 run has no figure for
+  it. The top's tree makes up for it with a delay buffer ahead of each
+  slice's root gate (``plan.rst``, Clock distribution), so a top timed on the
+  views sees the slices' registers about 30 ps later than flat timing does. Flat timing is the reference for paths between the levels.
+- Flat timing in the release 1.0 run (``runs/release_1.0.rst``) meets setup
+  with 29.6 ps to spare at SS and hold with 1.5 ps at FF in functional mode,
+  and shift mode passes as well. Its report puts the setup path inside
+  ``u_slice1``, at ``u_accumulate.operand[321]``, and the hold path on the
+  scan input of ``g_die_ingress[0].u_ingress.port_data[14]``. It counts the port budgets
+  from the mean over all registers, while the top's own sign-off counts from
+  the top's registers.
 
 Hand-off views
 --------------
