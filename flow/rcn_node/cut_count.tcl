@@ -14,7 +14,8 @@ proc um {value} {
 }
 
 # Find the strip and the cuts
-# A cut runs up the strip at the middle of each channel between slices. The strip ends where the slices stand.
+# A cut runs up the strip at the middle of each channel between slices, and between the pins of each two
+# neighbouring dies. The strip ends where the slices stand.
 set slices [lsort -integer -index 1 [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $slice_master} continue
   list $inst [[$inst getBBox] xMin]
@@ -30,9 +31,28 @@ foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] name {west ce
   lappend cuts $name [expr {([[[lindex $left 0] getBBox] xMax] + [[[lindex $right 0] getBBox] xMin]) / 2}]
 }
 
+# Add a cut between the pins of neighbouring dies
+set die_spans {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^d([0-3])_} [$bterm getName] -> die]} continue
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[dict exists $die_spans $die]} {
+    lassign [dict get $die_spans $die] low high
+    dict set die_spans $die [list [expr {min($low, $x)}] [expr {max($high, $x)}]]
+  } else {
+    dict set die_spans $die [list $x $x]
+  }
+}
+foreach die {0 1 2} {
+  set x [expr {([lindex [dict get $die_spans $die] 1] + [lindex [dict get $die_spans [expr {$die + 1}]] 0]) / 2}]
+  lappend cuts "dies$die[expr {$die + 1}]" $x
+}
+set cuts [join [lsort -integer -index 1 [lmap {name x} $cuts {list $name $x}]]]
+
 # Count the tracks across each cut
-# Horizontal tracks of the signal layers within the strip, less those that a memory closes where it stands
-# in the cut.
+# Horizontal tracks of the signal layers within the strip, less those that a memory closes or a rail or
+# strap covers where it meets the cut.
 set layers {}
 foreach name {M2 M4 M6} {
   set layer [$tech findLayer $name]
@@ -50,12 +70,43 @@ foreach name {M2 M4 M6} {
   dict set layers $name [lsort -integer -unique $ys]
 }
 set closed_layers {M1 M2 M3 M4}
+
+# Find the supply shapes on the counted layers
+# A track under a rail or strap where it meets the cut is not usable.
+set supply_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set name [[$box getTechLayer] getName]
+      if {![dict exists $layers $name]} continue
+      dict lappend supply_boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
 set tracks {}
 foreach {cut x} $cuts {
   foreach {name ys} $layers {
     set free 0
+    set supplies {}
+    if {[dict exists $supply_boxes $name]} {
+      foreach box [dict get $supply_boxes $name] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $x && $x1 >= $x} {
+          lappend supplies [list $y0 $y1]
+        }
+      }
+    }
     foreach y $ys {
       set open 1
+      foreach span $supplies {
+        if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+          set open 0
+          break
+        }
+      }
+      if {!$open} continue
       foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock] || [$master getName] eq $slice_master || $name ni $closed_layers} continue
