@@ -269,3 +269,210 @@ new data paths through the changed plan. Rows T1 to T7 are its findings.
      - low
      - The clocking section gives the trunk of the final build.
      - ``make clock-report`` on the final build
+
+Pass change
+-----------
+
+The plan was reviewed again before the strip was built at 54% with the far
+picks passed through the inner slices (``plan.rst``, Strip, Passes through
+the inner slices). The review had the requirements and the changed plan
+only, and worked the cut budget, the latency, the four identical slice
+instances, scan, reset, the slice's budgets and flat timing through concrete
+cases. Rows P1 to P24 are its findings. The arrangement failed its gate at
+global route (p1 and p2 in ``runs/rcn_node_strip.rst``) and is not kept, so
+a finding that only a routed layout could settle stays unchecked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A straight wire between the facing east edges of ``u_slice1`` and the mirrored
+       ``u_slice2`` joins the same port on both sides, ``pass_east_out`` to
+       ``pass_east_out``, since both copies share one abstract.
+     - high
+     - ``pass_east_out[b]`` and ``pass_east_in[b]`` take neighbouring slots on the
+       east edge, so each bridge jogs one slot in the channel. The plan says
+       so.
+     - slice floorplan check (pass pins in the same order on both edges); global
+       route of p1 and p2
+   * - P2
+     - At every third track on M3 and M5 the 1,024 south pass pins need 63 um, more
+       than the 54 um east of the own pins, and the clock pin at the middle of
+       the edge falls among them.
+     - medium
+     - M3 takes every third track and M5 every second (1,024 pins from 37.4 um). The
+       clock pin stays at the middle of the edge in a 1 um gap among the
+       passes, because with the clock among the own pins the slice's insertion
+       rose and its flit inputs missed setup by 9 ps.
+     - slice floorplan log and check of the pass build
+   * - P3
+     - The cut between dies 0 and 1 carries the reduced flits of slices 2 and 3, the
+       merged flit and descriptor half B's traffic, which the budget left out:
+       about 2,180 wires, 76% of the usable tracks.
+     - high
+     - None within the arrangement. Global route confirmed it: 2,668 nets (94%) in p1
+       and 2,711 (96%) in p2. The arrangement is not kept.
+     - cut counts of p1 and p2 (``runs/rcn_node_strip.rst``)
+   * - P4
+     - With ``u_slice2`` mirrored its own pins stand east of the cut between dies 2
+       and 3, so its crossbar flit or die 2's payload, its reduced flit and
+       descriptor half A's traffic cross it: about 2,170 wires, 76%.
+     - high
+     - None within the arrangement. Global route gave 2,970 nets (105%) in p1 and
+       3,185 (112%) in p2.
+     - cut counts of p1 and p2
+   * - P5
+     - The centre also carries two dies' headers and configuration bits, about 1,730
+       wires, 61%.
+     - medium
+     - None. Global route gave 2,301 nets (81%) in p1 and 2,180 (77%) in p2.
+     - cut counts of p1 and p2
+   * - P6
+     - The Strip text still places the merge in the middle of the strip, while the
+       budget has it in the west wing. The west cut stays near 55%, the east
+       cut between 26% and 45%.
+     - low
+     - The budget's merge position is the built one (west wing). Global route gave
+       1,508 (51%) at the west cut and 2,354 (83%) at the east cut in p1,
+       where the allocator and the ingress queues of dies 2 and 3 drifted
+       east.
+     - cut counts and placement spread of p1
+   * - P7
+     - The usable tracks leave out the second M2 track that a rail blocks, the M4 via
+       stacks of the M5 straps and the cells' own use of M2, and the 60% line
+       leaves no room for undercounting, while earlier budgets ran 15 to 30%
+       low.
+     - medium
+     - The cut count now leaves out every track under a rail or strap where it meets
+       the cut (2,825 to 2,954 usable tracks at 49.7 um). Via stacks and M2
+       pin use are not deducted.
+     - ``flow/rcn_node/cut_count.tcl``
+   * - P8
+     - The middle 162 um of a 50.5 um strip cannot hold the four dies' ingress and
+       egress with the allocator, crossbar and upstream ingress at a routable
+       density (82 to 86%).
+     - high
+     - Confirmed. Unfenced (p1), the ingress queues of dies 2 and 3 stood 50 to 100
+       um east of their pins and the allocator at the east end. Fenced at 60%
+       (p2), every die's port logic stood over its pins, but the allocator,
+       the multicast and the upstream ingress gathered in the east wing and
+       the overflow rose fourfold.
+     - placement spread of p1 and p2
+   * - P9
+     - Under ``u_slice1``'s pass pins the 1,024 pass nets, the escapes of dies 0 and
+       1 and the upstream buses take about half the vertical tracks, and M7 in
+       the middle 72 um is full.
+     - medium
+     - None. The congestion map of p1 shows the overflow under ``u_slice2`` and over
+       dies 2 and 3.
+     - congestion map of p1 (``runs/rcn_node_strip_pass.png``)
+   * - P10
+     - The slice's lanes 8 to 15 and the store's buses share the lower east band with
+       the passes, and the slice was signed off at 54% only without them.
+     - medium
+     - The slice with passes (92.4 x 145.8 um) routed with no marker, and its flow
+       reports setup +17.5 ps and hold +9.4 ps. Its sign-off was not run,
+       because the node arrangement failed its gate.
+     - slice build of the pass arrangement (flow reports only)
+   * - P11
+     - The channels hold no rows, so a bridge or loop can get no repeater, and the M7
+       clock trunk crosses about 500 M6 bridges, a coupling that sign-off does
+       not analyse.
+     - medium
+     - Not analysed, since the arrangement is not kept.
+     - none
+   * - P12
+     - A pass adds no register, so the latency stays at 13 cycles. A register added
+       later would keep the latency within 15 cycles but lengthen the slice's
+       input credit loop past its four entries and miss the throughput.
+     - low
+     - No register was added.
+     - bench ``+test=latency`` (13 cycles) and ``+test=workload`` (1,000 flits per
+       1,000 cycles) on the pass RTL
+   * - P13
+     - The outer slices' passes cost the top 1,024 tie inputs and carry 2,048 buffers
+       that never switch.
+     - low
+     - Accepted for the attempt. The tied inputs give STA a warning that constant
+       pins may switch a model's gates together.
+     - node placement log of p2
+   * - P14
+     - A mirrored slice lands its M3 and M5 pins on the top's tracks only if the two
+       layers' offsets allow it, and its east pins only on a 0.192 um grid of
+       heights.
+     - high
+     - M5's tracks start 9 nm in at both levels, a mirrored slice stands 18 nm east
+       of the 0.144 um grid, and the strip takes every 32nd row from the 24th.
+       The floorplan stops on any slice pin off the top's tracks.
+     - node floorplan of p1 and p2 (no pin off track)
+   * - P15
+     - One hardened block serves all four instances only with jogged bridges.
+     - low
+     - Built so (P1).
+     - as P1
+   * - P16
+     - Passes hold no flop, but mirroring moves the scan pins of two slices, so the
+       top's chains are cut and stitched again.
+     - low
+     - The stitch cuts its bands by the slices' scan pin positions as placed. The
+       scan flush was not run, since the arrangement is not kept.
+     - none for this arrangement
+   * - P17
+     - Reset is untouched, and the slice bench must drive the pass ports.
+     - low
+     - The node bench drives them through the top. Every bench run passes on the pass
+       RTL.
+     - ``make bench`` on the pass RTL (12 runs pass)
+   * - P18
+     - The pass budgets do not chain: two passes and a bridge in series need about
+       1,150 ps against 970 ps.
+     - high
+     - Not resolved. Global route timing of p1 confirms it: die 0's payload to the
+       crossbar register of slice 2 missed by 580 ps, 426 ps of it in
+       ``u_slice2``'s pass driving the strip wire.
+     - global route timing of p1
+   * - P19
+     - Without a hold allowance at the pass outputs the slice's hold repair would add
+       delay cells to many of the 1,024 bits.
+     - medium
+     - The outside holds 20 ps at each pass output, and the slice's repair left two
+       of 1,024 pass bits on hold cells.
+     - slice build of the pass arrangement
+   * - P20
+     - A pass has no port register, and whether sign-off accepts a combinational
+       feedthrough is unknown. Port buffering would put two more cells on each
+       bit.
+     - medium
+     - Synthesis gives each pass one buffer, and the port buffering holds the pass
+       nets out. Sign-off was not run on the pass slice.
+     - slice synthesis netlist and placement log
+   * - P21
+     - The pass buffers take the slice past its 13,400 um2 goal.
+     - low
+     - Confirmed: 92.4 x 145.8 um, 13,479 um2. Not listed, since the arrangement is
+       not kept.
+     - slice floorplan log
+   * - P22
+     - The passes draw 2 to 4% of a slice's power in its pass region, and the smaller
+       die would raise the top's drop.
+     - medium
+     - Not analysed.
+     - none
+   * - P23
+     - The routed 35% layout needed 683 ps to bring a crossbar flit to a slice pin,
+       so about 310 um of pass path is unlikely to close in the grant cycle.
+     - high
+     - Confirmed at global route (P18).
+     - global route timing of p1
+   * - P24
+     - The shortest pass bits may miss hold at FF by 15 to 35 ps between the ingress
+       and allocator gates.
+     - medium
+     - Not analysed, since no layout with passes was routed.
+     - none

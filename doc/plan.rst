@@ -750,6 +750,7 @@ The counts that global route gave at each cut are in ``runs/rcn_node_strip.rst``
 Passes through the inner slices
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+This arrangement was built at 54% (``89612d2``) and is not the one kept.
 Every wire from the west half to the east half crosses the centre line,
 either in the strip or in the centre channel, and the channel can only be
 reached through ``u_slice1`` and ``u_slice2``, because M7 runs north-south
@@ -759,90 +760,72 @@ picks that the crossbar exchanges between the halves (``far_pick`` in
 
 * The slice has two pass buses of 512 bits. ``pass_south_in`` leaves as
   ``pass_east_out`` and ``pass_east_in`` leaves as ``pass_south_out``, each
-  bit through one buffer. The south pins of the passes take the east part of
-  the south edge (from about 38 um), the east pins the lowest 61 um of the
-  east edge, and both are taken in the same order from the south-east corner,
-  so that the pass nets turn the corner without crossing.
+  bit through one buffer. The south pins of the passes take the south edge
+  east of 37.4 um, on M3 at every third track and M5 at every second, and the
+  east pins the lowest 61 um of the east edge on M4 and M6 at every second
+  track. Both edges take the pass nets in the same order from the south-east
+  corner, so that they turn the corner without crossing, and
+  ``pass_east_out[b]`` and ``pass_east_in[b]`` take neighbouring slots. The
+  clock pin stays at the middle of the south edge among the passes.
 * ``u_slice0`` and ``u_slice2`` are mirrored, so the east edges of
-  ``u_slice1`` and ``u_slice2`` face each other across the centre channel,
-  and their pass pins stand at the same heights. The outer slices' unused
-  passes then face the die's west and east edges, and their own pins stand
-  towards the middle of the strip. The top bridges them with
-  straight wires on M4 and M6, and the strip grid's M6 is cleared from the
-  channels.
-* The picks from dies 0 and 1 enter ``u_slice1`` above those dies, cross to
-  ``u_slice2`` and leave it above dies 2 and 3, where the crossbar's
-  registers for slices 2 and 3 take them. The picks for slices 0 and 1 go the
-  other way.
+  ``u_slice1`` and ``u_slice2`` face each other across the centre channel.
+  Each bridge joins ``pass_east_out[b]`` of one slice to ``pass_east_in[b]``
+  of the other, one slot away. M5's tracks start 9 nm in at both levels, so a
+  mirrored slice 18 nm east of the 0.144 um grid keeps its M3 and M5 pins on
+  the top's tracks, and the strip takes every 32nd row from the 24th, so the
+  east pins meet the channel's M4 and M6 tracks.
 * The outer slices' passes are unused. Their south inputs are tied low, and
-  their east pins are looped back to each other in the margin at the die's
-  edge, so no tie stands there.
-* The passes add no register, so the latency stays at 13 cycles against the
-  15-cycle bound. Scan and reset are untouched, because a pass holds no flop.
-* The pass buffers (1,024 in each slice) add about 107 um2 to the slice's
-  cells. At 54% that takes the slice to 92.4 x 145.8 um (13,479 um2), past its
-  13,400 um2 goal, which is listed in ``signoff/pending``.
+  their east pins are looped back to each other at the die's edge.
+* The passes add no register, so the latency stays at 13 cycles.
+* The pass buffers (1,024 in each slice) take the slice to 92.4 x 145.8 um
+  (13,479 um2), past its 13,400 um2 goal.
 
-The slice gives each pass 200 ps between its port budgets (inputs 350 ps,
-outputs 450 ps outside). The whole crossing, from a die's payload register
-through two slices to the crossbar's register, is timed flat at the top.
-
-The budget at 54% follows. The strip is 50.5 um tall. A cut has 1,309
-tracks on M2, less 187 under the rails, 1,052 on M4, and 789 on M6, less
-about 108 under the strap pairs, so about 2,855 usable tracks. The egress
-buffer stands wholly west of the west cut, so no register file closes a cut.
-The die-group cuts lie between the pins of neighbouring dies.
+The budget at 54% follows, against about 2,855 usable tracks at a cut (M2
+less the tracks under the rails, M4, and M6 less the tracks under the strap
+pairs). The plan's first figures put every cut at 60% or less. Its review
+(``design_review.rst``, P3 to P5) found the reduced flits of slices 2 and 3,
+the merged flit and the descriptor halves' traffic missing at the die-group
+cuts, and global route measured more again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 60 12 12
+   :widths: 22 26 26 26
 
    * - cut
-     - what must cross it
-     - wires
-     - share
+     - first budget
+     - after review
+     - global route, p1 / p2
    * - west (channel 0-1)
-     - ``u_slice0``'s crossbar flit with its header (300), its reduced flit,
-       acknowledgement and status (300), the reduced flits of slices 1 to 3
-       into the merge queues (840), the descriptor half B's configuration
-       writes and reads (130)
-     - about 1,570
-     - 55%
+     - 1,570 (55%)
+     - 1,570 (55%)
+     - 51% / 56%
    * - dies 0-1
-     - die 0's payload and header towards the allocator and the picks (280),
-       die 0's egress flit (280), ``u_slice0``'s crossbar flit and reduced
-       flit with status (600), the pick for ``u_slice0`` from the south pins
-       of ``u_slice1`` (256), the multicast flit to the far dies (280)
-     - about 1,700
-     - 60%
+     - 1,700 (60%)
+     - 2,180 (76%)
+     - 94% / 96%
    * - centre (channel 1-2)
-     - the lookup headers to the crossbar registers (180), the reduced flits
-       of slices 2 and 3 (560), the multicast flit (280), the merged flit to
-       the upstream egress (280), the configuration writes to descriptor half
-       A and the responses (200), acknowledgements and credits (50)
-     - about 1,550
-     - 54%
+     - 1,550 (54%)
+     - 1,730 (61%)
+     - 81% / 77%
    * - dies 2-3
-     - die 3's payload and header (280), die 3's egress flit (280),
-       ``u_slice3``'s crossbar flit and reduced flit with status (600), the
-       pick for ``u_slice3`` from the south pins of ``u_slice2`` (256), the
-       multicast flit (280)
-     - about 1,700
-     - 60%
+     - 1,700 (60%)
+     - 2,170 (76%)
+     - 105% / 112%
    * - east (channel 2-3)
-     - ``u_slice3``'s crossbar flit (300), its reduced flit and status (300),
-       descriptor half A's configuration writes and reads (130), die 3's
-       ingress queue if it stands in the east wing (560)
-     - about 1,290
-     - 45%
+     - 1,290 (45%)
+     - 730 to 1,290 (26 to 45%)
+     - 83% / 73%
 
-Inside each inner slice the passes take the lower 63 um of its east part. At
-its vertical cut 2 um from the east edge all 1,024 pass nets cross, against
-about 3,540 usable horizontal tracks there (M2 1,382, M4 1,312, M6 846), 29%
-before the slice's own wires. At its horizontal cut 30 um up, about 512
-cross, against about 2,450 usable vertical tracks over the 53 um of pass
-pins, 21%. The centre channel carries the 1,024 bridges across its 10.08 um
-on M4 and M6, and the upstream buses and the clock on M7 along it.
+The passes clear the centre of the picks, but every reduced flit still runs
+to the merge in the west wing and the merged flit back, and the picks for
+slices 0 and 1 leave ``u_slice1``'s pass pins on top of the cut between dies 0
+and 1. The middle 162 um of a 50 um strip also cannot hold the four dies'
+port logic with the allocator, the crossbar and the upstream ingress, so the
+placer spreads them into the wings, fenced or not. Global route left 98,363
+and 397,524 tracks over capacity and -580 ps and -523 ps of slack, so no
+detailed route was started. The data-flow arrangement below, with passes,
+would need the egress buffer in a cut of the strip, which then keeps about
+1,580 tracks. The runs are recorded in ``runs/rcn_node_strip.rst``.
 
 Data-flow arrangement
 ^^^^^^^^^^^^^^^^^^^^^

@@ -119,58 +119,27 @@ if {$level eq "rcn_slice"} {
   result [expr {$strips >= [llength $macros]}] "$strips hold-buffer strips beside [llength $macros] pin edges"
 
   # Check the pins
-  # The slice's own pins stand on the south edge. The pass pins take the east part of the south edge and the
-  # lower part of the east edge, in the same order from the south-east corner.
   set die [$block getDieArea]
   set pins {}
   set layer_faults {}
-  set south_passes {}
-  set east_passes {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [[$box getTechLayer] getName]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {[regexp {^pass_east_(in|out)\[(\d+)\]$} $name -> direction bit]} {
-          if {$layer ni {M4 M6} || [$box xMax] != [$die xMax]} {
-            lappend layer_faults $name
-          }
-          lappend east_passes [list $name $y]
-          continue
-        }
         if {$layer ni [dict get $target pin_layers] || [$box yMin] != [$die yMin]} {
-          lappend layer_faults $name
+          lappend layer_faults [$bterm getName]
         }
-        if {[string match pass_south_* $name]} {
-          lappend south_passes [list $name $x]
-        } else {
-          lappend pins [list $name $x]
-        }
+        lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}]]
       }
     }
   }
   result [expr {![llength $layer_faults]}] \
-    "[llength $pins] own and [llength $south_passes] pass pins on the south edge on [dict get $target pin_layers],\
-    [llength $east_passes] pass pins on the east edge on M4 and M6 ([llength $layer_faults] elsewhere)"
-  set own_x1 [tcl::mathfunc::max {*}[lmap entry [lsearch -all -inline -not -index 0 $pins clk] {lindex $entry 1}]]
-  set pass_x0 [tcl::mathfunc::min {*}[lmap entry $south_passes {lindex $entry 1}]]
-  set pass_pairs 1
-  foreach south [lsort -integer -decreasing -index 1 $south_passes] east [lsort -integer -index 1 $east_passes] {
-    regsub {south_in} [lindex $south 0] {east_out} expected
-    regsub {south_out} $expected {east_in} expected
-    if {$expected ne [lindex $east 0]} {
-      set pass_pairs 0
-    }
-  }
-  result [expr {$pass_pairs && [llength $south_passes] == [llength $east_passes] && $own_x1 < $pass_x0}] \
-    "pass pins east of the own pins, in the same order on both edges"
+    "[llength $pins] pins on the south edge on [dict get $target pin_layers] ([llength $layer_faults] elsewhere)"
   set order [lmap entry [lsort -integer -index 1 $pins] {lindex $entry 0}]
   set previous -1
   set element_order 1
-  foreach name [lsearch -all -inline -not -exact $order clk] {
+  foreach name $order {
     if {[regexp {^(xin|red)_data\[(\d+)\]$} $name -> bus bit]} {
       set element [expr {$bit / 16}]
       if {$element < $previous} {
@@ -181,22 +150,22 @@ if {$level eq "rcn_slice"} {
       set element_order 0
     }
   }
-  result $element_order "data pins in element order, control between elements 7 and 8"
+  result $element_order "data pins in element order, control and clock between elements 7 and 8"
   set clock_x [lindex [lsearch -inline -index 0 $pins clk] 1]
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
   result [expr {abs($clock_x - $middle) < $dbu}] [format "clk %.2f um from the middle of the south edge" [um [expr {abs($clock_x - $middle)}]]]
 } else {
   # Check the slices and channels
-  # The four slices stand in a row from the west, u_slice0 and u_slice2 mirrored so that the inner slices' pass
-  # edges face the centre channel, flush with the north core edge, with plain channels between them.
+  # The four slices stand in a row from the west in orientation N, flush with the north core edge, with plain
+  # channels between them.
   set slices [lsort -integer -index 1 [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rcn_slice"} continue
     list $inst [[$inst getBBox] xMin]
   }]]
   set names [lmap entry $slices {[lindex $entry 0] getName}]
-  set orients [lmap entry $slices {[lindex $entry 0] getOrient}]
+  set orients [lsort -unique [lmap entry $slices {[lindex $entry 0] getOrient}]]
   set bottoms [lsort -unique [lmap entry $slices {[[lindex $entry 0] getBBox] yMin}]]
-  result [expr {$names eq {u_slice0 u_slice1 u_slice2 u_slice3} && $orients eq {MY R0 MY R0} && $bottoms eq [$core yMax]}] \
+  result [expr {$names eq {u_slice0 u_slice1 u_slice2 u_slice3} && $orients eq "R0" && $bottoms eq [$core yMax]}] \
     "slices [join $names { }] in a row, orientation $orients, standing on the strip"
   set channels {}
   foreach left [lrange $slices 0 end-1] right [lrange $slices 1 end] {

@@ -21,19 +21,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $results/8_grt_congestion.rpt -verbose
 
-# Repair on the routes
-# Setup and hold are repaired again on the global routes' parasitics, with margins wide enough that detailed
-# routing leaves both positive. Repaired at the tree alone, the slice's flit inputs lost 9 ps in routing.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use $hold_cells
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-
 # Check
 estimate_parasitics -global_routing
 check_constraints

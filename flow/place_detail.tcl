@@ -15,19 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 # Buffer the ports
-# A slice's pass nets already have their buffer from synthesis, so they are held out of port buffering.
-set held_nets {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[string match pass_* [$bterm getName]]} {
-    set net [$bterm getNet]
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
 buffer_ports
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
 
 # Repair slew, load and fanout
 # The fanout limit holds the scan enable tree, and the few wide enables of the bitmap, to 64 loads a net.

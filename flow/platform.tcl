@@ -23,16 +23,6 @@ proc read_timing_views {} {
   set_dont_use [concat $::env(DONT_USE) {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*}]
 }
 
-# Make the routing tracks
-# M5 starts 9 nm in, like M3, instead of the platform's 12 nm. A slice mirrored at the top then has its M3 and
-# M5 pins on the top's tracks, which the platform's offsets allow on one of the two layers only.
-proc make_routing_tracks {} {
-  source $::platform_dir/openRoad/make_tracks.tcl
-  set layer [[ord::get_db_tech] findLayer M5]
-  odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $layer]
-  make_tracks M5 -x_offset 0.009 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
-}
-
 # Set wire parasitics
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl

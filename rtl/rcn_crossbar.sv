@@ -21,11 +21,6 @@ module rcn_crossbar
 
   input  logic [DIES-1:0][DATA_W-1:0]   flit_data,
 
-  output logic [1:0][DATA_W-1:0]        east_picks,
-  input  logic [1:0][DATA_W-1:0]        east_picks_in,
-  output logic [1:0][DATA_W-1:0]        west_picks,
-  input  logic [1:0][DATA_W-1:0]        west_picks_in,
-
   input  logic [6:0]                    init_base,
   input  logic [2:0]                    init_window_log2,
   input  logic [3:0]                    init_mask,
@@ -90,25 +85,21 @@ module rcn_crossbar
 
   // Select the data in steps by half (dies and slices 0 and 1 west, 2 and 3
   // east), so that a die's flit stays beside its die. Between dies 0 and 1
-  // only die 0's flit and slice 0's pick of dies 1 to 3 cross. The four picks
-  // from the far half leave the crossbar and cross the centre through the
-  // inner slices, and come back as the *_picks_in buses.
+  // only die 0's flit and slice 0's pick of dies 1 to 3 cross, and the centre
+  // carries only the four picks from the far half. The east mirrors the west.
   assign far_pick[0] = ({DATA_W{grant_die[0][2]}} & flit_data[2]) | ({DATA_W{grant_die[0][3]}} & flit_data[3]);
   assign far_pick[1] = ({DATA_W{grant_die[1][2]}} & flit_data[2]) | ({DATA_W{grant_die[1][3]}} & flit_data[3]);
   assign far_pick[2] = ({DATA_W{grant_die[2][0]}} & flit_data[0]) | ({DATA_W{grant_die[2][1]}} & flit_data[1]);
   assign far_pick[3] = ({DATA_W{grant_die[3][0]}} & flit_data[0]) | ({DATA_W{grant_die[3][1]}} & flit_data[1]);
 
-  assign west_picks = {far_pick[1], far_pick[0]};
-  assign east_picks = {far_pick[3], far_pick[2]};
-
   // pick of an outer slice from the three other dies
-  assign slice0_pick = ({DATA_W{grant_die[0][1]}} & flit_data[1]) | west_picks_in[0];
-  assign slice3_pick = ({DATA_W{grant_die[3][2]}} & flit_data[2]) | east_picks_in[1];
+  assign slice0_pick = ({DATA_W{grant_die[0][1]}} & flit_data[1]) | far_pick[0];
+  assign slice3_pick = ({DATA_W{grant_die[3][2]}} & flit_data[2]) | far_pick[3];
 
   // join the near dies
   assign data_next[0] = ({DATA_W{grant_die[0][0]}} & flit_data[0]) | slice0_pick;
-  assign data_next[1] = ({DATA_W{grant_die[1][0]}} & flit_data[0]) | ({DATA_W{grant_die[1][1]}} & flit_data[1]) | west_picks_in[1];
-  assign data_next[2] = ({DATA_W{grant_die[2][2]}} & flit_data[2]) | ({DATA_W{grant_die[2][3]}} & flit_data[3]) | east_picks_in[0];
+  assign data_next[1] = ({DATA_W{grant_die[1][0]}} & flit_data[0]) | ({DATA_W{grant_die[1][1]}} & flit_data[1]) | far_pick[1];
+  assign data_next[2] = ({DATA_W{grant_die[2][2]}} & flit_data[2]) | ({DATA_W{grant_die[2][3]}} & flit_data[3]) | far_pick[2];
   assign data_next[3] = ({DATA_W{grant_die[3][3]}} & flit_data[3]) | slice3_pick;
 
   // stage 3 output registers, which drive the slice pins

@@ -152,16 +152,6 @@ module rcn_node
   logic [SLICES-1:0]                   slice_busy;
   logic [SLICES-1:0][3:0]              slice_scan_out;
 
-  // far picks, carried across the centre by u_slice1 and u_slice2
-  logic [1:0][DATA_W-1:0]              east_picks;
-  logic [1:0][DATA_W-1:0]              east_picks_in;
-  logic [1:0][DATA_W-1:0]              west_picks;
-  logic [1:0][DATA_W-1:0]              west_picks_in;
-  logic [1:0][DATA_W-1:0]              east_bridge;
-  logic [1:0][DATA_W-1:0]              west_bridge;
-  logic [1:0][DATA_W-1:0]              slice0_loop;
-  logic [1:0][DATA_W-1:0]              slice3_loop;
-
   // egress merge
   logic                                merge_valid;
   logic                                merge_root;
@@ -459,10 +449,6 @@ module rcn_node
     .lookup_coll(lookup_coll),
     .lookup_chunk(lookup_chunk),
     .flit_data(flit_data),
-    .east_picks(east_picks),
-    .east_picks_in(east_picks_in),
-    .west_picks(west_picks),
-    .west_picks_in(west_picks_in),
     .init_base(open_base),
     .init_window_log2(open_window_log2),
     .init_mask(open_member),
@@ -481,13 +467,6 @@ module rcn_node
     .xin_data(xin_data)
   );
 
-  // Route the far picks through the inner slices
-  // u_slice1 takes the west dies' picks at its south edge and hands them to
-  // u_slice2 across the centre channel, which returns them at its south edge,
-  // and the east dies' picks go the other way. u_slice0 and u_slice2 stand
-  // mirrored, so each inner slice's east edge faces the channel. The outer
-  // slices' passes are unused: the south input is tied low and the east pins
-  // are looped at the die's edge, so that no tie is needed there.
   rcn_slice u_slice0 (
     .clk(slice_clk[0]),
     .rst_n(slice_reset_n[0]),
@@ -516,11 +495,7 @@ module rcn_node
     .ack_complete(ack_complete[0]),
     .err_dup(err_dup[0]),
     .err_gen(err_gen[0]),
-    .busy(slice_busy[0]),
-    .pass_south_in('0),
-    .pass_east_out(slice0_loop),
-    .pass_east_in(slice0_loop),
-    .pass_south_out()
+    .busy(slice_busy[0])
   );
 
   rcn_slice u_slice1 (
@@ -551,11 +526,7 @@ module rcn_node
     .ack_complete(ack_complete[1]),
     .err_dup(err_dup[1]),
     .err_gen(err_gen[1]),
-    .busy(slice_busy[1]),
-    .pass_south_in(east_picks),
-    .pass_east_out(east_bridge),
-    .pass_east_in(west_bridge),
-    .pass_south_out(west_picks_in)
+    .busy(slice_busy[1])
   );
 
   rcn_slice u_slice2 (
@@ -586,11 +557,7 @@ module rcn_node
     .ack_complete(ack_complete[2]),
     .err_dup(err_dup[2]),
     .err_gen(err_gen[2]),
-    .busy(slice_busy[2]),
-    .pass_south_in(west_picks),
-    .pass_east_out(west_bridge),
-    .pass_east_in(east_bridge),
-    .pass_south_out(east_picks_in)
+    .busy(slice_busy[2])
   );
 
   rcn_slice u_slice3 (
@@ -621,11 +588,7 @@ module rcn_node
     .ack_complete(ack_complete[3]),
     .err_dup(err_dup[3]),
     .err_gen(err_gen[3]),
-    .busy(slice_busy[3]),
-    .pass_south_in('0),
-    .pass_east_out(slice3_loop),
-    .pass_east_in(slice3_loop),
-    .pass_south_out()
+    .busy(slice_busy[3])
   );
 
   // Slice chains take bits 4s to 4s+3. The top's own chains are stitched

@@ -33,19 +33,8 @@ module rcn_slice #(
   output logic         ack_complete,
   output logic         err_dup,
   output logic         err_gen,
-  output logic         busy,
-
-  input  logic [511:0] pass_south_in,
-  output logic [511:0] pass_east_out,
-  input  logic [511:0] pass_east_in,
-  output logic [511:0] pass_south_out
+  output logic         busy
 );
-
-  // Carry the top's flit picks across the slice
-  // Two flit buses pass each way between the south edge and the east edge, so
-  // that the top can cross the centre line through the slices.
-  assign pass_east_out = pass_south_in;
-  assign pass_south_out = pass_east_in;
 
   // Scan chains are stitched in the layout flow.
   assign scan_out = 4'd0;

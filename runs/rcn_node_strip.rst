@@ -125,10 +125,83 @@ thirds of its tracks. Global route reported almost no overflow at 45%,
 because its tracks include those that cell pins and rails take on M2 and
 that the router then cannot use.
 
+Passes through the inner slices at 54%
+--------------------------------------
+
+The four flit picks that the crossbar exchanges between the halves were taken
+out of the strip and passed through ``u_slice1`` and ``u_slice2`` (``89612d2``,
+``doc/plan.rst``, Strip). Each slice carried two 512-bit buffered passes from
+its south edge to its east edge, ``u_slice0`` and ``u_slice2`` stood mirrored,
+and the strip was 49.68 um tall (54.6%), die 402.6 x 199.8 um (80,444 um2,
+2.02:1). The slice with passes was 92.4 x 145.8 um (13,479 um2). It routed
+with no marker, and its flow reported setup +17.5 ps and hold +9.4 ps once
+its clock pin stood at the middle of the edge and it repaired again on its
+global routes; with the clock pin among its own pins, its insertion rose and
+its flit inputs missed setup by 9 ps. Its sign-off was not run.
+
+Cut counts are from ``flow/rcn_node/cut_count.tcl``, which now adds a cut
+between the pins of each two neighbouring dies and leaves out every track
+under a rail or strap where it meets the cut. The released 35% layout, counted
+the same way on its global route, is the reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - west / dies 0-1 / centre / dies 2-3 / east (share of usable tracks)
+     - overflow (tracks)
+     - worst slack, global route
+     - wire length
+   * - release 1.0, 35% (closed)
+     - 76% / 71% / 73% / 71% / 59%
+     - 0
+     - +27.1 ps after repair
+     - 1.38 m
+   * - p1, passes, unfenced
+     - 51% / 94% / 81% / 105% / 83%
+     - 98,363
+     - -580 ps
+     - 1.62 m
+   * - p2, passes, each die's port logic fenced over its pins
+     - 56% / 96% / 77% / 112% / 73%
+     - 397,524
+     - -523 ps
+     - 1.82 m
+
+The passes took the picks off the centre, but both die-group cuts are over
+their tracks. The reduced flits of slices 2 and 3 and the merged flit still
+run to and from the merge in the west wing, mirroring puts ``u_slice2``'s own
+pins east of the cut between dies 2 and 3, and the picks for slices 0 and 1
+leave ``u_slice1``'s pass pins on top of the cut between dies 0 and 1.
+Unfenced, the placer drew the ingress queues of dies 2 and 3 under
+``u_slice3`` (median x of 327 um against pins at 200 to 281 um) and the
+allocator to the east end (366 um). Fenced, every die's port logic stood over
+its pins, but the allocator, the multicast and the upstream ingress gathered
+in the east wing and the overflow rose fourfold. The worst global-route path
+in p1 runs from die 0's payload register through both passes to the crossbar
+register of slice 2 (-580 ps), 426 ps of it in ``u_slice2``'s pass driving
+the strip wire to that register.
+
+.. figure:: rcn_node_strip_pass_p1.png
+
+   Global route of p1: gcells over capacity (white) under ``u_slice2`` and
+   over dies 2 and 3.
+
+.. figure:: rcn_node_strip_pass_p2.png
+
+   Global route of p2, with the die fences.
+
+Neither run met the gate (no overflow, every cut within about 10% of a
+budget of at most 60%, and timing within about 5% of the period), so no
+detailed route was started. The review of the budget (``doc/design_review.rst``,
+P1 to P24) had already put both die-group cuts at about 76% before the runs.
+Main builds the released arrangement again (the commit after ``89612d2``).
+
 Outcome
 -------
 
 The strip is built at 35% (73.2 um with the RTL of ``ee9eb8a``), just under
 the lowest height that closed, and the slice is shaped to 98.1 x 134.7 um so
-that the node is 425.1 x 212.2 um, 2.00:1. The top's utilization and the die
+that the node is 425.1 x 212.2 um, 2.00:1. The passes through the inner
+slices did not bring 54% within reach. The top's utilization and the die
 area against its 80,800 um2 goal (90,212 um2) stay in ``signoff/pending``.

@@ -76,16 +76,6 @@ output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# The far-pick passes are buffered wires across the slice, timed flat at the top. Each pass gets 200 ps
-# between its budgets.
-[[timing.port]]
-name = "pass_*"
-modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.02, 0.45]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -54,18 +54,6 @@ set status [get_ports {ack_valid ack_complete err_dup err_gen busy}]
 set_output_delay {*}$outside -max 575 $status
 set_output_delay {*}$outside -min -25 $status
 
-# Far-pick passes
-# A pass is a buffered wire from one edge to another. The top times the whole crossing flat, so each pass
-# gets 200 ps between its budgets, and none of the neighbour window: no register of the slice is involved.
-# Beyond a pass output lie at least the other inner slice's pass or the crossbar's selection, so the outside
-# holds 20 ps. With no hold allowance the flow made the pass a hold cell, which missed the setup budget.
-set pass_in [get_ports {pass_south_in* pass_east_in*}]
-set pass_out [get_ports {pass_east_out* pass_south_out*}]
-set_input_delay {*}$outside -max 350 $pass_in
-set_input_delay {*}$outside -min 0 $pass_in
-set_output_delay {*}$outside -max 450 $pass_out
-set_output_delay {*}$outside -min 20 $pass_out
-
 # Reset
 set_input_delay {*}$outside -max 525 [get_ports rst_n]
 set_input_delay {*}$outside -min -25 [get_ports rst_n]

@@ -37,14 +37,6 @@ set_input_delay {*}$outside -min -25 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 4025 [get_ports scan_out*]
 set_output_delay {*}$outside -min -25 [get_ports scan_out*]
 
-# Far-pick passes
-set pass_in [get_ports {pass_south_in* pass_east_in*}]
-set pass_out [get_ports {pass_east_out* pass_south_out*}]
-set_input_delay {*}$outside -max 4000 $pass_in
-set_input_delay {*}$outside -min 0 $pass_in
-set_output_delay {*}$outside -max 4000 $pass_out
-set_output_delay {*}$outside -min 0 $pass_out
-
 # Crossbar flit in
 set flit_in [get_ports {xin_valid xin_init xin_slot* xin_window_log2* xin_gen* xin_die* xin_mask* xin_oct* xin_coll* xin_chunk* xin_data*}]
 set_input_delay {*}$outside -max 4025 $flit_in

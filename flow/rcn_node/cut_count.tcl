@@ -44,9 +44,18 @@ foreach bterm [$block getBTerms] {
     dict set die_spans $die [list $x $x]
   }
 }
+# A die cut within 2 um of a channel cut is the same cut.
 foreach die {0 1 2} {
   set x [expr {([lindex [dict get $die_spans $die] 1] + [lindex [dict get $die_spans [expr {$die + 1}]] 0]) / 2}]
-  lappend cuts "dies$die[expr {$die + 1}]" $x
+  set near 0
+  foreach {name cut_x} $cuts {
+    if {abs($cut_x - $x) < 2 * [$block getDbUnitsPerMicron]} {
+      set near 1
+    }
+  }
+  if {!$near} {
+    lappend cuts "dies$die[expr {$die + 1}]" $x
+  }
 }
 set cuts [join [lsort -integer -index 1 [lmap {name x} $cuts {list $name $x}]]]
 

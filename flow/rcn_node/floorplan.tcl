@@ -64,12 +64,7 @@ set slice_width [um [$slice_obj getWidth]]
 set slice_height [um [$slice_obj getHeight]]
 set core_width [expr {4 * $slice_width + 3 * $channel_width}]
 set strip_area [expr {($cell_area + $macro_area) / $strip_utilization}]
-# The slices' east pass pins on M4 and M6 meet the top's tracks only where the slices stand on a multiple of
-# 0.192 um, which with the 2.16 um margin is every 32nd row from the 24th. The strip takes the next such row
-# below its target height.
-set strip_rows [expr {int(ceil($strip_area / $core_width / 0.27))}]
-set strip_rows [expr {$strip_rows - (($strip_rows - 24) % 32 + 32) % 32}]
-set strip_height [expr {$strip_rows * 0.27}]
+set strip_height [expr {ceil($strip_area / $core_width / 0.27) * 0.27}]
 set core_height [expr {$strip_height + $slice_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -106,51 +101,19 @@ set centre_x [expr {($core_x0 + $core_x1) / 2}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-make_routing_tracks
+source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the slices
-# u_slice0 to u_slice3 stand in a row from the west, flush with the north core edge. u_slice0 and u_slice2 are
-# mirrored, so that the pass pins on the east edge of u_slice1 and the mirrored east edge of u_slice2 face
-# each other across the centre channel, and the unused passes of the outer slices face the die's edges. A mirrored slice stands 18 nm east of the grid, where its mirrored M3
-# and M5 pins fall on the top's tracks.
+# u_slice0 to u_slice3 stand in a row from the west, orientation N, flush with the north core edge.
 set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
-foreach inst $slices index {0 1 2 3} orientation {MY R0 MY R0} {
+foreach inst $slices index {0 1 2 3} {
   set x [expr {$core_x0 + $index * ($slice_width + $channel_width)}]
   if {abs($x - [snap $x $placement_grid]) > 1e-6} {
     error "[$inst getName] at x $x is off the $placement_grid um grid"
   }
-  if {$orientation eq "MY"} {
-    set x [expr {$x + $mirror_pin_shift}]
-  }
-  place_macro -macro_name [$inst getName] -location [list $x $strip_y1] -orientation $orientation -exact
+  place_macro -macro_name [$inst getName] -location [list $x $strip_y1] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "  %s at %.3f %.3f, %s" [$inst getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient]]
-}
-
-# Check the slice pins against the tracks
-set off_track 0
-foreach inst $slices {
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
-    set grid [$block findTrackGrid $layer]
-    if {[$layer getDirection] eq "VERTICAL"} {
-      lassign [$grid getGridPatternX 0] origin count step
-      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    } else {
-      lassign [$grid getGridPatternY 0] origin count step
-      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {(($centre - $origin) % $step + $step) % $step != 0} {
-      incr off_track
-    }
-  }
-}
-if {$off_track > 0} {
-  error "$off_track slice pins are off the top's tracks"
+  puts [format "  %s at %.3f %.3f" [$inst getName] $x $strip_y1]
 }
 
 # Find the strip's macros
@@ -218,9 +181,7 @@ set buffer_width [um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set corridor $buffer_corridor_width
 set group_width [expr {5 * $buffer_width + 2 * $corridor}]
-set west_cut [expr {$core_x0 + $slice_width + $channel_width / 2}]
-set group_x1 [snap [expr {min($span_x0 - $macro_halo_x - $hold_strip_width - $corridor, $west_cut - $macro_halo_x)}] \
-  $placement_grid]
+set group_x1 [snap [expr {$span_x0 - $macro_halo_x - $hold_strip_width - $corridor}] $placement_grid]
 set group_x0 [expr {$group_x1 - $group_width}]
 if {$group_x0 < $core_x0 + $descriptor_width + 2 * $macro_halo_x + $hold_strip_width} {
   error "the egress buffer does not fit between the descriptor macro and the die ports"

@@ -129,44 +129,6 @@ foreach net {VDD VSS} {
 }
 puts "straps: $cut M5 straps cut at [llength $zones] memory pin edges"
 
-# Clear M6 from the channels
-# The pass buses cross the centre channel on M4 and M6 at the slices' pass pins, and the outer slices loop
-# theirs back in the outer channels. The channels hold no cells, so the strip grid's M6 pieces there and
-# their vias go.
-set slice_boxes [lsort -integer -index 0 [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $slice_master} continue
-  set box [$inst getBBox]
-  list [$box xMin] [$box xMax] [$box yMin]
-}]]
-set channels {}
-foreach left [lrange $slice_boxes 0 end-1] right [lrange $slice_boxes 1 end] {
-  lappend channels [list [lindex $left 1] [lindex $left 2] [lindex $right 0] [[$block getDieArea] yMax]]
-}
-proc touches_m6 {box} {
-  if {![$box isVia]} {
-    return [expr {[[$box getTechLayer] getName] eq "M6"}]
-  }
-  set via [$box getTechVia]
-  if {$via eq "NULL"} {
-    set via [$box getBlockVia]
-  }
-  expr {"M6" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}
-}
-set cleared 0
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      foreach zone $channels {
-        if {![in_zone $box $zone] || ![touches_m6 $box]} continue
-        odb::dbSBox_destroy $box
-        incr cleared
-        break
-      }
-    }
-  }
-}
-puts "channels: $cleared M6 pieces and vias cleared"
-
 # Check
 check_macros
 check_supplies 1

@@ -14,68 +14,6 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# Fence each die's port logic
-# Unfenced, the placer drew the ingress queues of dies 2 and 3 under u_slice3 and the allocator to the east
-# end, so their flits crossed the die-group cuts twice. Each die's ingress, payload stage and egress are held
-# in a fence over its own pins, the full height of the strip, and the upstream ingress in the east wing. The
-# fences are made here because the scan stage replaces the flops.
-set dbu [$block getDbUnitsPerMicron]
-set strip_y0 [[$block getCoreArea] yMin]
-set strip_y1 [[$block getCoreArea] yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $slice_master} {
-    set strip_y1 [expr {min($strip_y1, [[$inst getBBox] yMin])}]
-  }
-}
-set fenced {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^g_die_(ingress|egress)\[([0-3])\]\.} $name -> unit die]} {
-    dict lappend fenced die$die $inst
-  } elseif {[string match u_up_ingress.* $name]} {
-    dict lappend fenced upstream $inst
-  }
-}
-set die_x1 0
-foreach die {0 1 2 3} {
-  set pin_x {}
-  foreach bterm [$block getBTerms] {
-    if {[string match "d${die}_*" [$bterm getName]]} {
-      lappend pin_x [[$bterm getBBox] xMin]
-    }
-  }
-  dict set fence_spans die$die [list [tcl::mathfunc::min {*}$pin_x] [tcl::mathfunc::max {*}$pin_x]]
-  set die_x1 [tcl::mathfunc::max $die_x1 {*}$pin_x]
-}
-dict set fence_spans upstream [list $die_x1 [expr {$die_x1 + 2 * ($die_x1 - [lindex [dict get $fence_spans die3] 0])}]]
-# A fence is closed to every other cell, so each is sized for its own cells at the fence density, centred on
-# its span. The density-limited blockages go first, since a fence counts them as closed.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] > 0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-foreach group [dict keys $fence_spans] {
-  set area 0
-  foreach inst [dict get $fenced $group] {
-    set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-  }
-  lassign [dict get $fence_spans $group] span_x0 span_x1
-  set width [expr {$area / $fence_density / ($strip_y1 - $strip_y0)}]
-  set x0 [expr {round(($span_x0 + $span_x1 - $width) / 2)}]
-  set x1 [expr {round(($span_x0 + $span_x1 + $width) / 2)}]
-  set region [odb::dbRegion_create $block ${group}_fence]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x0 $strip_y0 $x1 $strip_y1
-  foreach inst [dict get $fenced $group] {
-    $region addInst $inst
-  }
-  puts [format "%s fence: %.2f to %.2f um, %d cells of %.1f um2, %.0f%% of the fence" $group [expr {$x0 / double($dbu)}] \
-    [expr {$x1 / double($dbu)}] [llength [dict get $fenced $group]] [expr {$area / $dbu / $dbu}] \
-    [expr {100 * $area / double($x1 - $x0) / ($strip_y1 - $strip_y0)}]]
-}
-
 # Place for timing
 global_placement -timing_driven -density $place_density
 

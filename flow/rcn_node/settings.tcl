@@ -6,16 +6,18 @@ set slice_master rcn_slice
 set sdc_file flow/constraints/rcn_node_func.sdc
 
 # Floorplan
-# The strip is 54% of the top's own area, 50.5 um tall. The four flit picks that cross between the halves
-# pass through u_slice1 and u_slice2 instead of the strip, so its centre cut carries about 1,500 nets.
-set strip_utilization 0.54
+# The strip is sized at 35% of the top's own area, about 73 um tall, not the 54% target. At 54% it is 50.5 um
+# tall and global route left 70,732 tracks over capacity on M2, M4 and M6, where about 2,600 nets cross the
+# centre cut, and with each die's pins and port logic under its own slice 136,810 to 348,153. At 45% global
+# route left 619 and the detailed route did not converge (133,000 markers after six passes, mostly shorts on
+# M2, M4 and M6), at 40% it stopped near 1,000 markers, and at 37% it closed.
+set strip_utilization 0.35
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
 # Slice origins and channels stay on the 0.144 um grid that the top's M3 and M5 tracks share, so the slices'
 # south-edge pins land on the top's tracks.
 set placement_grid 0.144
-set mirror_pin_shift 0.018
 set core_margin_x 1.296
 set core_margin_y 2.16
 set channel_width 10.08
@@ -99,7 +101,6 @@ set scan_enable scan_en
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.62
-set fence_density 0.6
 set max_fanout 24
 
 # Floorplan check

@@ -63,7 +63,7 @@ set core_y1 [expr {$core_margin_y + $core_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin_x $core_margin_y $core_x1 $core_y1]
-make_routing_tracks
+source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the register files
 # Four columns of two along the north edge: A(FN) corridor B(N) C(FN) corridor D(N). Every pin of a
@@ -140,100 +140,20 @@ set east_control [concat \
 set west [concat [element_ports 0 7] $west_control]
 set east [concat $east_control [element_ports 8 15]]
 
-# Order the passes
-# Each pass net turns the corner between the south and east edges, so the nets are taken in the same order on
-# both: from the south-east corner westwards along the south edge and northwards along the east edge.
-set pass_nets {}
-for {set bit 0} {$bit < 512} {incr bit} {
-  lappend pass_nets [list "pass_south_in\[$bit\]" "pass_east_out\[$bit\]"]
-  lappend pass_nets [list "pass_south_out\[$bit\]" "pass_east_in\[$bit\]"]
-}
-
 set signal_ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     lappend signal_ports [$bterm getName]
   }
 }
-set ordered [concat $west clk $east [join $pass_nets]]
+set ordered [concat $west clk $east]
 if {[lsort $ordered] ne [lsort $signal_ports]} {
   error "the pin order covers [llength [lsort -unique $ordered]] of [llength $signal_ports] ports"
 }
 
-# List the pin slots of a layer
-# Slots lie on every step-th track between two coordinates, outside the given keep-out spans.
-proc track_slots {layer_name axis low high step keep_out} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [[ord::get_db_block] findTrackGrid $layer]
-  if {$axis eq "x"} {
-    lassign [$grid getGridPatternX 0] origin count spacing
-  } else {
-    lassign [$grid getGridPatternY 0] origin count spacing
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set slots {}
-  for {set index 0} {$index < $count} {incr index $step} {
-    set position [expr {double($origin + $index * $spacing) / $dbu}]
-    if {$position < $low || $position > $high} continue
-    set free 1
-    foreach span $keep_out {
-      if {$position > [lindex $span 0] && $position < [lindex $span 1]} {
-        set free 0
-      }
-    }
-    if {$free} {
-      lappend slots [list $position $layer_name]
-    }
-  }
-  return $slots
-}
-
-# Place the pass pins
-# On the east edge M4 takes every second track and M6 every second track clear of the supply straps, from the
-# corner up to the register files. On the south edge M3 takes every third track and M5 every second, from the
-# corner westwards.
-set strap_spans {}
-set strap_y [expr {$core_margin_y + $m6_strap_offset}]
-while {$strap_y < $die_height} {
-  lappend strap_spans [list [expr {$strap_y - $pass_strap_clearance}] \
-    [expr {$strap_y + 2 * $m6_strap_width + $m6_strap_spacing + $pass_strap_clearance}]]
-  set strap_y [expr {$strap_y + $m6_strap_pitch}]
-}
-set macro_y0 $die_height
-foreach inst $macros {
-  set macro_y0 [expr {min($macro_y0, double([[$inst getBBox] yMin]) / $dbu - $macro_halo_y)}]
-}
-set east_slots [lsort -real -index 0 [concat \
-  [track_slots M4 y $pin_corner_clearance $macro_y0 2 {}] \
-  [track_slots M6 y $pin_corner_clearance $macro_y0 2 $strap_spans]]]
-set middle [expr {$die_width / 2}]
-set clock_gap 0.5
-set clock_span [list [list [expr {$middle - $clock_gap}] [expr {$middle + $clock_gap}]]]
-set south_slots [lsort -real -decreasing -index 0 [concat \
-  [track_slots M3 x 0 [expr {$die_width - $pin_corner_clearance}] 3 $clock_span] \
-  [track_slots M5 x 0 [expr {$die_width - $pin_corner_clearance}] 2 $clock_span]]]
-if {[llength $east_slots] < [llength $pass_nets]} {
-  error "the east edge has [llength $east_slots] pin slots below the register files for [llength $pass_nets] pass nets"
-}
-suppress_message PPL 70
-set index 0
-foreach pair $pass_nets {
-  lassign $pair south_pin east_pin
-  lassign [lindex $south_slots $index] x layer
-  place_pin -pin_name $south_pin -layer $layer -location [list $x 0] -force_to_die_boundary
-  lassign [lindex $east_slots $index] y layer
-  place_pin -pin_name $east_pin -layer $layer -location [list $die_width $y] -force_to_die_boundary
-  incr index
-}
-set pass_x0 [lindex $south_slots [expr {[llength $pass_nets] - 1}] 0]
-set pass_y1 [lindex $east_slots [expr {[llength $pass_nets] - 1}] 0]
-puts [format "pass pins: %d on the south edge from %.2f um, %d on the east edge up to %.2f um" \
-  [llength $pass_nets] $pass_x0 [llength $pass_nets] $pass_y1]
-
-# Place the slice's own pins
-# clk stands at the middle of the edge among the passes, where the tree reaches the whole slice evenly. The
-# own pins spread evenly west of the passes, the west group first. Neighbouring pins alternate between M3 and
-# M5, so each layer keeps several free tracks between its pins.
+# Place the pins
+# clk stands at the middle of the edge, and each half spreads its pins evenly. Neighbouring pins alternate
+# between M3 and M5, so each layer keeps several free tracks between its pins.
 proc place_pin_row {names x0 x1 layers} {
   set pitch [expr {($x1 - $x0) / [llength $names]}]
   set index 0
@@ -244,11 +164,14 @@ proc place_pin_row {names x0 x1 layers} {
   }
   return $pitch
 }
-set own_x1 [expr {$pass_x0 - $pass_gap}]
+suppress_message PPL 70
+set middle [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
-set own_pitch [place_pin_row [concat $west $east] $pin_corner_clearance $own_x1 $pin_layers]
-puts [format "pins: %d own pins %.3f um apart west of the passes, clk at %.2f um" \
-  [llength [concat $west $east]] $own_pitch $middle]
+set clock_gap 0.5
+set west_pitch [place_pin_row $west $pin_corner_clearance [expr {$middle - $clock_gap}] $pin_layers]
+set east_pitch [place_pin_row $east [expr {$middle + $clock_gap}] [expr {$die_width - $pin_corner_clearance}] $pin_layers]
+puts [format "pins: %d west of clk %.3f um apart, %d east %.3f um apart" \
+  [llength $west] $west_pitch [llength $east] $east_pitch]
 
 # Limit the routing layers
 set_routing_layers -signal $signal_layers -clock $clock_layers

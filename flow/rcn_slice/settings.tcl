@@ -11,9 +11,9 @@ set core_utilization 0.54
 set core_margin_x 0.648
 set core_margin_y 0.54
 # The node is a 2:1 outline of four slices in a row, three 10.08 um channels and a strip of top logic below
-# them. The strip is 50.5 um tall, at 54% of the top's own area, and with the node's core margins (1.296 um at
-# the sides, 2.16 um at top and bottom) a slice W um wide stands 2W - 38.4 um tall.
-set outline_offset -38.4
+# them. The strip is 72.9 um tall, at 35% of the top's own area, and with the node's core margins (1.296 um at
+# the sides, 2.16 um at top and bottom) a slice W um wide stands 2W - 60.8 um tall.
+set outline_offset -60.8
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
@@ -25,9 +25,6 @@ set macro_halo_y 1.08
 set hold_strip_width 3.24
 set pin_layers {M3 M5}
 set pin_corner_clearance 2.0
-# Pass pins keep clear of the M6 supply straps, and the slice's own pins start this far west of them.
-set pass_strap_clearance 0.2
-set pass_gap 1.0
 
 # Power grid
 set rail_width 0.018
@@ -63,8 +60,6 @@ set setup_margin 5
 set hold_margin 10
 
 # Global route
-set route_setup_margin 15
-set route_hold_margin 10
 # M2 holds most cell pins and gives up half its tracks, M3 and M4 a quarter to a third, M5 and M6 a fifth.
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.2}
 

@@ -62,7 +62,12 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 - The strip stands at 35% of the top's own area, not 54%. Three data-flow
   arrangements at 54% and the die ports centred at 54%, 48%, 45% and 40% did
-  not route (`runs/rcn_node_strip.rst`).
+  not route. Passing the far flit picks through the inner slices took them
+  off the strip's centre, but at 54% global route still left 98,363 tracks
+  over capacity and both die-group cuts over their tracks, so that
+  arrangement failed its gate and is not built (`runs/rcn_node_strip.rst`,
+  `doc/plan.rst`, Strip, and its review in `doc/design_review.rst`, P1 to
+  P24).
 - The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
   reason.
 
