@@ -34,6 +34,7 @@ export PLATFORM_DIR SLOW_LIBS FAST_LIBS DONT_USE THREADS
 
 include tools/flow.mk
 -include model/model.mk
+-include tests/formal/formal.mk
 -include tools/bench.mk
 -include tools/unit.mk
 -include tools/checks.mk
