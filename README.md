@@ -87,8 +87,8 @@ slice's draw and six in the node's (lines as of `1fcf5dc`):
   `rcn_fp32_add.sv:34`, because the running sum is -0 or an adder result and
   the adder's only NaN is 7FC00000, and the padded-pair test at
   `rcn_fp32_add.sv:187`, because with a BF16 addend the near path's
-  difference there is at least 2^16. A SAT proof of the adder in Yosys shows
-  both.
+  difference there is at least 2^16. A SAT proof of the adder in Yosys, run
+  by `make mutant-proofs` (tests/formal), shows both.
 - Open, in the node's draw, since vectors cannot reach them and they need
   new bench runs: `xin_valid[2]` in `slice_work_next` (`rcn_node.sv:287`),
   the `busy` term at `rcn_slice.sv:190`, `!rst_n` in the bitmap slot write
