@@ -72,7 +72,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   reason.
 
 Weaknesses: the node's hold slack at FF is 0.2 ps, and the slice's setup
-slack at SS 1.4 ps, so a rebuild with other thread counts can miss them.
+slack at SS 1.4 ps, so a rebuild with other thread counts can miss them. The
+slice's tight paths are its flit inputs into `u_input.input_flit`, whose
+registers are clocked about 30 ps before the slice's mean arrival at SS, and
+whose hold at FF takes delay cells. A trial build of `dac011c` with a
+second setup and hold repair on the slice's global routes (margins 15 ps and
+10 ps) did not widen that margin: the slice's own final report fell from
++4.0 ps to -9.4 ps on those inputs, so the repair is not in the flow.
 
 The sign-off mutation draws of the clean release 1.0 runs, whose RTL and
 bench are those of `1fcf5dc`, left mutants that no test caught, four in the
