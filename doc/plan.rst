@@ -1013,14 +1013,27 @@ die-link adapters and the parent must clock their port registers within
        against the mean arrival (525 ps with the 25 ps window). Flat timing
        of the first routed node gave the top up to 683 ps after the mean
        arrival at a slice input, and the slice's outputs settled by 371 ps,
-       so the slice now takes 700 ps outside on its inputs and 575 ps on its
-       outputs, window included (``runs/rcn_node_signoff.rst``)
+       so the slice took 700 ps outside on its inputs and 575 ps on its
+       outputs, window included (``runs/rcn_node_signoff.rst``). Flat timing
+       of release 1.0 brought the latest input 686.2 ps after the slice's
+       own mean arrival, with the top's clock spread already in it, so the
+       inputs now take 690 ps. See the note below on the slice timed alone.
    * - store read into the operand register
      - 240 ps from clock to data, so about 650 ps remain for wire and the
        operand register's setup
    * - accumulate loop
      - one cycle: 2:1 operand mux, FP32 add with normalization and rounding,
        register
+
+A slice timed alone reads its input paths about 19 ps more pessimistically
+than flat timing does. Its input delay counts from the reference register's
+late clock arrival, and the capturing register is timed at its early
+arrival, so the 5% derates on both clock paths add up with no common-path
+credit. In release 1.0 the path from ``xin_valid`` to ``busy`` met setup by
+1.4 ps in the slice's own sign-off and by 34.4 ps in flat timing, of which
+13.8 ps came from the budget above the measured arrival. The capturing
+registers themselves are clocked within 4 ps of the slice's mean (the 298
+``u_input.input_flit`` registers at 171.1 ps against 174.7 ps at SS).
 
 Each port is registered at the block edge, with only buffers and the header
 type decode between pin and register. With the -25 ps minimum delay an input
@@ -1065,7 +1078,7 @@ does not measure.
      - BUFx4_ASAP7_75t_R driver, 4 fF load
      - sign-off timing
    * - slice port budgets
-     - 700 ps outside on inputs, 575 ps on outputs, from flat timing
+     - 690 ps outside on inputs, 575 ps on outputs, from flat timing
      - flat timing script
    * - setup and hold across both levels
      - no negative slack with extracted parasitics

@@ -135,8 +135,8 @@ foreach corner {slow fast} {
 }
 
 # Report the slice port budgets
-# The slice's constraints give each side of a slice port 525 ps after the mean clock arrival. This reports
-# the latest data arrival at each group of slice pins, after the mean flop arrival, and the worst setup
+# The slice's constraints give its inputs 690 ps and its outputs 575 ps after its mean clock arrival. This
+# reports the latest data arrival at each group of slice pins, after the mean flop arrival, and the worst setup
 # slack through the group, which is what a rebudget of the slice ports starts from.
 if {$mode eq "func"} {
   set mean [mean_clock_arrival core_clk slow]

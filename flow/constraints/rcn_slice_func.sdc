@@ -29,15 +29,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every slice port is registered at both ends. Flat timing of the node gives the top up to 683 ps after the
-# mean arrival at the slice's inputs, and the slice's outputs settle by 371 ps, so inputs take 675 ps and
-# outputs 550 ps outside. The top clocks its registers at these ports within 25 ps of the slice's mean
-# register clock arrival, so each budget is signed off over that window: 25 ps more late and -25 ps early.
+# Every slice port is registered at both ends. Flat timing of release 1.0 brought the latest crossbar input
+# to a slice pin 684.9 ps after the node's mean flop arrival, which is 686.2 ps after that slice's own mean,
+# and the slice's outputs settled by 341 ps. Inputs take 690 ps outside, since that figure already holds the
+# top's own clock spread. Outputs keep 550 ps and the 25 ps window in which the top clocks its port
+# registers about the slice's mean arrival, and every port holds against -25 ps.
+# Note that a slice timed alone launches an input at its reference register's late arrival and captures at
+# the early one, with no common-path credit, so it reads about 19 ps less slack than flat timing does.
 set outside [at_mean_arrival core_clk]
 
 # Crossbar flit in
 set flit_in [get_ports {xin_valid xin_init xin_slot* xin_window_log2* xin_gen* xin_die* xin_mask* xin_oct* xin_coll* xin_chunk* xin_data*}]
-set_input_delay {*}$outside -max 700 $flit_in
+set_input_delay {*}$outside -max 690 $flit_in
 set_input_delay {*}$outside -min -25 $flit_in
 set_output_delay {*}$outside -max 575 [get_ports xin_credit]
 set_output_delay {*}$outside -min -25 [get_ports xin_credit]
@@ -46,7 +49,7 @@ set_output_delay {*}$outside -min -25 [get_ports xin_credit]
 set flit_out [get_ports {red_valid red_oct* red_coll* red_chunk* red_data*}]
 set_output_delay {*}$outside -max 575 $flit_out
 set_output_delay {*}$outside -min -25 $flit_out
-set_input_delay {*}$outside -max 700 [get_ports red_credit]
+set_input_delay {*}$outside -max 690 [get_ports red_credit]
 set_input_delay {*}$outside -min -25 [get_ports red_credit]
 
 # Acknowledge and status

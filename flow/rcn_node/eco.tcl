@@ -122,6 +122,36 @@ foreach port [all_inputs] {
 }
 puts "eco: [dict size $input_edits] input port registers to hold"
 
+# Find the register pins short of hold
+# Sign-off read 1.3 ps less hold than this session on the routed top, so every register and memory pin aims
+# for 7 ps at FF, which leaves the 3 ps that the node must keep. Shift paths count too, with scan_en free.
+# A pin whose setup at SS can't give up the delay keeps its hold and is listed.
+set eco_register_hold_target 7
+set eco_register_hold_floor 3
+set register_hold {}
+unset_case_analysis [get_ports scan_en]
+foreach path [find_timing_paths -path_delay min -scene fast -slack_max $eco_register_hold_target \
+    -group_path_count 5000 -endpoint_path_count 1] {
+  set pin_name [get_full_name [get_property $path endpoint]]
+  if {[llength [get_ports -quiet $pin_name]]} continue
+  if {[dict exists $edits $pin_name] || [dict exists $input_edits $pin_name]} continue
+  if {[[[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getMaster] isBlock]} continue
+  dict set register_hold $pin_name [get_property $path slack]
+}
+set_case_analysis 0 [get_ports scan_en]
+set register_edits {}
+dict for {pin_name hold} $register_hold {
+  set cells [expr {int(ceil(($eco_register_hold_target - $hold) / $eco_hold_step))}]
+  set paths [find_timing_paths -path_delay max -scene slow -to [get_pins $pin_name]]
+  set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+  if {$setup - $cells * $eco_input_setup_cost < 20} {
+    puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, left as it is" $pin_name $hold $setup]
+    continue
+  }
+  dict set register_edits $pin_name $cells
+}
+puts "eco: [dict size $register_edits] register pins to hold"
+
 # Edit the netlist
 # The touched nets lose their wires, so that the router lays them again from new guides.
 remove_fillers
@@ -152,7 +182,7 @@ dict for {pin edit} $edits {
   }
   lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
 }
-dict for {pin cells} $input_edits {
+dict for {pin cells} [dict merge $input_edits $register_edits] {
   for {set i 0} {$i < $cells} {incr i} {
     set d_pin [get_pins $pin]
     set inst [[sta::sta_to_db_pin $d_pin] getInst]
@@ -229,5 +259,16 @@ report_units "timing after the ECO, SS, func:"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -format end -group_path_count 10 -digits 1
+
+# List the pins that hold by less than the floor
+unset_case_analysis [get_ports scan_en]
+set short [find_timing_paths -path_delay min -scene fast -slack_max $eco_register_hold_floor -group_path_count 1000 \
+  -endpoint_path_count 1]
+foreach path $short {
+  puts [format "  %s: hold %.1f ps at FF, func and shift" [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+puts "eco: [llength $short] pins hold by less than $eco_register_hold_floor ps at FF"
+set_case_analysis 0 [get_ports scan_en]
 report_clock_groups $clock_max_skew
 report_hold_area
