@@ -10,8 +10,11 @@ SCRIPT_MARK = re.compile(r"^log (PROOF \w+ \w+ expect (?:proven|model))$")
 RESULTS = {
     "SAT proof finished - no model found: SUCCESS!": "proven",
     "SAT proof finished - model found: FAIL!": "model",
+    "Induction step proven: SUCCESS!": "proven",
+    "SAT temporal induction proof finished - model found for base case: FAIL!": "model",
 }
-OTHER_RESULT = re.compile(r"SAT (proof|solving) finished|Interrupted SAT solver|TIMEOUT")
+OTHER_RESULT = re.compile(r"SAT (proof|solving) finished|SAT temporal induction|Reached maximum number of time steps"
+                          r"|Interrupted SAT solver|TIMEOUT")
 INPUT_ROW = re.compile(r"^\s+\\(\w+)\s+\S+\s+([0-9a-fx]+)\s+[01x]+$")
 
 
