@@ -49,9 +49,12 @@ SLICE_RTL := rtl/rcn_pkg.sv $(sort $(wildcard rtl/rcn_slice*.sv rtl/rcn_fp*.sv))
 SLICE_SDC := flow/constraints/rcn_slice_func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
-SLICE_COMMON := flow/platform.tcl flow/checks.tcl flow/rcn_slice/settings.tcl $(SLICE_SDC)
+SLICE_COMMON := flow/platform.tcl flow/extract.tcl flow/checks.tcl flow/rcn_slice/settings.tcl $(SLICE_SDC)
 SLICE_VIEWS := $(SLICE)/views
 SLICE_TYPICAL_LIBS := $(strip $(call corner_libs,TT))
+
+# Routed wires are extracted from the slice's DEF with these views
+$(SLICE)/%: export EXTRACT_LEFS = $(SLICE_LEFS)
 
 .PHONY: synth-slice floorplan-slice pdn-slice scan-slice gpl-slice place-slice cts-slice grt-slice route-slice
 .PHONY: final-slice gds-slice views-slice image-slice image-routed-slice

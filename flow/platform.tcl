@@ -51,10 +51,14 @@ proc read_corner_views {} {
 }
 
 # Extract the routed wires
-# The kit has one set of extraction rules, so both corners read the same SPEF.
+# The extraction runs in OpenROAD on the written DEF, as sign-off's does, with the vias' resistance. The
+# router's own extraction read a long clock net of the top 14 ps faster at FF than sign-off did, and its
+# hold margin with it. The kit has one set of extraction rules, so both corners read the same SPEF.
 proc extract_routed_parasitics {spef_file} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef_file
+  set def_file [file rootname $spef_file]_extract.def
+  write_def $def_file
+  exec env EXTRACT_DEF=$def_file EXTRACT_SPEF=$spef_file EXTRACT_LEFS=$::env(EXTRACT_LEFS) \
+    openroad -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >@ stdout 2>@ stderr
+  file delete $def_file
   read_spef $spef_file
 }
