@@ -11,6 +11,9 @@ NODE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.l
 # Every tool call of the node runs on six threads
 $(NODE)/%: THREADS := $(NODE_THREADS)
 
+# Routed wires are extracted from the node's DEF with these views
+$(NODE)/%: export EXTRACT_LEFS = $(NODE_LEFS)
+
 .PHONY: synth-node
 synth-node: $(NODE)/1_synth.v
 
@@ -36,7 +39,7 @@ $(ABSTRACT)/rcn_slice.lef: $(SLICE_VIEWS_DIR)/rcn_slice.lef
 # Layout stages
 # The slice's timing view joins the memories' Liberty, and the floorplan reads its LEF.
 NODE_LAYOUT_LIBS := $(NODE_MACRO_LIBS) $(SLICE_VIEW_LIBS)
-NODE_COMMON := flow/platform.tcl flow/checks.tcl flow/reports.tcl flow/rcn_node/settings.tcl $(NODE_SDC)
+NODE_COMMON := flow/platform.tcl flow/extract.tcl flow/checks.tcl flow/reports.tcl flow/rcn_node/settings.tcl $(NODE_SDC)
 
 .PHONY: floorplan-node
 floorplan-node: $(NODE)/2_floorplan.odb
