@@ -258,9 +258,10 @@ time the top without the slice's netlist. For timing across both levels,
 link the slice's final netlist and read its SPEF under each instance, as
 ``make flat-timing`` and ``make clock-report`` do.
 
-The slice's ports are budgeted from flat timing against the mean clock
-arrival, with the 25 ps window included: its inputs get 700 ps outside and
-its outputs 575 ps. Every signal between the top and a slice is launched
+The slice's ports are budgeted from flat timing against the slice's mean
+clock arrival. Its inputs get 690 ps outside, since flat timing of release
+1.0 brought the latest input 686.2 ps after that arrival, the top's own
+clock spread included. Its outputs get 575 ps, the 25 ps window included. Every signal between the top and a slice is launched
 from a register at one level and captured by a register at the other.
 
 Take these points into account when you time with the views:

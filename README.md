@@ -95,11 +95,20 @@ slice's draw and six in the node's (lines as of `1fcf5dc`):
   `rcn_fp32_add.sv:187`, because with a BF16 addend the near path's
   difference there is at least 2^16. A SAT proof of the adder in Yosys, run
   by `make mutant-proofs` (tests/formal), shows both.
-- Open, in the node's draw, since vectors cannot reach them and they need
-  new bench runs: `xin_valid[2]` in `slice_work_next` (`rcn_node.sv:287`),
-  the `busy` term at `rcn_slice.sv:190`, `!rst_n` in the bitmap slot write
-  (`rcn_slice_bitmap.sv:91`) and `!sum_complete` in `sum_write`
-  (`rcn_slice_accumulate.sv:53`).
+- Answered since, in the node's draw. `xin_valid[2]` in `slice_work_next`
+  (`rcn_node.sv:287`) delays a lone flit into an idle slice 2 by a cycle, and
+  bench `+test=latency` now fails on it (the run checks the planned 10 cycles
+  into every slice). The other three change nothing at the node's ports, and
+  `make mutant-proofs` proves that by induction in Yosys: `busy` stuck at 1
+  (`rcn_slice.sv:190`) only adds clock edges that change no register and open
+  no gate; the bitmap slot write without `!rst_n`
+  (`rcn_slice_bitmap.sv:91`) is equal at every check once OPEN has
+  initialised the slot, which the proof assumes as the top's protocol rather
+  than proving it; and `!sum_complete` stuck at 1 in `sum_write`
+  (`rcn_slice_accumulate.sv:53`) never brings a completed sum into an
+  operand. Each proof has a companion run that must find a counterexample.
+  The sign-off command does not read these proofs, so its draw still lists
+  them as survivors.
 
 ## Using the repository
 
