@@ -85,7 +85,7 @@ $(SLICE)/3_pdn.odb: $(SLICE)/2_floorplan.odb $(call src,flow/rcn_slice/pdn.tcl $
 $(SLICE)/4_scan.odb: $(SLICE)/3_pdn.odb $(call src,flow/scan_insert.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/scan_insert.tcl,4_scan,$(SLICE_MACRO_LIBS))
 
-$(SLICE)/5_gpl.odb: $(SLICE)/4_scan.odb $(call src,flow/place_global.tcl flow/scan_stitch.tcl $(SLICE_COMMON))
+$(SLICE)/5_gpl.odb: $(SLICE)/4_scan.odb $(call src,flow/place_global.tcl flow/scan_stitch.tcl flow/spares.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/place_global.tcl,5_gpl,$(SLICE_MACRO_LIBS))
 
 $(SLICE)/6_dpl.odb: $(SLICE)/5_gpl.odb $(call src,flow/place_detail.tcl flow/reports.tcl $(SLICE_COMMON))
@@ -127,6 +127,16 @@ $(SLICE)/%.png: $(SLICE)/%.odb $(call src,flow/image.tcl)
 	QT_QPA_PLATFORM=offscreen MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(SLICE)/$*.def IMAGE_WIDTH=600 \
 	  IMAGE_FILE=$@ openroad -no_splash -threads $(THREADS) -exit flow/image.tcl > $(SLICE)/$*_image.log 2>&1
 
+# Spare cells marked on each level's final layout
+.PHONY: image-spares-slice image-spares-node
+image-spares-slice: $(SLICE)/final_spares.png
+image-spares-node: $(BUILD)/rcn_node/final_spares.png
+
+$(SLICE)/final_spares.png: $(SLICE)/final.odb $(call src,flow/image.tcl)
+	QT_QPA_PLATFORM=offscreen MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(SLICE)/final.def IMAGE_WIDTH=600 \
+	  IMAGE_FILE=$@ IMAGE_SPARES=1 openroad -no_splash -threads $(THREADS) -gui flow/image.tcl \
+	  > $(SLICE)/final_spares_image.log 2>&1
+
 $(SLICE)/equivalence/passed: $(SLICE)/5_gpl.odb
 	$(call prove_equivalence,rcn_slice,$(SLICE),$(SLICE)/5_gpl.v,$(SLICE_RTL),$(SLICE_MACRO_LIBS))
 	touch $@
@@ -144,6 +154,14 @@ clean-slice:
 
 # The node reads the slice's views, GDS and file lists, so its rules come after the slice's
 -include tools/node.mk
+
+# Node spares
+$(BUILD)/rcn_node/final_spares.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_node/image.tcl)
+	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE_FINAL)/final.def IMAGE_WIDTH=2400 \
+	  IMAGE_FILE=$(NODE)/final_spares_full.png IMAGE_SPARES=1 QT_QPA_PLATFORM=offscreen timeout 600 \
+	  openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl > $(NODE)/final_spares_image.log 2>&1
+	convert $(NODE)/final_spares_full.png -resize 1200x -colors 64 $@
+
 include handoff.mk
 include clock.mk
 
@@ -186,7 +204,7 @@ CHECK_NODE_FINAL := $(CHECK_NODE)/eco
 CHECK_CELLS := $(CHECKS)/cells.v
 CHECK_NODE_RTL := $(filter-out rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
 CHECK_SLICE_RTL := $(filter rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
-OWN_CHECKS := slvt-share hold-buffer-area scan-shift reset-xcheck idle-power
+OWN_CHECKS := slvt-share hold-buffer-area scan-shift reset-xcheck idle-power spare-report
 
 .PHONY: own-checks $(OWN_CHECKS)
 
@@ -228,6 +246,14 @@ idle-power: $(CHECK_CELLS)
 	  --typical-libs $(call corner_libs,TT) --slice-macro-libs $(SLICE_MACRO_LIBS) \
 	  --node-macro-libs $(SLICE_MACRO_LIBS) $(LIB_DIR)/fakeram_256x64.lib $(CHECK_NODE)/abstract/rcn_slice_typical.lib \
 	  --slice-sdc $(SLICE_SDC) --node-sdc flow/constraints/rcn_node_func.sdc --threads $(CHECK_THREADS)
+
+# Spare cells of both levels on their final layouts
+# Every logic cell must lie within the reach of a spare of each kind, counted along x and y.
+SPARE_REACH := 20
+SPARE_SHARE := 0.7 1.6
+spare-report:
+	python3 scripts/spare_report.py --slice $(SLICE)/final.def --node $(CHECK_NODE_FINAL)/final.def \
+	  --lef $(SLICE_LEFS) --reach $(SPARE_REACH) --share $(SPARE_SHARE)
 
 # Every check, whatever the others give
 own-checks:

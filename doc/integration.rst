@@ -321,6 +321,85 @@ the budgets by the mean arrival of the corner (see Clock, or the clock
 report). The mean arrival is added to every input delay and subtracted from
 every output delay, maximum and minimum alike.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes in metal alone. Each slice has its
+own, spread over its adder bands, its macro corridors and its south edge, and
+the top has its own over the whole strip, wings included. They stand in
+groups of one cell of each kind, so that from any logic cell a spare of every
+kind lies within 20 um, counted along x and y. ``plan.rst`` (Spare cells)
+derives the kinds, the count and the spacing.
+
+Every spare is named ``spare_<kind>_<n>``, where ``n`` numbers the group and
+the kinds are ``nand2``, ``nor2``, ``inv``, ``buf``, ``aoi22``, ``oai22``,
+``flop``, ``tielo`` and ``tiehi``. Group ``n``'s low tie drives the net
+``spare_tie_<n>``, which ties every input of the other cells in the group,
+the flop's D included. The outputs are open. Logic spares, ties and the tie
+nets are dont_touch, so your ECO script must clear that on the cells and
+nets that it changes. The spare flops are not dont_touch, because the tree
+builder has clocked them, and no spare flop is on a scan chain. A slice's
+spare flops are on its ungated clock. A top spare flop is joined to the clock leaf
+of its nearest flop once the tree is built. That leaf may come from a clock
+gate, so check the gate's enable against your change, and move CLK to
+another leaf where the change needs another clock.
+
+A spare whose output has no net is free. To find the free spare of a kind
+nearest to a point, query the database, for example for a NAND2 near
+(120.0, 40.0) um::
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round(120.0 * $dbu)}]
+  set y [expr {round(40.0 * $dbu)}]
+  set nearest ""
+  foreach inst [$block getInsts] {
+    if {![string match spare_nand2_* [$inst getName]]} continue
+    if {[[$inst findITerm Y] getNet] ne "NULL"} continue
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  $nearest setDoNotTouch 0
+  [[$nearest findITerm A] getNet] setDoNotTouch 0
+
+Then connect the spare's pins to the nets of the change, and route those
+nets again. A flop's output pin is ``QN``, and a tie's ``L`` or ``H``.
+
+``make spare-report`` counts the spares of each level on its final layout,
+gives their share of the cell area and the farthest any logic cell lies from
+a spare of each kind, and fails where that is over 20 um. The figures below
+come from the trial build that introduced the spares, and the release run
+will replace them. A slice's row is for one slice, and the whole node holds
+four slices and the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spares of each kind
+     - spare cells
+     - share of cell area
+     - farthest logic cell from a spare
+   * - ``rcn_slice``
+     - 59
+     - 531
+     - 1.13%
+     - 17.1 um
+   * - ``rcn_node`` top
+     - 137
+     - 1,233
+     - 1.35%
+     - 15.7 um
+   * - whole node
+     - 373
+     - 3,357
+     - 1.20%
+     -
+
 Estimates
 ---------
 

@@ -935,6 +935,144 @@ power only. Over a slice the top uses M7 alone, and there the upstream buses
 take every other track to leave room for the supply stubs down to the slice's
 M6 pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a later functional change can be
+made in metal alone. They are placed in groups, one cell of each kind side
+by side in one row. The kinds cover the small logic that a fix usually
+needs. The kit has no 2:1 mux, so AOI22 and OAI22 stand in for one, with an
+inverter on the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - width (um)
+     - area (um2)
+   * - ``tielo``
+     - TIELOx1
+     - 0.162
+     - 0.044
+   * - ``nand2``
+     - NAND2x1
+     - 0.324
+     - 0.087
+   * - ``nor2``
+     - NOR2x1
+     - 0.324
+     - 0.087
+   * - ``inv``
+     - INVx2
+     - 0.216
+     - 0.058
+   * - ``buf``
+     - BUFx2
+     - 0.270
+     - 0.073
+   * - ``aoi22``
+     - AOI22x1
+     - 0.540
+     - 0.146
+   * - ``oai22``
+     - OAI22x1
+     - 0.540
+     - 0.146
+   * - ``flop``
+     - DFFHQNx1
+     - 1.080
+     - 0.292
+   * - ``tiehi``
+     - TIEHIx1
+     - 0.162
+     - 0.044
+   * - group
+     -
+     - 3.618
+     - 0.977
+
+All are RVT, so they add nothing to the SLVT share. The flop is a plain
+DFFHQN and joins no scan chain. The group's low tie drives every input of
+the other cells in it, including the flop's D, and their outputs stay open.
+
+Two rules size the spares. They should take about 1% of a level's cell
+area, and every logic cell should lie within 20 um of a spare of each kind,
+counted along x and y as a wire runs. The groups stand on a grid that tiles
+the extent of the level's rows. A point of a square tile of pitch ``p`` lies
+at most ``p`` from the tile's centre. A group may stand ``p / 8`` off its
+node in x and in y, to find a slot that global placement left nearly empty,
+and its kinds lie up to half its width (1.8 um) from its centre. So the
+reach holds while
+
+    p + 2 (p / 8) + 1.8 <= 20 um, that is p <= 14.55 um.
+
+The area rule gives ``p = sqrt(row area / groups)``, with groups = 1% of the
+cell area over 0.977 um2, and the smaller of the two pitches is taken. A
+node whose rows near it lie only in a hold strip or a pin corridor takes its
+group there, since some logic cells end up there too, and a node over a
+macro takes none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell area at placement
+     - groups at 1%
+     - row area
+     - pitch from area
+     - pitch used
+     - grid
+     - groups placed
+   * - ``rcn_slice``
+     - 4,829 um2
+     - 49
+     - 10,056 um2
+     - 14.33 um
+     - 14.33 um
+     - 7 x 9
+     - 59
+   * - ``rcn_node`` top
+     - 8,689 um2
+     - 89
+     - 26,917 um2
+     - 17.39 um
+     - 14.55 um
+     - 29 x 5
+     - 137
+
+In the slice the grid covers the adder bands, the macro corridors and the
+south edge, and four of its 63 nodes lie over the register files. In the top
+it covers the whole strip, wings included. The slice gets more groups than the area
+rule asks for, because nodes beside the register files still find rows
+within half a pitch. The top's strip is at 35%, so its cells are spread over
+more rows than 1% of their area can cover at 20 um, and the reach sets its
+count. The figures come from the global placement logs of the build that
+introduced the spares, and ``make spare-report`` measures the final layouts.
+
+The spares add about 0.45 points to the slice's utilization, which the
+floorplan check counts with the rest (55.7% of the 54% +/- 2 allowed, in
+that build). The outline of either level does not change, since it is sized
+from the synthesized netlist.
+
+Logic spares and ties keep dont_touch, so that timing repair neither removes
+nor resizes them. The flops must stay free of it, because the tree builder
+stops on a dont_touch sink (ODB-0370). They are judged with the other
+registers of their level for insertion and skew.
+
+In the slice every spare flop hangs on the ``clk`` net before the tree is
+built, which the slice's ungated flops share, and the tree builder clocks it
+like any other register. The top's spare flops are placed with their clock
+pins open, and the clock tree stage joins each to the leaf net of its nearest
+top flop once the tree stands. A first trial put all 137 top spare flops on
+``clk`` before the tree. Across the strip they changed the top's tree, whose
+spread over the top's flops grew from 37 ps (the same build without top
+spares) to 68 ps, and the flat skew of the top's flops reached 118.7 ps at SS
+against the 100 ps limit (57.7 ps in release 1.0). A second trial gave each
+the clock net of its nearest flop before the tree, and its detailed route
+kept about 1,000 markers, 957 of them shorts on M7, for 44 minutes, so it was
+stopped. The cause of those shorts was not found.
+
 Power
 -----
 

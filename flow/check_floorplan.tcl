@@ -48,15 +48,23 @@ foreach inst [$block getInsts] {
     set own_y1 [expr {min($own_y1, [[$inst getBBox] yMin])}]
   }
 }
+# Spare cells count in the utilization, and their own share is given beside it.
 set used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[[$inst getBBox] yMin] >= $own_y1} continue
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_used [expr {$spare_used + $area}]
+  }
 }
-set utilization [expr {100 * $used / ([um [$core dx]] * [um [expr {$own_y1 - [$core yMin]}]])}]
+set own_area [expr {[um [$core dx]] * [um [expr {$own_y1 - [$core yMin]}]]}]
+set utilization [expr {100 * $used / $own_area}]
 result [expr {abs($utilization - [dict get $target utilization]) <= [dict get $target utilization_tolerance]}] \
-  [format "utilization %.1f%% (target %.0f%% +/- %.0f)" $utilization [dict get $target utilization] [dict get $target utilization_tolerance]]
+  [format "utilization %.1f%% (target %.0f%% +/- %.0f), spare cells %.2f points of it" $utilization \
+    [dict get $target utilization] [dict get $target utilization_tolerance] [expr {100 * $spare_used / $own_area}]]
 
 if {$level eq "rcn_slice"} {
   # Check the macro columns
@@ -370,18 +378,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr on_chains $length
   incr chains_found $ends
 }
+# Spare flops stay off the chains
+# Each is a plain DFFHQN named spare_flop_<n>, so it holds no scan pin and counts apart from the scan flops.
 set flops 0
 set plain_flops 0
+set spare_flops 0
+set scan_spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  set spare [string match spare_flop_* [$inst getName]]
   if {[string match SDFH* $master]} {
-    incr flops
+    if {$spare} {
+      incr scan_spares
+    } else {
+      incr flops
+    }
   } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
-    incr plain_flops
+    if {$spare && [string match DFFHQN* $master]} {
+      incr spare_flops
+    } else {
+      incr plain_flops
+    }
   }
 }
 result [expr {$chains_found == $chain_count && $on_chains == $flops && $plain_flops == 0}] \
   "$chains_found chains hold $on_chains of $flops scan flops, $plain_flops flops without scan"
+result [expr {$spare_flops > 0 && $scan_spares == 0}] \
+  "$spare_flops spare flops off the chains, $scan_spares spare flops with scan"
 
 # Check the routing layers
 set top_level [[[ord::get_db_tech] findLayer [dict get $target top_layer]] getRoutingLevel]

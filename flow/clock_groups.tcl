@@ -69,10 +69,14 @@ proc slice_of {name} {
   }
   return ""
 }
+
+# Spare flops form groups of their own, which are judged like the others.
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[get_property [$pin instance] ref_name] in $::env(MACROS)} continue
-  set slice [slice_of [get_full_name $pin]]
-  dict lappend groups [expr {$slice eq "" ? "top flops" : "$slice flops"}] $pin
+  set name [get_full_name $pin]
+  set slice [slice_of $name]
+  set kind [expr {[string match spare_flop_* [get_name [$pin instance]]] ? "spare flops" : "flops"}]
+  dict lappend groups [expr {$slice eq "" ? "top $kind" : "$slice $kind"}] $pin
 }
 foreach master $::env(MACROS) {
   foreach inst [get_cells -hierarchical * -filter "ref_name == $master"] {

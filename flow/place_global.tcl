@@ -23,6 +23,10 @@ global_connect
 # Stitch the scan chains
 stitch_scan_chains $scan_chains
 
+# Place the spare cells
+# They come after the stitch, so that no spare flop joins a chain.
+source flow/spares.tcl
+
 # Check the stitched netlist
 check_constraints
 check_macros

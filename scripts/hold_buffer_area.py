@@ -31,9 +31,14 @@ def cell_sizes(lef_paths):
 
 def measure(level, final_path, before_path, sizes):
     print(f"hold buffer area: reading {final_path} and {before_path}")
+    # Leave the spare cells out of the cell area
     final = standard_cells(read_netlist(final_path)[level])
+    spares = [cell for cell in final if cell.name.startswith("spare_")]
+    final = [cell for cell in final if not cell.name.startswith("spare_")]
     before = {cell.name for cell in standard_cells(read_netlist(before_path)[level])}
     cell_area = sum(sizes[cell.master] for cell in final)
+    print(f"hold buffer area: {level}: {len(spares)} spare cells, {sum(sizes[cell.master] for cell in spares):.1f} um2, "
+          "not counted")
 
     # Take the repair's cells by name, and hold that none of them stood before repair
     hold = [cell for cell in final if HOLD_NAME.match(cell.name)]

@@ -262,6 +262,13 @@ def main():
             parts = [top_logged.get(chain)] + [slice_logged.get(bit) for _, bit in wanted]
             expected[chain] = None if None in parts else sum(parts)
 
+    # Count the spare flops, which must stay off the chains
+    spares = [instance for instance in module.instances if instance.name.startswith("spare_flop_")]
+    scan_spares = [instance.name for instance in spares if instance.master.startswith("SDFH")]
+    print(f"scan shift: {len(spares)} spare flops in {arguments.level}, {len(scan_spares)} of them with scan")
+    if scan_spares:
+        faults.append(f"spare flops with scan, e.g. {scan_spares[0]}")
+
     # Compare the netlist with the stitch
     lengths = []
     inverted = []

@@ -14,6 +14,12 @@ SLICE_COPIES = 4
 def count(path, top):
     print(f"slvt share: reading {path}")
     cells = standard_cells(read_netlist(path)[top])
+
+    # Leave the spare cells out
+    spares = [cell for cell in cells if cell.name.startswith("spare_")]
+    cells = [cell for cell in cells if not cell.name.startswith("spare_")]
+    print(f"slvt share: {top}: {len(spares)} spare cells not counted, "
+          f"{sum(1 for cell in spares if cell.master.endswith('_SL'))} of them SLVT")
     slvt = sum(1 for cell in cells if cell.master.endswith("_SL"))
     return slvt, len(cells)
 

@@ -275,6 +275,32 @@ puts "upstream inputs: [llength [lsort -unique $chains]] chained buffers removed
 set_dont_touch [get_cells upstream_input*]
 detailed_placement
 
+# Clock the spare flops
+# Each spare flop joins the leaf net of the nearest top flop, so the tree builder neither stretched the root
+# net across the strip for them nor balanced them.
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  lappend leaf_flops [concat [$inst getLocation] [list [[$inst findITerm CLK] getNet]]]
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_flop_* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  foreach entry $leaf_flops {
+    lassign $entry flop_x flop_y net
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  [$inst findITerm CLK] connect $nearest
+  incr spare_flops
+}
+puts "spare flops: $spare_flops joined to the leaf nets of their nearest flops"
+
 # Time against the built tree
 # The constraints are read again, so that the port budgets count from the mean register clock arrival.
 set ::clock_tree_built 1

@@ -14,6 +14,16 @@ set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 
+# Mark the spare cells
+# Wires, fill and the other logic cells are left out, so that the spares stand out among the buffers and taps.
+set spare_options {}
+if {[info exists ::env(IMAGE_SPARES)]} {
+  select -type Inst -name spare_* -highlight 0
+  foreach option {Instances/StdCells/Combinational Instances/StdCells/Sequential {Instances/Physical/Fill cell}} {
+    lappend spare_options -display_option [list $option false]
+  }
+}
+
 # Draw the layout
 # Cells, macros and pins without the supply grid, and the routed wires where the layout has them
 set wires [info exists ::env(IMAGE_ROUTED)]
@@ -24,6 +34,7 @@ save_image -area $area -width $::env(IMAGE_WIDTH) \
   -display_option [list Nets/Clock $wires] \
   -display_option {Misc/Instances/Names false} \
   -display_option {{Misc/Scale bar} true} \
+  {*}$spare_options \
   $::env(IMAGE_FILE)
 puts "image: $::env(IMAGE_FILE)"
 

@@ -205,6 +205,10 @@ foreach home [lsort -integer -index 1 $homes] {
   puts "scan chain $chain: [llength $members] flops"
 }
 
+# Place the spare cells
+# They come after the stitch, so that no spare flop joins a chain.
+source flow/spares.tcl
+
 # Check the constraints on the stitched netlist
 check_constraints
 check_macros

@@ -78,13 +78,14 @@ proc chain_tail {chain} {
 }
 
 # Remove buffers that drive nothing
+# Spare buffers drive nothing by design and stay.
 proc remove_idle_buffers {} {
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
       odb::dbInst_destroy $inst

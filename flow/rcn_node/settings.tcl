@@ -103,6 +103,22 @@ set clock_layers M4-M7
 set place_density 0.62
 set max_fanout 24
 
+# Spare cells
+# One group of each kind per grid node, at about 1% of the cell area, and no logic cell farther than the
+# reach from a spare of each kind, counted along x and y.
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_area_share 0.01
+set spare_reach 20.0
+set spare_clock_port clk
+# Each spare flop joins the leaf net of its nearest flop after the tree is built. With all 137 on the clk net
+# across the strip, the tree's spread over the top's flops grew from 37 to 68 ps, and their flat skew to
+# 119 ps. On the nets of their nearest flops before the tree, the detailed route kept about 1,000 markers.
+set spare_clock leaf
+
 # Floorplan check
 set core_utilization $strip_utilization
 

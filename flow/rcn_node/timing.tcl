@@ -58,7 +58,9 @@ proc report_clock_groups {limit} {
   foreach inst [get_cells -hierarchical *] {
     set cell [get_property $inst ref_name]
     set name [get_full_name $inst]
-    if {[string match SDFH* $cell] || [string match DFF* $cell]} {
+    if {[string match spare_flop_* $name]} {
+      dict lappend groups "spare flops" [get_pins $name/CLK]
+    } elseif {[string match SDFH* $cell] || [string match DFF* $cell]} {
       dict lappend groups "top flops" [get_pins $name/CLK]
     } elseif {$cell eq "fakeregfile_128x64"} {
       dict lappend groups "egress buffer" [get_pins $name/rclk] [get_pins $name/wclk]
@@ -87,13 +89,14 @@ proc report_clock_groups {limit} {
 }
 
 # Report the hold cells' share of cell area
-# Hold repair names its cells hold*, whatever their master.
+# Hold repair names its cells hold*, whatever their master. Spare cells are left out of the cell area.
 proc report_hold_area {} {
   set hold 0.0
   set cells 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[string match spare_* [$inst getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set cells [expr {$cells + $area}]
     if {[string match hold* [$inst getName]]} {

@@ -50,6 +50,19 @@ set clock_layers M4-M6
 set place_density 0.62
 set max_fanout 64
 
+# Spare cells
+# One group of each kind per grid node, at about 1% of the cell area, and no logic cell farther than the
+# reach from a spare of each kind, counted along x and y.
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv INVx2_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+  aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R flop DFFHQNx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_area_share 0.01
+set spare_reach 20.0
+set spare_clock_port clk
+set spare_clock port
+
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Spare cells of each level's final layout."""
+
+import argparse
+import os
+import re
+import sys
+
+SLICE_COPIES = 4
+SPARE_NAME = re.compile(r"^spare_([a-z0-9]+)_(\d+)$")
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Each kind and the family of master that it must have
+KINDS = {
+    "nand2": r"^NAND2x",
+    "nor2": r"^NOR2x",
+    "inv": r"^INVx",
+    "buf": r"^BUFx",
+    "aoi22": r"^AOI22x",
+    "oai22": r"^OAI22x",
+    "flop": r"^DFFHQNx",
+    "tielo": r"^TIELOx",
+    "tiehi": r"^TIEHIx",
+}
+COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def cell_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_components(path):
+    """Name, master and lower-left corner in um of every placed component."""
+    units = None
+    components = []
+    statement = ""
+    inside = False
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if not inside:
+                inside = line.startswith("COMPONENTS ")
+                continue
+            if line.startswith("END COMPONENTS"):
+                ended = True
+                break
+            statement += " " + line.strip()
+            if not statement.rstrip().endswith(";"):
+                continue
+            match = COMPONENT.match(statement.strip())
+            statement = ""
+            if not match:
+                raise ValueError(f"{path}: unplaced or unread component near {line.strip()[:60]}")
+            name, master, x, y, _ = match.groups()
+            components.append((name.replace("\\", ""), master, int(x), int(y)))
+    if units is None or not ended:
+        raise ValueError(f"{path}: no UNITS line or no complete COMPONENTS section")
+    return [(name, master, x / units, y / units) for name, master, x, y in components]
+
+
+def measure(level, path, sizes, reach, share_range):
+    print(f"spare report: {level}: reading {path}")
+    components = read_components(path)
+    logic = []
+    spares = {kind: [] for kind in KINDS}
+    cell_area = 0.0
+    spare_area = 0.0
+    faults = []
+
+    # Sort the cells into logic and spares
+    for name, master, x, y in components:
+        if not STANDARD_CELL.search(master) or PHYSICAL_CELL.match(master):
+            continue
+        if master not in sizes:
+            faults.append(f"no LEF size for {master}")
+            continue
+        width, height = sizes[master]
+        centre = (x + width / 2, y + height / 2)
+        spare = SPARE_NAME.match(name)
+        if spare:
+            kind = spare.group(1)
+            if kind not in KINDS or not re.match(KINDS[kind], master):
+                faults.append(f"spare {name} is a {master}, not of a known kind")
+                continue
+            spares[kind].append(centre)
+            spare_area += width * height
+        elif name.startswith("spare_"):
+            faults.append(f"{name} has the spare prefix but no kind and number")
+        else:
+            logic.append(centre)
+            cell_area += width * height
+    if not logic:
+        faults.append("no logic cell")
+
+    # Find the farthest logic cell from each kind
+    # Distance is Manhattan between cell centres, as a wire would run. Cells are bucketed by the reach, so
+    # that each cell looks at the spares in its own and the neighbouring buckets first.
+    distances = {}
+    for kind, places in spares.items():
+        if not places:
+            distances[kind] = None
+            continue
+        buckets = {}
+        for place in places:
+            buckets.setdefault((int(place[0] // reach), int(place[1] // reach)), []).append(place)
+        worst = (0.0, None)
+        for x, y in logic:
+            column, row = int(x // reach), int(y // reach)
+            near = [place for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                    for place in buckets.get((column + dx, row + dy), [])]
+            best = min((abs(x - px) + abs(y - py) for px, py in near), default=None)
+            if best is None or best > reach:
+                best = min(abs(x - px) + abs(y - py) for px, py in places)
+            if best > worst[0]:
+                worst = (best, (x, y))
+        distances[kind] = worst
+
+    # Judge each kind
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    print(f"spare report: {level}: {len(logic)} logic cells, {cell_area:.1f} um2")
+    print(f"spare report: {level}: {'kind':6} {'count':>6} {'farthest um':>12} {'from the cell at':>18}  limit {reach:.1f} um")
+    for kind in KINDS:
+        count = len(spares[kind])
+        if distances[kind] is None:
+            verdict = "FAIL"
+            faults.append(f"no {kind} spare")
+            figure = "-"
+            where = "-"
+        else:
+            worst, cell = distances[kind]
+            verdict = "pass" if worst <= reach else "FAIL"
+            if verdict == "FAIL":
+                faults.append(f"a logic cell lies {worst:.1f} um from the nearest {kind} spare")
+            figure = f"{worst:.1f}"
+            where = f"({cell[0]:.1f}, {cell[1]:.1f})" if cell else "-"
+        print(f"spare report: {level}: {kind:6} {count:6d} {figure:>12} {where:>18}  {verdict}")
+    low, high = share_range
+    share_verdict = "pass" if low <= share <= high else "FAIL"
+    if share_verdict == "FAIL":
+        faults.append(f"spares take {share:.2f}% of cell area, planned {low:.1f} to {high:.1f}%")
+    print(f"spare report: {level}: spare area {spare_area:.1f} um2, {share:.2f}% of cell area "
+          f"(planned {low:.1f} to {high:.1f}%)  {share_verdict}")
+    for fault in faults:
+        print(f"spare report: {level}: {fault}")
+    counts = {kind: len(places) for kind, places in spares.items()}
+    return faults, counts, spare_area, cell_area
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--slice", required=True, help="final DEF of rcn_slice")
+    parser.add_argument("--node", required=True, help="final DEF of rcn_node")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reach", type=float, required=True, help="farthest a logic cell may lie from a spare of each kind, um")
+    parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
+                        help="planned spare share of cell area, percent")
+    arguments = parser.parse_args()
+
+    sizes = cell_sizes(arguments.lef)
+    failed = False
+    results = {}
+    for level, path in (("rcn_slice", arguments.slice), ("rcn_node", arguments.node)):
+        if not os.path.exists(path):
+            print(f"spare report: {level} has no final layout ({path})  FAIL")
+            failed = True
+            continue
+        try:
+            faults, counts, spare_area, cell_area = measure(level, path, sizes, arguments.reach, arguments.share)
+        except (OSError, ValueError) as error:
+            print(f"spare report: {level}: {error}  FAIL")
+            failed = True
+            continue
+        failed |= bool(faults)
+        results[level] = (counts, spare_area, cell_area)
+
+    # Add the four slices to the top's own spares
+    if len(results) == 2:
+        slice_counts, slice_spare, slice_cells = results["rcn_slice"]
+        top_counts, top_spare, top_cells = results["rcn_node"]
+        total = {kind: SLICE_COPIES * slice_counts[kind] + top_counts[kind] for kind in KINDS}
+        share = 100.0 * (SLICE_COPIES * slice_spare + top_spare) / (SLICE_COPIES * slice_cells + top_cells)
+        print("spare report: whole node: " + ", ".join(f"{count} {kind}" for kind, count in total.items())
+              + f", {share:.2f}% of cell area")
+    print(f"spare report: {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
