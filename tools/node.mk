@@ -63,7 +63,8 @@ place-node: $(NODE)/6_dpl.odb
 $(NODE)/4_scan.odb: $(NODE)/3_pdn.odb $(call src,flow/scan_insert.tcl $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/scan_insert.tcl,4_scan,$(NODE_LAYOUT_LIBS))
 
-$(NODE)/5_gpl.odb: $(NODE)/4_scan.odb $(call src,flow/rcn_node/place_global.tcl flow/scan_stitch.tcl $(NODE_COMMON))
+$(NODE)/5_gpl.odb: $(NODE)/4_scan.odb $(call src,flow/rcn_node/place_global.tcl flow/scan_stitch.tcl flow/spares.tcl \
+  $(NODE_COMMON))
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/place_global.tcl,5_gpl,$(NODE_LAYOUT_LIBS))
 
 $(NODE)/6_dpl.odb: $(NODE)/5_gpl.odb $(call src,flow/place_detail.tcl flow/reports.tcl $(NODE_COMMON))
