@@ -24,7 +24,13 @@ report_units "timing before the ECO, SS, func:"
 set eco_setup_target 35
 set eco_hold_margin 10
 set eco_hold_step 12
+set eco_hold_step_slow 28
 set eco_hold_cell BUFx2_ASAP7_75t_R
+
+# Sign-off picks the reference register of the port budgets by its own reading of the arrivals. On the first
+# build of release 1.1 its register was clocked 27 ps earlier at SS than the flow's, and nine upstream inputs
+# missed hold at SS by up to 10.5 ps where the flow read 17 ps to spare. Port hold at SS aims that much higher.
+set eco_reference_allowance 30
 
 # Find the upstream input paths short of the target
 # The routed repairs left delay cells and wire buffers on the upstream input paths, where hold at FF
@@ -63,14 +69,22 @@ foreach path [find_timing_paths -path_delay max -scene slow -slack_max $eco_setu
   set d_pin [get_property $path endpoint]
   set chain [input_chain $d_pin]
   if {![llength $chain]} continue
-  set hold [get_property [lindex [find_timing_paths -path_delay min -scene fast -to $d_pin] 0] slack]
-  set delays [path_delays $d_pin fast]
-  set removed 0.0
-  foreach inst $chain {
-    set name [$inst getName]
-    if {[dict exists $delays $name]} { set removed [expr {$removed + [dict get $delays $name]}] }
+  set cells 0
+  foreach scene {fast slow} target [list $eco_hold_margin [expr {$eco_hold_margin + $eco_reference_allowance}]] \
+      step [list $eco_hold_step $eco_hold_step_slow] {
+    set scene_hold [get_property [lindex [find_timing_paths -path_delay min -scene $scene -to $d_pin] 0] slack]
+    set delays [path_delays $d_pin $scene]
+    set scene_removed 0.0
+    foreach inst $chain {
+      set name [$inst getName]
+      if {[dict exists $delays $name]} { set scene_removed [expr {$scene_removed + [dict get $delays $name]}] }
+    }
+    set cells [expr {max($cells, int(ceil(($target - ($scene_hold - $scene_removed)) / $step)))}]
+    if {$scene eq "fast"} {
+      set hold $scene_hold
+      set removed $scene_removed
+    }
   }
-  set cells [expr {max(0, int(ceil(($eco_hold_margin - ($hold - $removed)) / $eco_hold_step)))}]
   dict set edits [get_full_name $d_pin] [list [lmap inst $chain { $inst getName }] $cells]
   puts [format "  %s: setup %.1f ps, hold %.1f ps at FF, %d buffers of %.1f ps at FF out, %d delay cells in" \
     [get_full_name $d_pin] [get_property $path slack] $hold [llength $chain] $removed $cells]
@@ -101,24 +115,35 @@ puts "eco: [dict size $port_edits] output ports to hold"
 # target, where its setup at SS keeps the repair's aim after about 30 ps for each cell.
 set eco_input_setup_cost 30
 set input_edits {}
+set input_hold {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in {clk rst_n scan_en} || [string match scan_in* $name]} continue
-  foreach path [find_timing_paths -path_delay min -scene fast -from $port -slack_max $eco_port_hold_target \
-      -group_path_count 8 -endpoint_path_count 1] {
-    set d_pin [get_property $path endpoint]
-    set pin_name [get_full_name $d_pin]
-    if {[dict exists $edits $pin_name] || [dict exists $input_edits $pin_name]} continue
-    set hold [get_property $path slack]
-    set cells [expr {int(ceil(($eco_port_hold_target - $hold) / $eco_hold_step))}]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to $d_pin] 0] slack]
-    if {$setup - $cells * $eco_input_setup_cost < 20} {
-      puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, left as it is" $pin_name $hold $setup]
-      continue
+  foreach scene {fast slow} target [list $eco_port_hold_target [expr {$eco_port_hold_target + $eco_reference_allowance}]] \
+      step [list $eco_hold_step $eco_hold_step_slow] {
+    foreach path [find_timing_paths -path_delay min -scene $scene -from $port -slack_max $target \
+        -group_path_count 8 -endpoint_path_count 1] {
+      set pin_name [get_full_name [get_property $path endpoint]]
+      if {[dict exists $edits $pin_name]} continue
+      set hold [get_property $path slack]
+      set cells [expr {int(ceil(($target - $hold) / $step))}]
+      if {[dict exists $input_hold $pin_name]} {
+        lassign [dict get $input_hold $pin_name] held_cells held_text
+        if {$held_cells >= $cells} continue
+      }
+      dict set input_hold $pin_name [list $cells [format "hold %.1f ps at %s" $hold [dict get {fast FF slow SS} $scene]]]
     }
-    dict set input_edits $pin_name $cells
-    puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, %d delay cells" $pin_name $hold $setup $cells]
   }
+}
+dict for {pin_name entry} $input_hold {
+  lassign $entry cells text
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to [get_pins $pin_name]] 0] slack]
+  if {$setup - $cells * $eco_input_setup_cost < 20} {
+    puts [format "  %s: %s, setup %.1f ps, left as it is" $pin_name $text $setup]
+    continue
+  }
+  dict set input_edits $pin_name $cells
+  puts [format "  %s: %s, setup %.1f ps, %d delay cells" $pin_name $text $setup $cells]
 }
 puts "eco: [dict size $input_edits] input port registers to hold"
 
@@ -262,13 +287,15 @@ report_checks -path_delay min -format end -group_path_count 10 -digits 1
 
 # List the pins that hold by less than the floor
 unset_case_analysis [get_ports scan_en]
-set short [find_timing_paths -path_delay min -scene fast -slack_max $eco_register_hold_floor -group_path_count 1000 \
-  -endpoint_path_count 1]
-foreach path $short {
-  puts [format "  %s: hold %.1f ps at FF, func and shift" [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack]]
+foreach scene {fast slow} corner {FF SS} {
+  set short [find_timing_paths -path_delay min -scene $scene -slack_max $eco_register_hold_floor \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $short {
+    puts [format "  %s: hold %.1f ps at %s, func and shift" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack] $corner]
+  }
+  puts "eco: [llength $short] pins hold by less than $eco_register_hold_floor ps at $corner"
 }
-puts "eco: [llength $short] pins hold by less than $eco_register_hold_floor ps at FF"
 set_case_analysis 0 [get_ports scan_en]
 report_clock_groups $clock_max_skew
 report_hold_area
