@@ -35,3 +35,5 @@ rcn_node_strip_40,rcn_node,8_grt,10.5,0,-0.1,1,,9630.0,e807c9d,strip 40%; detail
 rcn_node_strip_37,rcn_node,9_route,-80.4,-82.4,0.1,3,0,9683.9,e807c9d,strip 37%; detailed route closed
 release_1.0_slice,rcn_slice,signoff,1.4,0,6.6,,0,5088.9,d0c269a,SIGNOFF PASS; 98.1 x 134.7 um; IR 0.45%
 release_1.0_node,rcn_node,signoff,21.9,0,0.2,0,0,9852.1,d0c269a,SIGNOFF OPEN on die area goal (90212 um2); strip 35%; flat +29.6/+1.5 ps; IR 1.98%
+release_1.1_candidate_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,698ee07,SIGNOFF PASS; 59 spare groups; inputs at 690 ps; IR 0.45%
+release_1.1_candidate_node,rcn_node,signoff,38.2,0,0.9,0,0,9895.2,698ee07,SIGNOFF OPEN on die area goal; 137 spare groups; flat -2.0/-4.7 ps FAIL; not released

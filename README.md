@@ -12,33 +12,35 @@ SRAM macros in all. The node is 425.1 x 212.2 um (2.00:1), each slice
 
 ![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off**. In release 1.0 `rcn_slice` gives SIGNOFF
-PASS, and `rcn_node` gives SIGNOFF OPEN: all 28 of its checks pass, setup and
-hold, DRC, LVS and IR drop included, and only its die-area goal is open,
-because the strip of top logic stands at 35% of its own area rather than 54%.
-Flat timing across both levels and every own check pass.
+The design is **not signed off**. Release 1.0 stands. The clean run of
+`698ee07` for release 1.1 gives `rcn_slice` SIGNOFF PASS and `rcn_node`
+SIGNOFF OPEN with only its die-area goal open, but flat timing across both
+levels fails by 2.0 ps of setup and 4.7 ps of hold, so it is not released
+(`runs/release_1.1_candidate.rst`).
 
 ## Targets and results
 
-Each figure names the run that produced it. Release 1.0 is commit
-`d0c269a`, built from a clean checkout (`runs/release_1.0.rst`). Memory
-timing, power and IR drop rest on typical-only register-file views and are
-estimates.
+Each figure names the run that produced it. Unless a row says otherwise, it
+comes from the clean run of `698ee07` (`runs/release_1.1_candidate.rst`),
+built from a clean checkout into an empty build folder by one
+`make -j 2 signoff`. Memory timing, power and IR drop rest on typical-only
+register-file views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +1.4 ps, hold +6.6 ps; top: setup +21.9 ps, hold +0.2 ps | sign-off `slack` |
+| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +38.2 ps, hold +0.9 ps | sign-off `slack` |
 | clock, shift mode | 10 ns | both levels pass | sign-off `slack` |
 | die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
-| slice port budgets | from flat timing | inputs 700 ps, outputs 575 ps outside; the flat figures per port group are written as the slice's budget SDC | `make handoff` |
-| setup and hold across both levels | no negative slack | setup +29.6 ps at SS, hold +1.5 ps at FF, both modes | `make flat-timing` |
-| insertion delay | at most 600 ps | 513.0 ps at SS, 304.6 ps at FF | `make clock-report` |
-| skew across both levels | at most 100 ps | 57.7 ps at SS, 37.2 ps at FF | `make clock-report` |
-| hold buffers | under 10% of cell area | slice 2.26%, top 2.65%, node 2.39% | `make hold-buffer-area` |
-| idle power | at most 15% of full load | slices 0.3%, top 5.1%, node 2.2% | `make idle-power` |
-| SLVT cells | at most 32% | slice 9.2%, top 4.6%, node 8.0% | `make slvt-share` |
-| utilization at RTL freeze | 54% in slices and at top | slice 55.2%; top 37.5% (missed) | `make check-floorplan`, `make check-floorplan-node` |
+| slice port budgets | from flat timing | inputs 690 ps, outputs 575 ps outside | `make flat-timing` |
+| setup and hold across both levels | no negative slack | **missed**: setup -2.0 ps at SS (`up_out_data[39]`), hold -4.7 ps at FF (`up_in_data[203]`), both modes | `make flat-timing` |
+| insertion delay | at most 600 ps | 545.6 ps at SS, 342.4 ps at FF | `make clock-report` |
+| skew across both levels | at most 100 ps | 71.9 ps at SS, 57.1 ps at FF | `make clock-report` |
+| hold buffers | under 10% of cell area | slice 2.18%, top 2.40%, node 2.25% | `make hold-buffer-area` |
+| idle power | at most 15% of full load | slices 0.5%, top 5.2%, node 2.3% | `make idle-power` |
+| SLVT cells | at most 32% | slice 16.0%, top 6.5%, node 13.5% | `make slvt-share` |
+| spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.37% of cell area; farthest logic cell 18.4 um (slice) and 15.7 um (top) | `make spare-report` |
+| utilization at RTL freeze | 54% in slices and at top | slice 55.6%; top 37.9% (missed) | `make check-floorplan`, `make check-floorplan-node` |
 | outline | 2:1 | 425.1 x 212.2 um, 2.00:1 | `make check-floorplan-node` |
 | die area (goal) | node 80,800 um2, slice 13,400 um2 | node 90,212 um2 (missed), slice 13,212 um2 | sign-off `goals` |
 | channels between slices | at most 12 um | 10.08 um | `make check-floorplan-node` |
@@ -47,16 +49,28 @@ estimates.
 | reset | no unknown control output | passes on RTL and both netlists | `make reset-xcheck` |
 | throughput | at least 990 reduced flits per 1,000 cycles | 1000 | bench `+test=workload` |
 | latency | at most 15 cycles | 13 | bench `+test=latency` |
-| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,747, top 38,408 at synthesis | `runs/signoff.csv` |
-
-Every row comes from the release 1.0 run (`runs/release_1.0.rst`).
+| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,408 at synthesis | `runs/signoff.csv` |
 
 ## Closed and open
 
-Closed in release 1.0: DRC (the slice centre straps now keep M7's width
-rule), static IR drop at the top (2.40% before, 1.98% now), flat timing
-(-2.4 ps and -1.4 ps before), the 2:1 outline (1.67:1 before), the slice's
-die-area goal, and the scan chain balance (longest chain 3,996 flops before).
+Closed since release 1.0, in the run of `698ee07`:
+
+- The slice's setup margin, from 1.4 ps to 20.7 ps. Its inputs were
+  budgeted 13.8 ps above the latest input that flat timing measured, and a
+  slice timed alone reads its inputs about 19 ps more pessimistically than
+  flat timing. The inputs now take 690 ps outside (`doc/plan.rst`, Timing
+  budgets).
+- The flow's extraction. The router's own extraction left the vias'
+  resistance out and read a gated clock net of the top 14 ps faster at FF
+  than sign-off. OpenROAD now extracts each routed DEF with the vias'
+  resistance, as sign-off does (`tools/README.rst`).
+- Hold inside the top. The ECO stage gives every register pin under 7 ps at
+  FF delay cells, and the top's internal paths hold by 6.6 ps or more in its
+  own report.
+- Spare cells in both levels, 59 groups in each slice and 137 in the top,
+  with their own check (`doc/plan.rst` and `doc/integration.rst`, Spare
+  cells).
+- The node draw's four open mutation survivors (see below).
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
@@ -71,14 +85,37 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 - The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
   reason.
 
-Weaknesses: the node's hold slack at FF is 0.2 ps, and the slice's setup
-slack at SS 1.4 ps, so a rebuild with other thread counts can miss them. The
-slice's tight paths are its flit inputs into `u_input.input_flit`, whose
-registers are clocked about 30 ps before the slice's mean arrival at SS, and
-whose hold at FF takes delay cells. A trial build of `dac011c` with a
-second setup and hold repair on the slice's global routes (margins 15 ps and
-10 ps) did not widen that margin: the slice's own final report fell from
-+4.0 ps to -9.4 ps on those inputs, so the repair is not in the flow.
+Open, not in signoff/pending because no locked limit is involved:
+
+- Flat timing fails in both modes: setup -2.0 ps at SS on `up_out_data[39]`
+  and hold -4.7 ps at FF on `up_in_data[203]` into
+  `u_up_ingress.port_data[203]`, with four more port inputs under 0 ps. The
+  node's own sign-off passes both paths (+51.5 ps and +0.9 ps). Port budgets
+  count from a reference register near the mean clock arrival, and each
+  timer picks its own: flat timing picks one among all flops of both levels,
+  the node's sign-off one among the top's flops, and the flow a third. The
+  ECO's targets (20 ps of setup, 8 ps of hold at FF, 38 ps at SS for input
+  ports) did not cover the spread between them. In release 1.0 flat timing
+  met setup by 29.6 ps and hold by 1.5 ps. Since then the top's clock tree
+  spread at SS has grown from 57.7 ps to 71.9 ps with the spares in place.
+- The node's hold at FF is 0.9 ps in its own sign-off, on the same port
+  inputs. These are the exceptions to the 3 ps margin. The fix is to time the
+  ECO's port paths against the reference registers that sign-off and flat
+  timing pick.
+
+Weaknesses:
+
+- The proof of survivor 94 assumes the top's protocol (OPEN initialises a
+  slot before any DATA reaches it) instead of proving it at the top, and the
+  test that catches survivor 22 checks the planned 10-cycle latency, which is
+  stricter than the 15 cycles of the interface.
+- A top spare flop is joined to the clock leaf of its nearest flop, which may
+  be gated. A trial that put each spare flop on its nearest flop's clock net
+  before the tree left about 1,000 router markers, 957 of them shorts on M7,
+  and its cause was not found.
+- The ECO's 30 ps allowance at SS for sign-off's reference register was set
+  from one run. Between the rounds of the routed repair, the router still
+  extracts with its own engine.
 
 The sign-off mutation draws of the clean release 1.0 runs, whose RTL and
 bench are those of `1fcf5dc`, left mutants that no test caught, four in the
@@ -97,18 +134,20 @@ slice's draw and six in the node's (lines as of `1fcf5dc`):
   by `make mutant-proofs` (tests/formal), shows both.
 - Answered since, in the node's draw. `xin_valid[2]` in `slice_work_next`
   (`rcn_node.sv:287`) delays a lone flit into an idle slice 2 by a cycle, and
-  bench `+test=latency` now fails on it (the run checks the planned 10 cycles
-  into every slice). The other three change nothing at the node's ports, and
-  `make mutant-proofs` proves that by induction in Yosys: `busy` stuck at 1
-  (`rcn_slice.sv:190`) only adds clock edges that change no register and open
-  no gate; the bitmap slot write without `!rst_n`
-  (`rcn_slice_bitmap.sv:91`) is equal at every check once OPEN has
-  initialised the slot, which the proof assumes as the top's protocol rather
-  than proving it; and `!sum_complete` stuck at 1 in `sum_write`
+  bench `+test=latency` now fails on it. The other three change nothing at
+  the node's ports, and `make mutant-proofs` proves that by induction in
+  Yosys. `busy` stuck at 1 (`rcn_slice.sv:190`) only adds clock edges that
+  change no register and open no gate. The bitmap slot write without
+  `!rst_n` (`rcn_slice_bitmap.sv:91`) is equal at every check once OPEN has
+  initialised the slot. `!sum_complete` stuck at 1 in `sum_write`
   (`rcn_slice_accumulate.sv:53`) never brings a completed sum into an
   operand. Each proof has a companion run that must find a counterexample.
-  The sign-off command does not read these proofs, so its draw still lists
-  them as survivors.
+
+The draws of the run of `698ee07` were read in full. The slice's caught all
+30 and all 20 control mutants. The node's caught 27 of 30 (one equivalent)
+and 18 of 20, and its survivors are 23, 29, 30, 94 and 102, the five that
+the proofs above answer, since the sign-off command does not read them. No
+new survivor appeared.
 
 ## Using the repository
 
@@ -176,3 +215,4 @@ It also times the node from its own Liberty against flat timing's port paths
 | release | commit | signed off | record |
 |---|---|---|---|
 | 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, which fails under `--release` | [runs/release_1.0.rst](runs/release_1.0.rst) |
+| 1.1 candidate | `698ee07` | no, not released: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing fails | [runs/release_1.1_candidate.rst](runs/release_1.1_candidate.rst) |
