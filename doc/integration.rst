@@ -372,8 +372,7 @@ nets again. A flop's output pin is ``QN``, and a tie's ``L`` or ``H``.
 ``make spare-report`` counts the spares of each level on its final layout,
 gives their share of the cell area and the farthest any logic cell lies from
 a spare of each kind, and fails where that is over 20 um. The figures below
-come from the trial build that introduced the spares, and the release run
-will replace them. A slice's row is for one slice, and the whole node holds
+come from the clean run of ``698ee07`` (``runs/release_1.1_candidate.rst``). A slice's row is for one slice, and the whole node holds
 four slices and the top.
 
 .. list-table::
@@ -387,17 +386,17 @@ four slices and the top.
    * - ``rcn_slice``
      - 59
      - 531
-     - 1.13%
-     - 17.1 um
+     - 1.14%
+     - 18.4 um
    * - ``rcn_node`` top
      - 137
      - 1,233
-     - 1.35%
+     - 1.37%
      - 15.7 um
    * - whole node
      - 373
      - 3,357
-     - 1.20%
+     - 1.22%
      -
 
 Estimates
