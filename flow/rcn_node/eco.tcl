@@ -27,10 +27,15 @@ set eco_hold_step 12
 set eco_hold_step_slow 28
 set eco_hold_cell BUFx2_ASAP7_75t_R
 
-# Sign-off picks the reference register of the port budgets by its own reading of the arrivals. On the first
-# build of release 1.1 its register was clocked 27 ps earlier at SS than the flow's, and nine upstream inputs
-# missed hold at SS by up to 10.5 ps where the flow read 17 ps to spare. Port hold at SS aims that much higher.
+# Sign-off and flat timing each pick the reference register of the port budgets by their own reading of the
+# arrivals. On the first build of release 1.1 sign-off's register was clocked 27 ps earlier at SS than the
+# flow's, and nine upstream inputs missed hold at SS by up to 10.5 ps where the flow read 17 ps to spare. On
+# the second, flat timing's register left the input ports 5.6 ps less hold at FF than sign-off's, and the
+# upstream outputs 53 ps less setup at SS. Port hold aims higher by these allowances, and the upstream outputs
+# are repaired against a larger outside delay.
 set eco_reference_allowance 30
+set eco_reference_allowance_fast 15
+set eco_output_allowance 45
 
 # Find the upstream input paths short of the target
 # The routed repairs left delay cells and wire buffers on the upstream input paths, where hold at FF
@@ -70,7 +75,8 @@ foreach path [find_timing_paths -path_delay max -scene slow -slack_max $eco_setu
   set chain [input_chain $d_pin]
   if {![llength $chain]} continue
   set cells 0
-  foreach scene {fast slow} target [list $eco_hold_margin [expr {$eco_hold_margin + $eco_reference_allowance}]] \
+  foreach scene {fast slow} target [list [expr {$eco_hold_margin + $eco_reference_allowance_fast}] \
+      [expr {$eco_hold_margin + $eco_reference_allowance}]] \
       step [list $eco_hold_step $eco_hold_step_slow] {
     set scene_hold [get_property [lindex [find_timing_paths -path_delay min -scene $scene -to $d_pin] 0] slack]
     set delays [path_delays $d_pin $scene]
@@ -119,7 +125,8 @@ set input_hold {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
   if {$name in {clk rst_n scan_en} || [string match scan_in* $name]} continue
-  foreach scene {fast slow} target [list $eco_port_hold_target [expr {$eco_port_hold_target + $eco_reference_allowance}]] \
+  foreach scene {fast slow} target [list [expr {$eco_port_hold_target + $eco_reference_allowance_fast}] \
+      [expr {$eco_port_hold_target + $eco_reference_allowance}]] \
       step [list $eco_hold_step $eco_hold_step_slow] {
     foreach path [find_timing_paths -path_delay min -scene $scene -from $port -slack_max $target \
         -group_path_count 8 -endpoint_path_count 1] {
@@ -258,11 +265,14 @@ puts "router: [count_route_markers $eco/route_drc.rpt] markers left"
 # Sign-off's extraction timed an upstream input 21 ps slower than this session did, so the repair sees those
 # inputs with 25 ps more outside delay, which is taken back after it.
 set upstream_inputs [get_ports {up_in_hdr* up_in_data* up_out_credit}]
+set upstream_outputs [get_ports {up_out_hdr* up_out_data* up_in_credit}]
 set_input_delay {*}[at_mean_arrival core_clk] -max [expr {575 + 25}] $upstream_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max [expr {575 + $eco_output_allowance}] $upstream_outputs
 repair_routed_timing -rounds 2 -setup_margin 20 -skip_hold -skip_design \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed]
 set_input_delay {*}[at_mean_arrival core_clk] -max 575 $upstream_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 575 $upstream_outputs
 detailed_route -check_only -output_drc $eco/route_drc.rpt -verbose 0
 puts "router: [count_route_markers $eco/route_drc.rpt] markers left after the repair"
 
