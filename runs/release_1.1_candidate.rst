@@ -107,7 +107,7 @@ registers, and all of them count from sign-off's reference register
 ``g_die_ingress[2].u_ingress.g_entry[3].stored_data[247]``. The same shift
 that cost 27 ps at SS costs about 6 ps at FF, and the ECO's 8 ps target at FF
 had no allowance for it. These port paths are the exception to the 3 ps margin at
-FF, and the README lists them. Flat timing, which picks its reference among
+FF, and the README of ``b119b03`` listed them. Flat timing, which picks its reference among
 the flops of both levels, fails them by up to 4.7 ps. Sign-off's report gives only its five worst
 paths, so the number of port registers under 3 ps was not counted. The fix is
 to time the ECO's port hold against sign-off's choice of reference register.
@@ -260,7 +260,7 @@ What was not run
 ----------------
 
 - Flat timing fails in both modes, so this run is not a release. The
-  README lists the cause and the fix.
+  README of ``b119b03`` listed the cause and the fix.
 - The node's hold at FF in its own sign-off is 0.9 ps on port inputs, under
   the 3 ps margin. Sign-off's report gives only its five worst paths, so the
   number of port registers under 3 ps was not counted.

@@ -12,33 +12,34 @@ SRAM macros in all. The node is 425.1 x 212.2 um (2.00:1), each slice
 
 ![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off**. Release 1.0 stands. The clean run of
-`698ee07` for release 1.1 gives `rcn_slice` SIGNOFF PASS and `rcn_node`
-SIGNOFF OPEN with only its die-area goal open, but flat timing across both
-levels fails by 2.0 ps of setup and 4.7 ps of hold, so it is not released
-(`runs/release_1.1_candidate.rst`).
+The design is **not signed off**. In release 1.1 `rcn_slice` gives SIGNOFF
+PASS, and `rcn_node` gives SIGNOFF OPEN: all 28 of its checks pass, setup and
+hold, DRC, LVS and IR drop included, and only its die-area goal is open,
+because the strip of top logic stands at 35% of its own area rather than 54%.
+Flat timing across both levels and every own check pass, the top's
+utilization aside. Both levels carry spare cells for metal-only changes.
 
 ## Targets and results
 
-Each figure names the run that produced it. Unless a row says otherwise, it
-comes from the clean run of `698ee07` (`runs/release_1.1_candidate.rst`),
-built from a clean checkout into an empty build folder by one
-`make -j 2 signoff`. Memory timing, power and IR drop rest on typical-only
-register-file views and are estimates.
+Each figure names the run that produced it. Release 1.1 is commit
+`54c5f36` (`runs/release_1.1.rst`). Its build continued the clean run of
+`698ee07` (`runs/release_1.1_candidate.rst`) from the node's ECO stage on,
+and every row below comes from it. Memory timing, power and IR drop rest on
+typical-only register-file views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +38.2 ps, hold +0.9 ps | sign-off `slack` |
+| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +37.9 ps, hold +4.7 ps | sign-off `slack` |
 | clock, shift mode | 10 ns | both levels pass | sign-off `slack` |
 | die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
 | slice port budgets | from flat timing | inputs 690 ps, outputs 575 ps outside | `make flat-timing` |
-| setup and hold across both levels | no negative slack | **missed**: setup -2.0 ps at SS (`up_out_data[39]`), hold -4.7 ps at FF (`up_in_data[203]`), both modes | `make flat-timing` |
-| insertion delay | at most 600 ps | 545.6 ps at SS, 342.4 ps at FF | `make clock-report` |
-| skew across both levels | at most 100 ps | 71.9 ps at SS, 57.1 ps at FF | `make clock-report` |
-| hold buffers | under 10% of cell area | slice 2.18%, top 2.40%, node 2.25% | `make hold-buffer-area` |
+| setup and hold across both levels | no negative slack | setup +38.2 ps at SS, hold 0.0 ps at FF (rounded, met), both modes | `make flat-timing` |
+| insertion delay | at most 600 ps | 564.3 ps at SS, 355.9 ps at FF | `make clock-report` |
+| skew across both levels | at most 100 ps | 72.1 ps at SS, 55.8 ps at FF | `make clock-report` |
+| hold buffers | under 10% of cell area | slice 2.18%, top 2.72%, node 2.36% | `make hold-buffer-area` |
 | idle power | at most 15% of full load | slices 0.5%, top 5.2%, node 2.3% | `make idle-power` |
-| SLVT cells | at most 32% | slice 16.0%, top 6.5%, node 13.5% | `make slvt-share` |
+| SLVT cells | at most 32% | slice 16.0%, top 6.4%, node 13.4% | `make slvt-share` |
 | spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.37% of cell area; farthest logic cell 18.4 um (slice) and 15.7 um (top) | `make spare-report` |
 | utilization at RTL freeze | 54% in slices and at top | slice 55.6%; top 37.9% (missed) | `make check-floorplan`, `make check-floorplan-node` |
 | outline | 2:1 | 425.1 x 212.2 um, 2.00:1 | `make check-floorplan-node` |
@@ -53,20 +54,20 @@ register-file views and are estimates.
 
 ## Closed and open
 
-Closed since release 1.0, in the run of `698ee07`:
+Closed in release 1.1:
 
 - The slice's setup margin, from 1.4 ps to 20.7 ps. Its inputs were
   budgeted 13.8 ps above the latest input that flat timing measured, and a
   slice timed alone reads its inputs about 19 ps more pessimistically than
   flat timing. The inputs now take 690 ps outside (`doc/plan.rst`, Timing
   budgets).
-- The flow's extraction. The router's own extraction left the vias'
-  resistance out and read a gated clock net of the top 14 ps faster at FF
-  than sign-off. OpenROAD now extracts each routed DEF with the vias'
-  resistance, as sign-off does (`tools/README.rst`).
-- Hold inside the top. The ECO stage gives every register pin under 7 ps at
-  FF delay cells, and the top's internal paths hold by 6.6 ps or more in its
-  own report.
+- The node's hold margin at FF, from 0.2 ps to 4.7 ps. The router's own
+  extraction left the vias' resistance out and read a gated clock net of the
+  top 14 ps faster at FF than sign-off, so OpenROAD now extracts each routed
+  DEF with the vias' resistance, as sign-off does (`tools/README.rst`). The
+  ECO stage gives every register pin under 7 ps at FF delay cells, and holds
+  input ports with allowances for the reference registers that sign-off and
+  flat timing pick for the port budgets (`runs/release_1.1.rst`).
 - Spare cells in both levels, 59 groups in each slice and 137 in the top,
   with their own check (`doc/plan.rst` and `doc/integration.rst`, Spare
   cells).
@@ -85,26 +86,22 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 - The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
   reason.
 
-Open, not in signoff/pending because no locked limit is involved:
+Margins under 3 ps that stay, with their cause:
 
-- Flat timing fails in both modes: setup -2.0 ps at SS on `up_out_data[39]`
-  and hold -4.7 ps at FF on `up_in_data[203]` into
-  `u_up_ingress.port_data[203]`, with four more port inputs under 0 ps. The
-  node's own sign-off passes both paths (+51.5 ps and +0.9 ps). Port budgets
-  count from a reference register near the mean clock arrival, and each
-  timer picks its own: flat timing picks one among all flops of both levels,
-  the node's sign-off one among the top's flops, and the flow a third. The
-  ECO's targets (20 ps of setup, 8 ps of hold at FF, 38 ps at SS for input
-  ports) did not cover the spread between them. In release 1.0 flat timing
-  met setup by 29.6 ps and hold by 1.5 ps. Since then the top's clock tree
-  spread at SS has grown from 57.7 ps to 71.9 ps with the spares in place.
-- The node's hold at FF is 0.9 ps in its own sign-off, on the same port
-  inputs. These are the exceptions to the 3 ps margin. The fix is to time the
-  ECO's port paths against the reference registers that sign-off and flat
-  timing pick.
+- Flat timing holds by 0.0 ps (rounded) at FF from `rst_n` into
+  `g_die_ingress[1].u_ingress.port_valid`, and 0.3 ps from `up_in_data[237]`
+  into `u_up_ingress.port_data[237]`. Port budgets count from a reference
+  register near the mean clock arrival, and each timer picks its own: flat
+  timing among the flops of both levels, the node's sign-off and the flow
+  among the top's flops. The ECO can only aim higher at the ports by fixed
+  allowances, and `rst_n` is outside its input pass. The fix is to time the
+  ECO's port paths against flat timing's reference register.
 
 Weaknesses:
 
+- Release 1.1 continued the build of a clean run from the node's ECO stage
+  instead of running once from an empty build folder
+  (`runs/release_1.1.rst`).
 - The proof of survivor 94 assumes the top's protocol (OPEN initialises a
   slot before any DATA reaches it) instead of proving it at the top, and the
   test that catches survivor 22 checks the planned 10-cycle latency, which is
@@ -113,9 +110,13 @@ Weaknesses:
   be gated. A trial that put each spare flop on its nearest flop's clock net
   before the tree left about 1,000 router markers, 957 of them shorts on M7,
   and its cause was not found.
-- The ECO's 30 ps allowance at SS for sign-off's reference register was set
-  from one run. Between the rounds of the routed repair, the router still
-  extracts with its own engine.
+- The ECO's port allowances (15 ps at FF, 30 ps at SS, 45 ps on the upstream
+  outputs) were set from two runs. Between the rounds of the routed repair,
+  the router still extracts with its own engine.
+- The top's insertion at SS rose from 513.0 ps to 564.3 ps, against 600 ps,
+  and the slice's SLVT share from 9.2% to 16.0%. Extraction now counts the
+  vias' resistance, but how much of either rise that explains was not
+  separated.
 
 The sign-off mutation draws of the clean release 1.0 runs, whose RTL and
 bench are those of `1fcf5dc`, left mutants that no test caught, four in the
@@ -143,11 +144,10 @@ slice's draw and six in the node's (lines as of `1fcf5dc`):
   (`rcn_slice_accumulate.sv:53`) never brings a completed sum into an
   operand. Each proof has a companion run that must find a counterexample.
 
-The draws of the run of `698ee07` were read in full. The slice's caught all
-30 and all 20 control mutants. The node's caught 27 of 30 (one equivalent)
-and 18 of 20, and its survivors are 23, 29, 30, 94 and 102, the five that
-the proofs above answer, since the sign-off command does not read them. No
-new survivor appeared.
+The draws of the release 1.1 run were read in full. The slice's caught all
+30 and all 20 control mutants. The node's caught 27 of 30 (one judged equivalent) and 18 of 20, and its
+survivors are 23, 29, 30, 94 and 102, which the proofs above answer, since the sign-off
+command does not read them. No new survivor appeared.
 
 ## Using the repository
 
@@ -216,3 +216,4 @@ It also times the node from its own Liberty against flat timing's port paths
 |---|---|---|---|
 | 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, which fails under `--release` | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 candidate | `698ee07` | no, not released: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing fails | [runs/release_1.1_candidate.rst](runs/release_1.1_candidate.rst) |
+| 1.1 | `54c5f36` | no: `rcn_slice` SIGNOFF PASS (its `--release` run is in the record), `rcn_node` SIGNOFF OPEN on its die-area goal | [runs/release_1.1.rst](runs/release_1.1.rst) |
