@@ -21,7 +21,8 @@ Verdicts
 
   SIGNOFF PASS rcn_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF OPEN rcn_node (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
-  SIGNOFF ... rcn_slice (--release): see below
+  SIGNOFF PASS rcn_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (--release)
+  make -k handoff: every view written, read back and compared (read back gds: PASS)
   flat timing func: PASS
   flat timing shift: PASS
   clock report: PASS

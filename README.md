@@ -216,4 +216,4 @@ It also times the node from its own Liberty against flat timing's port paths
 |---|---|---|---|
 | 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, which fails under `--release` | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 candidate | `698ee07` | no, not released: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing fails | [runs/release_1.1_candidate.rst](runs/release_1.1_candidate.rst) |
-| 1.1 | `54c5f36` | no: `rcn_slice` SIGNOFF PASS (its `--release` run is in the record), `rcn_node` SIGNOFF OPEN on its die-area goal | [runs/release_1.1.rst](runs/release_1.1.rst) |
+| 1.1 | `54c5f36` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal | [runs/release_1.1.rst](runs/release_1.1.rst) |
