@@ -102,56 +102,74 @@ puts "eco: [dict size $edits] upstream input paths to mend"
 # to 3 ps later at FF than the top's own, so an output port that holds by less than that at the top misses
 # there. Each such port gets delay cells after its driver until it holds by the target at the top.
 set eco_port_hold_target 8
-set port_edits {}
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  if {[string match scan_out* $name]} continue
-  set paths [find_timing_paths -path_delay min -scene fast -to $port]
-  if {![llength $paths]} continue
-  set hold [get_property [lindex $paths 0] slack]
-  if {$hold >= $eco_port_hold_target} continue
-  dict set port_edits $name [expr {int(ceil(($eco_port_hold_target - $hold) / $eco_hold_step))}]
-  puts [format "  %s: hold %.1f ps at FF, %d delay cells" $name $hold [dict get $port_edits $name]]
+proc find_output_holds {} {
+  global eco_port_hold_target eco_hold_step
+  set port_edits {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {[string match scan_out* $name]} continue
+    set paths [find_timing_paths -path_delay min -scene fast -to $port]
+    if {![llength $paths]} continue
+    set hold [get_property [lindex $paths 0] slack]
+    if {$hold >= $eco_port_hold_target} continue
+    dict set port_edits $name [expr {int(ceil(($eco_port_hold_target - $hold) / $eco_hold_step))}]
+    puts [format "  %s: hold %.1f ps at FF, %d delay cells" $name $hold [dict get $port_edits $name]]
+  }
+  return $port_edits
 }
+set port_edits [find_output_holds]
 puts "eco: [dict size $port_edits] output ports to hold"
 
 # Find the input port registers short of hold
 # The port inputs hold against the same mean arrival with a -25 ps window, and the routed repair left some
 # within a picosecond at FF. Each such register gets delay cells before its D pin until it holds by the
-# target, where its setup at SS keeps the repair's aim after about 30 ps for each cell.
+# target, where its setup at SS keeps the repair's aim after about 30 ps for each cell. The reset and the
+# scan inputs have the same window: flat timing held rst_n into a die port register by 0.0 ps and a scan
+# input by 1.9 ps at FF in release 1.1, so they are timed here too, with scan_en free.
 set eco_input_setup_cost 30
-set input_edits {}
-set input_hold {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  if {$name in {clk rst_n scan_en} || [string match scan_in* $name]} continue
-  foreach scene {fast slow} target [list [expr {$eco_port_hold_target + $eco_reference_allowance_fast}] \
-      [expr {$eco_port_hold_target + $eco_reference_allowance}]] \
-      step [list $eco_hold_step $eco_hold_step_slow] {
-    foreach path [find_timing_paths -path_delay min -scene $scene -from $port -slack_max $target \
-        -group_path_count 8 -endpoint_path_count 1] {
-      set pin_name [get_full_name [get_property $path endpoint]]
-      if {[dict exists $edits $pin_name]} continue
-      set hold [get_property $path slack]
-      set cells [expr {int(ceil(($target - $hold) / $step))}]
-      if {[dict exists $input_hold $pin_name]} {
-        lassign [dict get $input_hold $pin_name] held_cells held_text
-        if {$held_cells >= $cells} continue
+proc find_input_holds {skip} {
+  global eco_port_hold_target eco_reference_allowance eco_reference_allowance_fast eco_hold_step \
+    eco_hold_step_slow eco_input_setup_cost
+  set input_hold {}
+  unset_case_analysis [get_ports scan_en]
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    foreach scene {fast slow} target [list [expr {$eco_port_hold_target + $eco_reference_allowance_fast}] \
+        [expr {$eco_port_hold_target + $eco_reference_allowance}]] \
+        step [list $eco_hold_step $eco_hold_step_slow] {
+      foreach path [find_timing_paths -path_delay min -scene $scene -from $port -slack_max $target \
+          -group_path_count 8 -endpoint_path_count 1] {
+        set pin_name [get_full_name [get_property $path endpoint]]
+        if {[dict exists $skip $pin_name] || [llength [get_ports -quiet $pin_name]]} continue
+        if {[[[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getMaster] isBlock]} continue
+        set hold [get_property $path slack]
+        set cells [expr {int(ceil(($target - $hold) / $step))}]
+        if {[dict exists $input_hold $pin_name]} {
+          lassign [dict get $input_hold $pin_name] held_cells held_text
+          if {$held_cells >= $cells} continue
+        }
+        dict set input_hold $pin_name [list $cells [format "hold %.1f ps at %s from %s" $hold \
+          [dict get {fast FF slow SS} $scene] $name]]
       }
-      dict set input_hold $pin_name [list $cells [format "hold %.1f ps at %s" $hold [dict get {fast FF slow SS} $scene]]]
     }
   }
-}
-dict for {pin_name entry} $input_hold {
-  lassign $entry cells text
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scene slow -to [get_pins $pin_name]] 0] slack]
-  if {$setup - $cells * $eco_input_setup_cost < 20} {
-    puts [format "  %s: %s, setup %.1f ps, left as it is" $pin_name $text $setup]
-    continue
+  set_case_analysis 0 [get_ports scan_en]
+  set input_edits {}
+  dict for {pin_name entry} $input_hold {
+    lassign $entry cells text
+    set paths [find_timing_paths -path_delay max -scene slow -to [get_pins $pin_name]]
+    set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+    if {$setup - $cells * $eco_input_setup_cost < 20} {
+      puts [format "  %s: %s, setup %.1f ps, left as it is" $pin_name $text $setup]
+      continue
+    }
+    dict set input_edits $pin_name $cells
+    puts [format "  %s: %s, setup %.1f ps, %d delay cells" $pin_name $text $setup $cells]
   }
-  dict set input_edits $pin_name $cells
-  puts [format "  %s: %s, setup %.1f ps, %d delay cells" $pin_name $text $setup $cells]
+  return $input_edits
 }
+set input_edits [find_input_holds $edits]
 puts "eco: [dict size $input_edits] input port registers to hold"
 
 # Find the register pins short of hold
@@ -160,29 +178,90 @@ puts "eco: [dict size $input_edits] input port registers to hold"
 # A pin whose setup at SS can't give up the delay keeps its hold and is listed.
 set eco_register_hold_target 7
 set eco_register_hold_floor 3
-set register_hold {}
-unset_case_analysis [get_ports scan_en]
-foreach path [find_timing_paths -path_delay min -scene fast -slack_max $eco_register_hold_target \
-    -group_path_count 5000 -endpoint_path_count 1] {
-  set pin_name [get_full_name [get_property $path endpoint]]
-  if {[llength [get_ports -quiet $pin_name]]} continue
-  if {[dict exists $edits $pin_name] || [dict exists $input_edits $pin_name]} continue
-  if {[[[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getMaster] isBlock]} continue
-  dict set register_hold $pin_name [get_property $path slack]
-}
-set_case_analysis 0 [get_ports scan_en]
-set register_edits {}
-dict for {pin_name hold} $register_hold {
-  set cells [expr {int(ceil(($eco_register_hold_target - $hold) / $eco_hold_step))}]
-  set paths [find_timing_paths -path_delay max -scene slow -to [get_pins $pin_name]]
-  set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
-  if {$setup - $cells * $eco_input_setup_cost < 20} {
-    puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, left as it is" $pin_name $hold $setup]
-    continue
+proc find_register_holds {skip} {
+  global eco_register_hold_target eco_hold_step eco_input_setup_cost
+  set register_hold {}
+  unset_case_analysis [get_ports scan_en]
+  foreach path [find_timing_paths -path_delay min -scene fast -slack_max $eco_register_hold_target \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $pin_name]]} continue
+    if {[dict exists $skip $pin_name]} continue
+    if {[[[[sta::sta_to_db_pin [get_pins $pin_name]] getInst] getMaster] isBlock]} continue
+    dict set register_hold $pin_name [get_property $path slack]
   }
-  dict set register_edits $pin_name $cells
+  set_case_analysis 0 [get_ports scan_en]
+  set register_edits {}
+  dict for {pin_name hold} $register_hold {
+    set cells [expr {int(ceil(($eco_register_hold_target - $hold) / $eco_hold_step))}]
+    set paths [find_timing_paths -path_delay max -scene slow -to [get_pins $pin_name]]
+    set setup [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+    if {$setup - $cells * $eco_input_setup_cost < 20} {
+      puts [format "  %s: hold %.1f ps at FF, setup %.1f ps, left as it is" $pin_name $hold $setup]
+      continue
+    }
+    dict set register_edits $pin_name $cells
+  }
+  return $register_edits
 }
+set register_edits [find_register_holds [dict merge $edits $input_edits]]
 puts "eco: [dict size $register_edits] register pins to hold"
+
+# Put delay cells before register pins and after output port drivers
+# Returns the nets whose wires must be laid again.
+proc insert_hold_cells {pin_edits port_edits} {
+  global eco_hold_cell dbu block
+  set touched {}
+  set count 0
+  dict for {pin cells} $pin_edits {
+    for {set i 0} {$i < $cells} {incr i} {
+      set d_pin [get_pins $pin]
+      set inst [[sta::sta_to_db_pin $d_pin] getInst]
+      lassign [$inst getLocation] x y
+      insert_buffer -load_pins $d_pin -buffer_cell $eco_hold_cell -buffer_name eco_hold \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
+    lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
+  }
+  dict for {name cells} $port_edits {
+    set bterm [$block findBTerm $name]
+    for {set i 0} {$i < $cells} {incr i} {
+      set net [$bterm getNet]
+      set driver [lsearch -inline -not -exact [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}
+      }] ""]
+      lassign [$driver getLocation] x y
+      insert_buffer -net [$net getName] -buffer_cell $eco_hold_cell -buffer_name eco_hold_port \
+        -net_name eco_hold_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr count
+    }
+  }
+  puts "eco: $count delay cells put in"
+  return $touched
+}
+
+# Lay the wires of the touched nets and of every delay cell's nets again
+proc route_touched {touched} {
+  global block eco route_bottom_layer route_top_layer route_seed
+  detailed_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -or_seed $route_seed -output_drc $eco/route_drc.rpt -verbose 1
+  puts "router: [count_route_markers $eco/route_drc.rpt] markers left"
+}
 
 # Edit the netlist
 # The touched nets lose their wires, so that the router lays them again from new guides.
@@ -202,60 +281,10 @@ foreach name $removed_cells {
 if {[llength $removed_cells]} {
   remove_buffers {*}[lsort -unique $removed_cells]
 }
-set delay_cells 0
-dict for {pin edit} $edits {
-  for {set i 0} {$i < [lindex $edit 1]} {incr i} {
-    set d_pin [get_pins $pin]
-    set inst [[sta::sta_to_db_pin $d_pin] getInst]
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins $d_pin -buffer_cell $eco_hold_cell -buffer_name eco_hold \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr delay_cells
-  }
-  lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
-}
-dict for {pin cells} [dict merge $input_edits $register_edits] {
-  for {set i 0} {$i < $cells} {incr i} {
-    set d_pin [get_pins $pin]
-    set inst [[sta::sta_to_db_pin $d_pin] getInst]
-    lassign [$inst getLocation] x y
-    insert_buffer -load_pins $d_pin -buffer_cell $eco_hold_cell -buffer_name eco_hold \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr delay_cells
-  }
-  lappend touched [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName]
-}
-dict for {name cells} $port_edits {
-  set bterm [$block findBTerm $name]
-  for {set i 0} {$i < $cells} {incr i} {
-    set net [$bterm getNet]
-    set driver [lsearch -inline -not -exact [lmap iterm [$net getITerms] {
-      expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""}
-    }] ""]
-    lassign [$driver getLocation] x y
-    insert_buffer -net [$net getName] -buffer_cell $eco_hold_cell -buffer_name eco_hold_port \
-      -net_name eco_hold_port -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    incr delay_cells
-  }
-}
-puts "eco: [llength [lsort -unique $removed_cells]] buffers removed, $delay_cells delay cells put in"
-detailed_placement
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-foreach inst [$block getInsts] {
-  if {[string match eco_hold* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-  }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -or_seed $route_seed -output_drc $eco/route_drc.rpt -verbose 1
-puts "router: [count_route_markers $eco/route_drc.rpt] markers left"
+puts "eco: [llength [lsort -unique $removed_cells]] buffers removed"
+set edits_pins [dict map {pin edit} $edits { lindex $edit 1 }]
+lappend touched {*}[insert_hold_cells [dict merge $edits_pins $input_edits $register_edits] $port_edits]
+route_touched $touched
 
 # Repair setup on the extracted wires
 # A few paths inside the top still miss on weak buffers at slow slews. Hold and limit repair stay off, so
@@ -273,6 +302,25 @@ repair_routed_timing -rounds 2 -setup_margin 20 -skip_hold -skip_design \
   -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer -or_seed $route_seed]
 set_input_delay {*}[at_mean_arrival core_clk] -max 575 $upstream_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max 575 $upstream_outputs
+
+# Hold again on the written wires
+# The routed repair and the router's passes lay the neighbours of the port wires again, and with them their
+# coupling. On release 1.1 an upstream data wire laid again beside the clock port's wire gave it 8 fF more,
+# which moved every clock arrival 13 ps later at FF, and an upstream input register that held by 31 ps at FF
+# before the ECO held by 10.8 ps after it (4.7 ps at sign-off, 0.3 ps in flat timing). So the three hold
+# finders run once more on a fresh extraction of the repaired wires, and their delay cells are routed in.
+extract_routed_parasitics $eco/closing.spef
+file delete $eco/closing.spef
+puts "eco: closing round"
+set closing_inputs [find_input_holds {}]
+set closing_registers [find_register_holds $closing_inputs]
+set closing_ports [find_output_holds]
+puts "eco: closing round: [dict size $closing_inputs] input port registers, [dict size $closing_registers]\
+  register pins and [dict size $closing_ports] output ports to hold"
+if {[dict size $closing_inputs] || [dict size $closing_registers] || [dict size $closing_ports]} {
+  global_route -start_incremental
+  route_touched [insert_hold_cells [dict merge $closing_inputs $closing_registers] $closing_ports]
+}
 detailed_route -check_only -output_drc $eco/route_drc.rpt -verbose 0
 puts "router: [count_route_markers $eco/route_drc.rpt] markers left after the repair"
 
