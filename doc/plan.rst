@@ -1178,6 +1178,19 @@ type decode between pin and register. With the -25 ps minimum delay an input
 can change 25 ps before the mean clock arrival, so hold buffers go in where a
 port path is shorter than that window plus the hold uncertainty.
 
+The -25 ps counts from a reference register that each timer picks near its
+own mean clock arrival: the flow and the node's sign-off among the top's
+flops, flat timing among the flops of both levels. On the release 1.1
+database the three references lay at 290.0, 283.9 and 279.5 ps at FF, so
+flat timing reads every input port path 10.5 ps shorter than the flow does.
+The node's ECO stage therefore aims input port registers (the reset and the
+scan inputs included) at 8 ps of hold plus 15 ps at FF and 30 ps at SS, and
+register pins at 7 ps at FF. Its routing lays neighbouring wires again and
+changes their coupling, which on that database moved every clock arrival
+13 ps later at FF and took 20 ps of hold from one upstream input, so the
+ECO runs its hold finders a second time on a fresh extraction of the
+repaired wires (``flow/rcn_node/eco.tcl``).
+
 The accumulate loop is the hardest path. Its adder is split into near and far
 paths with leading-zero anticipation, and SLVT cells go only where the loop
 needs them. If placed timing cannot close the loop within 5% of the period,
