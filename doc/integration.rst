@@ -10,16 +10,15 @@ top logic. This guide tells you how to place, clock, reset, power, test and
 program a node. The flits, ports and registers are specified in
 ``interface.rst``, and the structure and budgets behind them in ``plan.rst``.
 
-The node is **not signed off yet**: release 1.0 (``d0c269a``) gives
-``rcn_slice`` SIGNOFF PASS and ``rcn_node`` SIGNOFF OPEN on its die-area goal
-(``runs/release_1.0.rst``), and the open items are listed in
-``signoff/pending``. The measured figures below come from the release 1.0
-run (``runs/release_1.0.rst``), either as that record gives them or from the
-reports of the same build where the record gives only totals, and each one
-names its source. For release 1.0 the node was rebuilt from its
-clock tree stage with a fix to the scan reorder, so its outline, pins and
-grid are those of the build of ``abefa0e``, on which the release build
-started.
+The node is **not signed off yet**. Release 1.1 (``974ddb5``) gives
+``rcn_slice`` SIGNOFF PASS, also under ``--release``, and ``rcn_node``
+SIGNOFF OPEN on its die-area goal alone, from one clean ``make signoff``
+(``runs/release_1.1.rst``). The open items are listed in
+``signoff/pending``. The measured figures below come from the release 1.1
+run, either as ``runs/release_1.1.rst`` gives them or from the reports of
+the same build where the record gives only totals, and each one names its
+source. That run built both levels from the RTL to the GDS, so the outline,
+pins, grid and chains below are all those of ``974ddb5``.
 
 Outline and pins
 ----------------
@@ -27,7 +26,7 @@ Outline and pins
 The node is a rectangle with its origin at the south-west corner. The four
 slices stand in a row in orientation N, ``u_slice0`` at the west, and the top
 logic fills the strip below them. The sizes and places below are those of the
-final DEF of the release 1.0 build.
+final DEF of the release 1.1 build.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +51,9 @@ between M5 and M7, the upstream ports and ``clk`` are on M7, and the scan
 ports and ``rst_n`` are on M5.
 
 The table below is generated from a final DEF by ``scripts/pin_map.py``. It
-was written from the build of ``abefa0e``, and the final DEF of the release
-1.0 build gives the same table. It lists each port's edge, layers and span
-along the edge (x on the north and south edges). The four die ports stand together
+was written from the build of ``abefa0e``, and the final DEF of release 1.1
+gives the same table. It lists each port's edge, layers and span along the
+edge (x on the north and south edges). The four die ports stand together
 across the middle of the south edge in port order from the west, with the
 scan ports on both sides of them, and the upstream pair stands on both sides
 of ``clk`` at the middle of the north edge. If you rebuild the node, write
@@ -83,11 +82,12 @@ set minimum delays of -25 ps, so that setup and hold are signed off over the
 whole window.
 
 The node's mean arrivals are these, from ``make clock-report`` in the release
-1.0 run (``runs/clock_groups.rst``). ``runs/release_1.0.rst`` records the
-latest insertion and skew of that report, and the means are taken from the
-report itself. The node's own sign-off counts from the mean over the top's
-registers, and flat timing from the mean over all registers. TT was not
-measured.
+1.1 run. ``runs/release_1.1.rst`` records the latest insertion and skew of
+that report, and the means are taken from the report itself (the rows of all
+sinks and of the top flops). The node's own sign-off counts from the mean
+over the top's registers, and flat timing from the mean over all registers.
+The clock report does not run at TT. The node's sign-off report of the same
+build gives 371.1 ps at TT for the mean over the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -97,13 +97,16 @@ measured.
      - mean over the top's registers
      - latest insertion
    * - SS (0.63 V, 100 C)
-     - 442.7 ps
-     - 445.0 ps
-     - 513.0 ps
+     - 491.0 ps
+     - 495.8 ps
+     - 564.9 ps
    * - FF
-     - 261.6 ps
-     - 263.6 ps
-     - 304.6 ps
+     - 300.5 ps
+     - 303.7 ps
+     - 356.5 ps
+
+These arrivals are 39 to 52 ps later than those of release 1.0, so take the
+means from the clock report of the build that you integrate.
 
 Reset
 -----
@@ -171,7 +174,7 @@ its rail under it, at three points 5 um apart along the strap.
      - 486
 
 The feed points are written by the power grid stage, whose log in the
-release 1.0 build gives the counts above, and copied into the node's sign-off
+release 1.1 build gives the counts above, and copied into the node's sign-off
 configuration by ``flow/rcn_node/power_sources.py``. If the chip gives a
 coarser pitch or feeds the mesh elsewhere, you must run the IR check again,
 because the top's share of the drop rests on this pitch.
@@ -179,8 +182,12 @@ because the top's share of the drop rests on this pitch.
 The static drop inside the node is at most 3% of the supply for each rail,
 2% at the top and 1% in a slice, because the drops of the two levels add.
 The drop from the package to the bumps is outside this budget. The IR check
-takes each of the 39 memories at 3 mW. The drops and the power of the release
-1.0 run are recorded in ``runs/release_1.0.rst``.
+takes each of the 39 memories at 3 mW. In release 1.1 the top drops 1.78% on
+VDD and 1.98% on VSS, and a slice 0.44% and 0.45%, so the two levels add up
+to at most 2.43%. The node draws 425.5 mW at TT on the sustained workload,
+in which each slice counts with the 82.3 mW of its own sign-off run. These
+figures are recorded in ``runs/release_1.1.rst`` and rest on the memory
+estimates (see Estimates).
 
 Scan
 ----
@@ -193,9 +200,9 @@ only a QN output, so a chain of an odd number of flops inverts.
 
 Each slice chain runs on through a share of the top's flops to its port, so
 every chain holds about 1,680 flops. The lengths below are those stitched in
-the release 1.0 build, as the global placement logs of both levels and the
+the release 1.1 build, as the global placement logs of both levels and the
 reorder after the clock tree report them, and the scan shift check of the
-release 1.0 run shifted each chain through at that length. The scan shift
+release 1.1 run shifted each chain through at that length. The scan shift
 check (``make scan-shift``) prints each chain's length, parts and polarity.
 
 .. list-table::
@@ -259,10 +266,17 @@ link the slice's final netlist and read its SPEF under each instance, as
 ``make flat-timing`` and ``make clock-report`` do.
 
 The slice's ports are budgeted from flat timing against the slice's mean
-clock arrival. Its inputs get 690 ps outside, since flat timing of release
-1.0 brought the latest input 686.2 ps after that arrival, the top's own
-clock spread included. Its outputs get 575 ps, the 25 ps window included. Every signal between the top and a slice is launched
-from a register at one level and captured by a register at the other.
+clock arrival. Its inputs get 690 ps outside, a figure set from flat timing
+of release 1.0 (``plan.rst``, Timing budgets), and its outputs get 575 ps,
+the 25 ps window included. In release 1.1 the latest input, a crossbar input
+of ``u_slice0``, arrives 674.7 ps after that slice's mean arrival in the
+flat port report of ``make handoff``, the top's own clock spread included,
+so the input budget holds with 15.3 ps to spare. ``make flat-timing`` puts
+the same input 667.3 ps after the node's mean arrival. The slice budgets
+that ``make handoff`` writes come from its own flat port report, so in
+release 1.1 they give the crossbar inputs 675 ps. Every signal between the
+top and a slice is launched from a register at one level and captured by a
+register at the other.
 
 Take these points into account when you time with the views:
 
@@ -271,17 +285,21 @@ Take these points into account when you time with the views:
   your uncertainty once, at the top.
 - The views state a clock insertion about 30 ps longer at SS than the
   routed slice has. This figure was measured on the first routed node
-  (``runs/rcn_node_route.rst``), and the release 1.0 run has no figure for
-  it. The top's tree makes up for it with a delay buffer ahead of each
-  slice's root gate (``plan.rst``, Clock distribution), so a top timed on the
-  views sees the slices' registers about 30 ps later than flat timing does. Flat timing is the reference for paths between the levels.
-- Flat timing in the release 1.0 run (``runs/release_1.0.rst``) meets setup
-  with 29.6 ps to spare at SS and hold with 1.5 ps at FF in functional mode,
-  and shift mode passes as well. Its report puts the setup path inside
-  ``u_slice1``, at ``u_accumulate.operand[321]``, and the hold path on the
-  scan input of ``g_die_ingress[0].u_ingress.port_data[14]``. It counts the port budgets
-  from the mean over all registers, while the top's own sign-off counts from
-  the top's registers.
+  (``runs/rcn_node_route.rst``), and release 1.1 has no figure for it. The
+  top's tree makes up for it with a delay buffer ahead of each slice's root
+  gate (``plan.rst``, Clock distribution), so a top timed on the views sees
+  the slices' registers about 30 ps later than flat timing does. Flat timing
+  is the reference for paths between the levels.
+- Flat timing in the release 1.1 run (``runs/release_1.1.rst``) meets setup
+  with 37.5 ps to spare at SS and hold with 6.6 ps at FF in functional mode,
+  and shift mode passes as well, with the same hold path. Its report puts
+  the setup path in the top, from ``u_allocator.lookup_valid[3]`` to the
+  enable of the clock gate of entry 4 in ``g_die_ingress[1]`` (the cloned
+  gate ``clone_1_g_die_ingress_1__u_ingress_g_entry_4__u_entry_gate_u_icg``).
+  The hold path runs from ``g_die_egress[3].u_egress.out_chunk[0]`` to the
+  scan input of ``g_die_egress[2].u_egress.out_data[71]``. Flat timing counts
+  the port budgets from the mean over all registers, while the top's own
+  sign-off counts from the top's registers.
 
 Hand-off views
 --------------
@@ -289,7 +307,9 @@ Hand-off views
 ``make handoff`` writes the hand-off views under ``build/handoff/`` from the
 final databases of both levels, reads every view back, and compares the
 node's Liberty view with flat timing at its ports. ``make signoff`` rebuilds
-both levels from a clean checkout before the sign-off run.
+both levels from a clean checkout before the sign-off run. In release 1.1
+every view was written and read back, and every read-back check passed, the
+GDS included (``runs/release_1.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +330,13 @@ both levels from a clean checkout before the sign-off run.
    * - SDC
      - constraints of ``rcn_node`` in each mode (func, shift), and the
        budgets of ``rcn_slice`` from flat timing in each mode
+
+The comparison in the hand-off log of the release 1.1 build shows where the
+node's views differ from flat timing. They promise up to 17.1 ps more setup
+slack at SS than flat timing gives at an input (``scan_in[11]``, and 16.8 ps
+at ``d1_in_hdr[20]``), and up to 8.7 ps more hold slack at FF at an output.
+Elsewhere they give less slack, by up to 20.4 ps in setup and 10.4 ps in
+hold. Time the node flat where a port keeps less margin than that.
 
 The node's SDC sources the sign-off command's own helper
 (``/opt/signoff/sdc.tcl``) and takes the clock of its port budgets from
@@ -372,8 +399,9 @@ nets again. A flop's output pin is ``QN``, and a tie's ``L`` or ``H``.
 ``make spare-report`` counts the spares of each level on its final layout,
 gives their share of the cell area and the farthest any logic cell lies from
 a spare of each kind, and fails where that is over 20 um. The figures below
-come from the clean run of ``698ee07`` (``runs/release_1.1_candidate.rst``). A slice's row is for one slice, and the whole node holds
-four slices and the top.
+come from release 1.1, the clean run of ``974ddb5``
+(``runs/release_1.1.rst``). A slice's row is for one slice, and the whole
+node holds four slices and the top.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +424,7 @@ four slices and the top.
    * - whole node
      - 373
      - 3,357
-     - 1.22%
+     - 1.21%
      -
 
 Estimates

@@ -1,18 +1,23 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``54c5f36``. Its build is that of the clean run of
-``698ee07`` (``runs/release_1.1_candidate.rst``), which started from a clean
-clone into an empty build folder and failed only flat timing. A clone of
-``54c5f36`` took a copy of that build folder, and one ``make -j 2 signoff``
-continued it. The source stamps found ``flow/rcn_node/eco.tcl`` alone
-changed, so make redid the node's ECO stage and GDS merge, the sign-off
-command on both levels with ``--record``, flat timing, the clock report, both
-floorplan checks and the own checks. Everything before the ECO, the whole
-slice included, is the clean run's. No stage was rebuilt by hand. The
-slice's ``--release`` run and ``make handoff`` followed in the same clone.
-This is not the single run from an empty build folder that a release asks
-for, and it is recorded as it was done.
+Release 1.1 is commit ``974ddb5``. It was built from a clean clone of main
+into an empty build folder by one ``make -j 2 signoff``: both levels from
+the RTL to GDS in the same checkout, the slice's views, the node's ECO stage
+and GDS merge, the sign-off command on each level with ``--record``, then
+flat timing, the clock report, both floorplan checks and the own checks. The
+slice's ``--release`` run and ``make handoff`` followed in the same clone,
+and the pictures below were drawn from the same build (``make
+image-spares-slice image-spares-node image-routed-node``). No stage was
+rebuilt by hand. The run started at 08:48 and ``make signoff`` ended at
+11:00 (UTC, 2026-12-25). The commits after ``974ddb5`` change documents
+and records only.
+
+The clean run of ``698ee07`` (``runs/release_1.1_candidate.rst``) failed
+flat timing, and the continued build of ``54c5f36``
+(``runs/release_1.1_continued.rst``) passed it by 0.0 ps at FF without
+being one run. Every stage before the node's ECO gave the same netlists
+here as in those two runs.
 
 Verdicts
 --------
@@ -27,8 +32,8 @@ Verdicts
   flat timing shift: PASS
   clock report: PASS
   own checks: PASS
-  make -k flat-timing clock-report check-floorplan check-floorplan-node own-checks: exit 2,
-    from the node floorplan check alone (utilization 37.9%, listed as top_utilization)
+  make -j 2 signoff: exit 2, from the node floorplan check alone
+    (MISS utilization 37.9%, listed as top_utilization)
 
 The node was not run under ``--release``: nothing may be open there, so its
 listed die-area goal (90,212 um2 against 80,800 um2) fails it, as in release
@@ -46,67 +51,87 @@ Sign-off report excerpts
   PASS  slack        setup/func/SS 0.020715 ns, xin_valid to u_input.queue_count[1]$_SDFF_PP0_/D
                      hold/func/FF 0.006289 ns, xin_slot[2] to u_input.input_flit[292]$_DFF_P_/D
   PASS  ir           drop/VDD 0.44429 %, drop/VSS 0.45286 % (at most 1)
+  PASS  mutants      all 30 of 30 caught (2 others proved equivalent), control 20 of 20
   PASS  goals        die_area_um2 13212 (at most 13400)
   figures: synth_cells=34750 die_area_um2=13212 cell_area_um2=5112.5 power_mw=82.271
 
   rcn_node
-  PASS  slack        setup/func/SS 0.037864 ns, up_in_hdr[21] to u_up_ingress.u_port_gate.u_icg/ENA
-                     output_setup/func/SS 0.11414 ns, u_up_egress.up_out_data[20]$_DFF_P_/QN to up_out_data[20]
-                     hold/func/SS 0.015328 ns, up_in_data[237] to u_up_ingress.port_data[237]$_DFF_P_/D
-                     hold/func/TT 0.010038 ns, up_in_data[237] to u_up_ingress.port_data[237]$_DFF_P_/D
-                     hold/func/FF 0.004736 ns, up_in_data[237] to u_up_ingress.port_data[237]$_DFF_P_/D
-  PASS  clocks       port_skew/func/SS 0.035893 ns (at most 0.05); slew/func/TT 38.739 ps, spare_flop_136/CLK
+  PASS  slack        setup/func/SS 0.037144 ns, up_in_hdr[21] to u_up_ingress.u_port_gate.u_icg/ENA
+                     output_setup/func/SS 0.11476 ns, u_up_egress.up_out_data[20]$_DFF_P_/QN to up_out_data[20]
+                     hold/func/SS 0.023297 ns, g_die_ingress[1].u_ingress.port_coll[7]$_DFF_P_/QN
+                       to g_die_ingress[1].u_ingress.g_entry[3].stored_coll[7]$_DFF_P_/D
+                     hold/func/TT 0.014533 ns, u_allocator.g_lookup[0].stored_slice[0]$_DFF_P_/QN
+                       to u_allocator.g_lookup[0].stored_slice[1]$_DFF_P_/SI
+                     hold/func/FF 0.006583 ns, g_die_egress[3].u_egress.out_chunk[0]$_DFFE_PP_/QN
+                       to g_die_egress[2].u_egress.out_data[71]$_DFF_P_/SI
+                     output_hold/func/FF 0.041637 ns, g_die_egress[0].u_egress.out_chunk[7]$_DFFE_PP_/QN to d0_out_hdr[7]
+  PASS  clocks       port_skew/func/SS 0.035898 ns (at most 0.05); slew/func/TT 39.211 ps, spare_flop_136/CLK
   PASS  ir           drop/VDD 1.7807 %, drop/VSS 1.977 % (at most 2)
-  PASS  drc          note: the deck ran on 190 of the die's 946 windows; --seed draws others
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 190 of the die's 946 windows; --seed draws others
+  PASS  mutants      all 27 of 30 caught (1 equivalent), control 18 of 20;
+                     survivors 23, 29, 30, 94, 102
   OPEN  goals        die_area_um2 90212 (at most 80800), listed in signoff/pending
-  figures: synth_cells=38408 die_area_um2=90212 cell_area_um2=9927.3 power_mw=425.45
+  figures: synth_cells=38408 die_area_um2=90212 cell_area_um2=9930.7 power_mw=425.47
 
-  flat timing, func
-  setup at SS: WNS 38.2 ps, TNS 0.0 ps
-  hold: 0.0 ps at FF, 7.9 ps at SS
-    g_die_ingress[1].u_ingress.port_valid$_DFF_P_/D    326.9  326.9    0.0 (MET)   from rst_n
-    u_up_ingress.port_data[237]$_DFF_P_/D              347.2  347.5    0.3 (MET)
-    g_die_ingress[0].u_ingress.port_chunk[4]$_DFF_P_/SI 335.9 337.8    1.9 (MET)
-  clock sinks at slow: all sinks 459.5 to 531.6 ps, skew 72.1 ps, latest 564.3 ps
-  clock sinks at fast: all sinks 279.3 to 335.1 ps, skew 55.8 ps, latest 355.9 ps
+  flat timing, func (shift gives the same hold)
+  setup at SS: WNS 37.5 ps, TNS 0.0 ps
+  hold: 6.6 ps at FF, 20.3 ps at SS
+    g_die_egress[2].u_egress.out_data[71]$_DFF_P_/SI             324.4  330.9   6.6 (MET)
+    g_die_ingress[0].u_ingress.g_entry[4].stored_coll[0]$_DFF_P_/D 330.1 337.0  6.9 (MET)
+    u_config.response_value[54]$_DFF_P_/SI                       314.0  321.0   7.0 (MET)
+  clock sinks at slow: all sinks 460.0 to 531.7 ps, skew 71.8 ps, latest 564.9 ps
+  clock sinks at fast: all sinks 280.0 to 335.6 ps, skew 55.7 ps, latest 356.5 ps
 
-What changed since the candidate run
-------------------------------------
+Margins
+-------
 
-The candidate run held the node's port inputs by 0.9 ps at FF in sign-off,
-and flat timing missed them by 4.7 ps of hold and ``up_out_data[39]`` by
-2.0 ps of setup. Each timer picks its own reference register for the port
-budgets near the mean clock arrival: the flow among the top's flops as it
-reads them, sign-off among the top's flops as it reads them, and flat timing
-among the flops of both levels. The ECO's input-port hold now aims 15 ps
-higher at FF and 30 ps higher at SS than its 8 ps target, and its setup
-repair sees the upstream outputs with 45 ps more outside delay
-(``54c5f36``). It put in 575 delay cells, 415 of them before input port
-registers, and its own report read 6.3 ps of hold and 36.3 ps of setup,
-with no pin under 3 ps at FF or SS.
+Every level's setup and hold margin is over 3 ps. The least is the node's
+hold at FF, 6.6 ps at sign-off and in flat timing, on a shift path between
+two die port registers, where the ECO aims every register pin at 7 ps.
 
-Sign-off now holds the node by 4.7 ps at FF, 10.0 ps at TT and 15.3 ps at
-SS, all three on ``up_in_data[237]`` into ``u_up_ingress.port_data[237]``,
-and meets setup by 37.9 ps. Flat timing passes both modes, but holds by
-0.0 ps at FF (rounded; the path meets) from ``rst_n`` into
-``g_die_ingress[1].u_ingress.port_valid``, by 0.3 ps on
-``up_in_data[237]`` and by 1.9 ps on a scan input. These stay under 3 ps.
-Flat timing picks its reference register among the flops of both levels, and
-the ECO, which times the top with the slice views, can aim higher at the
-ports only by fixed allowances. ``rst_n`` is left out of the ECO's input pass.
-The fix is to time the ECO's port paths against flat timing's reference
-register, and to bring ``rst_n`` into that pass.
+The continued build of release 1.1 held the node's ports by 4.7 ps at FF in
+sign-off and by 0.0 ps and 0.3 ps in flat timing. Two causes were found on
+that build's database:
 
-The margins before the candidate run, the extraction fix and the slice's new
-input budget are described in ``runs/release_1.1_candidate.rst``.
+- The ECO's input pass left out ``rst_n`` and the scan inputs. The reset
+  into ``g_die_ingress[1].u_ingress.port_valid`` held by 12.5 ps at FF in the
+  ECO's own timing, against a reference register 10.5 ps later at FF than
+  flat timing's (290.0 ps against 279.5 ps; sign-off's lay at 283.9 ps).
+- The ECO's routing laid neighbouring port wires again. The clock port's
+  wire gained 8 fF of coupling from ``up_in_data[218]``, which moved every
+  clock arrival about 13 ps later at FF, and the wire of
+  ``up_in_data[237]`` lost 9 fF, so its register, which held by 31.4 ps at
+  FF before the ECO, held by 10.8 ps after it in the ECO's timing, 4.7 ps at
+  sign-off and 0.3 ps in flat timing. The placement and the wire lengths of
+  both nets were unchanged; only their neighbours' wires moved.
+
+``974ddb5`` brings the reset and scan inputs into the input pass (scan_en
+free while it runs), and runs the input, register and output hold finders a
+second time on a fresh extraction after the routed repair. In this run the
+first round put in 579 delay cells, the closing round 41 more (27 input
+port registers, two register pins, twelve output ports), and the router
+left no marker. An ad hoc flat query on this run's netlists and parasitics
+(``read_spef -path`` as ``make flat-timing`` does, not part of the make
+flow) gave the least hold at FF from each group of inputs: ``rst_n``
+12.1 ps, upstream inputs 10.4 ps, die inputs 11.5 ps, scan inputs 15.1 ps.
 
 Spare cells
 -----------
 
-The ECO adds no spare and moves none, so the spares are those of the
-candidate run: 59 groups in each slice and 137 in the top, 1.14% and 1.37%
-of the cell area, every kind within 18.4 um of any logic cell in the slice
-and 15.7 um in the top (``runs/release_1.1_candidate.rst``).
+``make spare-report`` on this run's layouts::
+
+  spare report: rcn_slice: 38784 logic cells, 5054.8 um2
+  spare report: rcn_slice: kind    count  farthest um   limit 20.0 um
+                           nand2 59 17.3, nor2 59 17.0, inv 59 16.6, buf 59 16.5, aoi22 59 16.2,
+                           oai22 59 16.8, flop 59 17.6, tielo 59 17.3, tiehi 59 18.4   all pass
+  spare report: rcn_slice: spare area 57.6 um2, 1.14% of cell area (planned 0.7 to 1.6%)  pass
+  spare report: rcn_node: 56405 logic cells, 9796.9 um2
+                           nand2 137 15.4, nor2 137 15.1, inv 137 14.8, buf 137 14.8, aoi22 137 14.8,
+                           oai22 137 14.9, flop 137 14.9, tielo 137 15.7, tiehi 137 14.7   all pass
+  spare report: rcn_node: spare area 133.8 um2, 1.37% of cell area (planned 0.7 to 1.6%)  pass
+  spare report: whole node: 373 of each kind, 1.21% of cell area
+  spare report: PASS
 
 .. image:: rcn_slice_spares.png
    :alt: Routed slice with its spare groups marked in green
@@ -114,22 +139,18 @@ and 15.7 um in the top (``runs/release_1.1_candidate.rst``).
 .. image:: rcn_node_spares.png
    :alt: Routed node with the top's spare groups marked in green
 
-The pictures were drawn from the candidate run's build (``make
-image-spares-slice image-spares-node``). The ECO of this release changes
-only delay cells and wires, so the spares stand where they show.
-
 Mutation draws
 --------------
 
-Both draws were read in full. The slice's caught all 30 of its general
-mutants (mutants 2 and 22 of its draw judged equivalent) and all 20 control
-mutants. The node's caught 27 of 30 (mutant 24 equivalent) and 18 of 20.
-Mutant 22 (``rcn_node.sv:287``) is caught by bench ``+test=latency``. The
-survivors 23, 29, 30, 94 and 102 are those that ``make mutant-proofs`` proves
-out of reach at the node's ports, and the sign-off command does not read the
-proofs. No new survivor appeared. ``make mutant-proofs`` is run by neither
-``make signoff`` nor CI. It passed on ``4de779f``, whose RTL and proofs equal
-this release's.
+Both draws were read in full (``mutants.csv`` of each level, 52 and 51
+rows). The slice's caught all 30 of its general mutants (2 and 22 judged
+equivalent) and all 20 control mutants. The node's caught 27 of 30 (24
+equivalent) and 18 of 20. Mutant 22 (``rcn_node.sv:287``) is caught by bench
+``+test=latency``. The survivors 23, 29, 30, 94 and 102 are those that ``make
+mutant-proofs`` proves out of reach at the node's ports; the sign-off command
+does not read the proofs. No new survivor appeared. ``make mutant-proofs``
+passed on a clone of ``974ddb5`` the same day (it is run by neither ``make
+signoff`` nor CI).
 
 Own checks and flat timing
 --------------------------
@@ -142,10 +163,10 @@ Own checks and flat timing
      - result
    * - flat timing, func and shift
      - no negative slack at SS and FF
-     - setup +38.2 ps at SS, hold 0.0 ps at FF (met) and 7.9 ps at SS; PASS
+     - setup +37.5 ps at SS, hold +6.6 ps at FF and +20.3 ps at SS; PASS
    * - clock report, all sinks
      - insertion at most 600 ps, skew at most 100 ps
-     - SS 564.3 ps and 72.1 ps, FF 355.9 ps and 55.8 ps; PASS
+     - SS 564.9 ps and 71.8 ps, FF 356.5 ps and 55.7 ps; PASS
    * - slice floorplan check
      - 54% of its own area, pins, macros, chains
      - 55.6%, every item; PASS
@@ -158,7 +179,7 @@ Own checks and flat timing
      - slice 16.0%, top 6.4%, whole node 13.4%; PASS
    * - hold-buffer area
      - under 10% of cell area
-     - slice 2.18%, top 2.72%, whole node 2.36%; PASS
+     - slice 2.18%, top 2.75%, whole node 2.37%; PASS
    * - scan shift
      - every chain shifts
      - 20 chains of the node, longest 1,681 flops, no spare flop with scan;
@@ -181,8 +202,8 @@ Before and after
 
    * - item
      - release 1.0 (``d0c269a``)
-     - candidate (``698ee07``)
-     - release 1.1 (``54c5f36``)
+     - continued build (``54c5f36``)
+     - release 1.1 (``974ddb5``)
    * - slice setup at SS, sign-off
      - +1.4 ps
      - +20.7 ps
@@ -193,27 +214,31 @@ Before and after
      - +6.3 ps
    * - node setup at SS, sign-off
      - +21.9 ps
-     - +38.2 ps
      - +37.9 ps
+     - +37.1 ps
    * - node hold at FF, sign-off
      - +0.2 ps
-     - +0.9 ps
      - +4.7 ps
+     - +6.6 ps
+   * - node hold at SS, sign-off
+     - not recorded
+     - +15.3 ps
+     - +23.3 ps
    * - flat timing setup at SS
      - +29.6 ps
-     - -2.0 ps
      - +38.2 ps
+     - +37.5 ps
    * - flat timing hold at FF
      - +1.5 ps
-     - -4.7 ps
      - 0.0 ps (met)
+     - +6.6 ps
    * - insertion and skew at SS
      - 513.0 ps, 57.7 ps
-     - 545.6 ps, 71.9 ps
      - 564.3 ps, 72.1 ps
+     - 564.9 ps, 71.8 ps
    * - spare cells
      - none
-     - 373 groups, 1.22% of cell area
+     - 373 groups, 1.21% of cell area
      - the same
    * - node draw survivors without an answer
      - 4
@@ -227,12 +252,8 @@ Before and after
 What was not run
 ----------------
 
-- The build was continued from the clean run of ``698ee07`` at the node's
-  ECO stage, not run once from an empty build folder.
-- Flat timing holds by less than 3 ps at FF on three paths (0.0, 0.3 and
-  1.9 ps), listed above with their cause.
+- The node's ``--release`` run, which its listed die-area goal fails.
 - The drc deck ran on 190 of the node's 946 windows and 36 of the slice's
   140, as the sign-off command draws them.
-- ``make mutant-proofs`` was not run on this commit (it passed on
-  ``4de779f``, with the same RTL and proofs).
-- The pictures were drawn from the candidate run's build, before this ECO.
+- The port hold figures per input group come from an ad hoc query, not from
+  a check of the flow; ``make flat-timing`` reports the worst endpoints only.

@@ -37,4 +37,6 @@ release_1.0_slice,rcn_slice,signoff,1.4,0,6.6,,0,5088.9,d0c269a,SIGNOFF PASS; 98
 release_1.0_node,rcn_node,signoff,21.9,0,0.2,0,0,9852.1,d0c269a,SIGNOFF OPEN on die area goal (90212 um2); strip 35%; flat +29.6/+1.5 ps; IR 1.98%
 release_1.1_candidate_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,698ee07,SIGNOFF PASS; 59 spare groups; inputs at 690 ps; IR 0.45%
 release_1.1_candidate_node,rcn_node,signoff,38.2,0,0.9,0,0,9895.2,698ee07,SIGNOFF OPEN on die area goal; 137 spare groups; flat -2.0/-4.7 ps FAIL; not released
-release_1.1_node,rcn_node,signoff,37.9,0,4.7,0,0,9927.3,54c5f36,SIGNOFF OPEN on die area goal; ECO from the 698ee07 build; flat +38.2/0.0 ps PASS; IR 1.98%
+release_1.1_continued_node,rcn_node,signoff,37.9,0,4.7,0,0,9927.3,54c5f36,SIGNOFF OPEN on die area goal; ECO from the 698ee07 build; flat +38.2/0.0 ps PASS; IR 1.98%
+release_1.1_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,974ddb5,SIGNOFF PASS (also --release); one clean make signoff; IR 0.45%
+release_1.1_node,rcn_node,signoff,37.1,0,6.6,0,0,9930.7,974ddb5,SIGNOFF OPEN on die area goal; one clean make signoff; ECO closing round; flat +37.5/+6.6 ps PASS; IR 1.98%

@@ -5,18 +5,18 @@ rcn_node,bench_latency_cycles,13
 rcn_node,bench_upstream_flits_per_kcycle,1000
 rcn_node,bench_workload_from_ns,411
 rcn_node,bench_workload_to_ns,2411
-rcn_node,cell_area_um2,9927.35
+rcn_node,cell_area_um2,9930.73
 rcn_node,core_area_um2,30914
 rcn_node,die_area_um2,90212.2
 rcn_node,excepted_endpoints,0
 rcn_node,exceptions,2
-rcn_node,hold_slack_ns,0.004736
+rcn_node,hold_slack_ns,0.006583
 rcn_node,period_ns,1
-rcn_node,power_mw,425.45
-rcn_node,setup_slack_ns,0.037864
+rcn_node,power_mw,425.468
+rcn_node,setup_slack_ns,0.037144
 rcn_node,synth_cells,38408
 rcn_node,timed_endpoints,70692
-rcn_node,wire_length_um,1.23653e+06
+rcn_node,wire_length_um,1.23678e+06
 rcn_slice,bench_idle_from_ns,117
 rcn_slice,bench_idle_to_ns,2117
 rcn_slice,bench_latency_cycles,13

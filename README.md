@@ -22,22 +22,22 @@ utilization aside. Both levels carry spare cells for metal-only changes.
 ## Targets and results
 
 Each figure names the run that produced it. Release 1.1 is commit
-`54c5f36` (`runs/release_1.1.rst`). Its build continued the clean run of
-`698ee07` (`runs/release_1.1_candidate.rst`) from the node's ECO stage on,
-and every row below comes from it. Memory timing, power and IR drop rest on
+`974ddb5`, built by one `make signoff` from a clean clone into an empty
+build folder (`runs/release_1.1.rst`), and every row below comes from that
+run. Memory timing, power and IR drop rest on
 typical-only register-file views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +37.9 ps, hold +4.7 ps | sign-off `slack` |
+| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +37.1 ps, hold +6.6 ps | sign-off `slack` |
 | clock, shift mode | 10 ns | both levels pass | sign-off `slack` |
 | die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
 | slice port budgets | from flat timing | inputs 690 ps, outputs 575 ps outside | `make flat-timing` |
-| setup and hold across both levels | no negative slack | setup +38.2 ps at SS, hold 0.0 ps at FF (rounded, met), both modes | `make flat-timing` |
-| insertion delay | at most 600 ps | 564.3 ps at SS, 355.9 ps at FF | `make clock-report` |
-| skew across both levels | at most 100 ps | 72.1 ps at SS, 55.8 ps at FF | `make clock-report` |
-| hold buffers | under 10% of cell area | slice 2.18%, top 2.72%, node 2.36% | `make hold-buffer-area` |
+| setup and hold across both levels | no negative slack | setup +37.5 ps at SS, hold +6.6 ps at FF, both modes | `make flat-timing` |
+| insertion delay | at most 600 ps | 564.9 ps at SS, 356.5 ps at FF | `make clock-report` |
+| skew across both levels | at most 100 ps | 71.8 ps at SS, 55.7 ps at FF | `make clock-report` |
+| hold buffers | under 10% of cell area | slice 2.18%, top 2.75%, node 2.37% | `make hold-buffer-area` |
 | idle power | at most 15% of full load | slices 0.5%, top 5.2%, node 2.3% | `make idle-power` |
 | SLVT cells | at most 32% | slice 16.0%, top 6.4%, node 13.4% | `make slvt-share` |
 | spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.37% of cell area; farthest logic cell 18.4 um (slice) and 15.7 um (top) | `make spare-report` |
@@ -61,13 +61,19 @@ Closed in release 1.1:
   slice timed alone reads its inputs about 19 ps more pessimistically than
   flat timing. The inputs now take 690 ps outside (`doc/plan.rst`, Timing
   budgets).
-- The node's hold margin at FF, from 0.2 ps to 4.7 ps. The router's own
-  extraction left the vias' resistance out and read a gated clock net of the
-  top 14 ps faster at FF than sign-off, so OpenROAD now extracts each routed
-  DEF with the vias' resistance, as sign-off does (`tools/README.rst`). The
-  ECO stage gives every register pin under 7 ps at FF delay cells, and holds
-  input ports with allowances for the reference registers that sign-off and
-  flat timing pick for the port budgets (`runs/release_1.1.rst`).
+- The node's hold margin at FF, from 0.2 ps to 6.6 ps, and flat timing's
+  from 1.5 ps to 6.6 ps. The router's own extraction left the vias'
+  resistance out and read a gated clock net of the top 14 ps faster at FF
+  than sign-off, so OpenROAD now extracts each routed DEF with the vias'
+  resistance, as sign-off does (`tools/README.rst`). The ECO stage gives
+  every register pin under 7 ps at FF delay cells, and holds input ports,
+  the reset and scan inputs included, with allowances for the reference
+  registers that sign-off and flat timing pick for the port budgets. It runs
+  its hold finders a second time on a fresh extraction after the routed
+  repair, because its routing changes the coupling of the port wires
+  (`runs/release_1.1.rst`, Margins).
+- One `make signoff` from a clean clone into an empty build folder, with no
+  stage rebuilt by hand (`runs/release_1.1.rst`).
 - Spare cells in both levels, 59 groups in each slice and 137 in the top,
   with their own check (`doc/plan.rst` and `doc/integration.rst`, Spare
   cells).
@@ -86,22 +92,17 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 - The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
   reason.
 
-Margins under 3 ps that stay, with their cause:
-
-- Flat timing holds by 0.0 ps (rounded) at FF from `rst_n` into
-  `g_die_ingress[1].u_ingress.port_valid`, and 0.3 ps from `up_in_data[237]`
-  into `u_up_ingress.port_data[237]`. Port budgets count from a reference
-  register near the mean clock arrival, and each timer picks its own: flat
-  timing among the flops of both levels, the node's sign-off and the flow
-  among the top's flops. The ECO can only aim higher at the ports by fixed
-  allowances, and `rst_n` is outside its input pass. The fix is to time the
-  ECO's port paths against flat timing's reference register.
+No margin under 3 ps remains in release 1.1; the least is 6.6 ps, the
+node's hold at FF in sign-off and in flat timing.
 
 Weaknesses:
 
-- Release 1.1 continued the build of a clean run from the node's ECO stage
-  instead of running once from an empty build folder
-  (`runs/release_1.1.rst`).
+- Port budgets count from a reference register near the mean clock arrival,
+  and each timer picks its own: flat timing among the flops of both levels,
+  the node's sign-off and the flow among the top's flops. In release 1.1 they
+  lay at 279.5, 283.9 and 290.0 ps at FF. The ECO does not time its port
+  paths against flat timing's register; it aims higher by fixed allowances
+  instead.
 - The proof of survivor 94 assumes the top's protocol (OPEN initialises a
   slot before any DATA reaches it) instead of proving it at the top, and the
   test that catches survivor 22 checks the planned 10-cycle latency, which is
@@ -113,7 +114,7 @@ Weaknesses:
 - The ECO's port allowances (15 ps at FF, 30 ps at SS, 45 ps on the upstream
   outputs) were set from two runs. Between the rounds of the routed repair,
   the router still extracts with its own engine.
-- The top's insertion at SS rose from 513.0 ps to 564.3 ps, against 600 ps,
+- The top's insertion at SS rose from 513.0 ps to 564.9 ps, against 600 ps,
   and the slice's SLVT share from 9.2% to 16.0%. Extraction now counts the
   vias' resistance, but how much of either rise that explains was not
   separated.
@@ -216,4 +217,5 @@ It also times the node from its own Liberty against flat timing's port paths
 |---|---|---|---|
 | 1.0 | `d0c269a` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, which fails under `--release` | [runs/release_1.0.rst](runs/release_1.0.rst) |
 | 1.1 candidate | `698ee07` | no, not released: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing fails | [runs/release_1.1_candidate.rst](runs/release_1.1_candidate.rst) |
-| 1.1 | `54c5f36` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal | [runs/release_1.1.rst](runs/release_1.1.rst) |
+| 1.1 continued | `54c5f36` | no, superseded: the candidate's build continued from the ECO stage; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, flat hold 0.0 ps | [runs/release_1.1_continued.rst](runs/release_1.1_continued.rst) |
+| 1.1 | `974ddb5` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.1.rst](runs/release_1.1.rst) |
