@@ -366,10 +366,16 @@ the flop's D included. The outputs are open. Logic spares, ties and the tie
 nets are dont_touch, so your ECO script must clear that on the cells and
 nets that it changes. The spare flops are not dont_touch, because the tree
 builder has clocked them, and no spare flop is on a scan chain. A slice's
-spare flops are on its ungated clock. A top spare flop is joined to the clock leaf
-of its nearest flop once the tree is built. That leaf may come from a clock
-gate, so check the gate's enable against your change, and move CLK to
-another leaf where the change needs another clock.
+spare flops are on the slice's own clock, which the top's slice gate
+(``u_gate_slice<s>``) enables while the slice has work. A top spare flop is
+joined to the clock leaf of its nearest flop once the tree is built. In
+release 1.1 a query of the final database found that leaf behind a clock
+gate for 125 of the 137 (71 different gates, most of them port, entry and
+data gates of the die ports). Such a flop clocks only while its gate is
+enabled, so check the gate's enable against your change, and move CLK to an
+ungated leaf where the change needs a free-running register. The gate of
+each spare flop can be found by walking from its CLK net up through the
+clock buffers to the first ``ICG`` cell.
 
 A spare whose output has no net is free. To find the free spare of a kind
 nearest to a point, query the database, for example for a NAND2 near

@@ -107,8 +107,11 @@ Weaknesses:
   slot before any DATA reaches it) instead of proving it at the top, and the
   test that catches survivor 22 checks the planned 10-cycle latency, which is
   stricter than the 15 cycles of the interface.
-- A top spare flop is joined to the clock leaf of its nearest flop, which may
-  be gated. A trial that put each spare flop on its nearest flop's clock net
+- A top spare flop is joined to the clock leaf of its nearest flop. A query
+  of the release 1.1 database, not part of any check, found that leaf behind
+  a clock gate for 125 of the 137 (71 gates), so most top spare flops clock
+  only while a port or entry gate is enabled (`doc/integration.rst`, Spare
+  cells). A trial that put each spare flop on its nearest flop's clock net
   before the tree left about 1,000 router markers, 957 of them shorts on M7,
   and its cause was not found.
 - The ECO's port allowances (15 ps at FF, 30 ps at SS, 45 ps on the upstream
