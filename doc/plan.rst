@@ -1435,3 +1435,37 @@ them.
 The slice's own area is unchanged by them, and the top's grew by 9.1 um2 to
 10,785.8 um2. The slice was then reshaped twice for the strip (``plan.rst``,
 Strip), each time at 54% of its own area.
+
+Release 1.2 adds one register, ERR_CLEAR (0x027), to the specification.
+Software cleared the seven error counters one CFG_WR at a time, which took
+seven round trips, and a flit dropped between two of those clears was lost
+from the totals of the step that software was closing. A CFG_WR to ERR_CLEAR
+clears all seven in the cycle in which a write to one counter clears it
+(``interface.rst``, Registers). The change is made in ``rcn_config`` and
+``rcn_pkg`` and is a metal-only change of release 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - change
+   * - 1.2
+     - ERR_CLEAR: a write in the access state to 0x027 clears every error
+       counter and is answered with bit 64 set. A read of 0x027 answers as an
+       unused address.
+
+Base RTL of a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only release keeps the layout of the release before it, so that
+layout must still build from the RTL that it was made from. Each file changed
+since release 1.1 keeps its release 1.1 text in ``rtl/release_1.1`` under its
+own name (``rcn_config.sv`` and ``rcn_pkg.sv``). The layout flow of both
+levels reads ``rtl/`` with those files taken from ``rtl/release_1.1``, and
+the synthesis of the top from these files is equal, bit for bit, to the one
+that built release 1.1. The bench, the mutants, the RTL check and the
+synthesis that the patched top is proved against read ``rtl/`` alone. ``make
+check-base`` compares the digests of the rebuilt top's DEF and of the slice's
+DEF, LEF and Liberty with those of the release 1.1 build
+(``runs/release_1.1.sha256``). The next metal-only release moves the files
+that it changes into a folder of its own in the same way.

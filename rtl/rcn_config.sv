@@ -86,6 +86,7 @@ module rcn_config
   logic         is_open;
   logic         is_oct_valid;
   logic         is_counter;
+  logic         is_clear;
   logic [2:0]   counter_index;
   logic [7:0][15:0] counter_values;
 
@@ -123,6 +124,7 @@ module rcn_config
   assign is_open = request_address == ADDR_OPEN;
   assign is_oct_valid = request_address == ADDR_OCT_VALID;
   assign is_counter = request_address >= ADDR_ERR_UNOPEN && request_address <= ADDR_ERR_TYPE;
+  assign is_clear = request_address == ADDR_ERR_CLEAR;
   assign counter_index = 3'(request_address - ADDR_ERR_UNOPEN);
   assign counter_values = {16'd0, counters};
 
@@ -277,11 +279,14 @@ module rcn_config
   assign init_start = state == STATE_OPEN_CHECK && open_status == OPEN_OK;
   assign oct_commit = init_start;
 
-  // error counters clear on a write
+  // error counters clear on a write to their own address, and all at once on a write to ERR_CLEAR
   always_comb begin
     counter_clear = '0;
     if (state == STATE_ACCESS && is_counter && request_write) begin
       counter_clear[counter_index] = 1'b1;
+    end
+    if (state == STATE_ACCESS && is_clear && request_write) begin
+      counter_clear = '1;
     end
   end
 
@@ -298,6 +303,8 @@ module rcn_config
           response_done_next = 1'b1;
         end else if (is_counter) begin
           response_value_next = request_write ? 64'd0 : 64'(counter_values[counter_index]);
+          response_done_next = 1'b1;
+        end else if (is_clear && request_write) begin
           response_done_next = 1'b1;
         end
       end

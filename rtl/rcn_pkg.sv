@@ -40,6 +40,7 @@ package rcn_pkg;
   localparam logic [11:0] ADDR_ERR_GEN = 12'h024;
   localparam logic [11:0] ADDR_ERR_OPEN = 12'h025;
   localparam logic [11:0] ADDR_ERR_TYPE = 12'h026;
+  localparam logic [11:0] ADDR_ERR_CLEAR = 12'h027;
 
   // OPEN status codes
   localparam logic [2:0] OPEN_OK = 3'd0;
