@@ -285,11 +285,19 @@ access was carried out, and all other bits are 0.
      - ERR_TYPE
      - R, W clears
      - flits dropped for a type that their port does not carry
+   * - 0x027
+     - ERR_CLEAR
+     - W
+     - clears all seven error counters; write answer data is 0. A read changes nothing and answers 0 with bit 64 clear
 
 The error counters are 16 bits wide, saturate at 0xFFFF, and return to 0 on any
-CFG_WR to their address. A write to a read-only or unused address, and a read
-of an unused address, changes nothing and is answered with data 0 and bit 64
-clear.
+CFG_WR to their address. A CFG_WR to ERR_CLEAR returns all seven to 0 in the
+cycle in which a write to one of them would clear that one. An error that
+falls in the cycle of a clear is not counted, whether the write names one
+counter or ERR_CLEAR. A refused OPEN never falls in that cycle, because
+configuration requests are carried out one at a time. A write to a read-only
+or unused address, and a read of an unused address, changes nothing and is
+answered with data 0 and bit 64 clear.
 
 .. list-table:: OPEN status (answer data bits 2:0)
    :header-rows: 1

@@ -30,6 +30,7 @@ ERR_DUP = 0x023
 ERR_GEN = 0x024
 ERR_OPEN = 0x025
 ERR_TYPE = 0x026
+ERR_CLEAR = 0x027
 ERROR_ADDRESSES = range(ERR_UNOPEN, ERR_TYPE + 1)
 ERROR_MAX = 0xFFFF
 
@@ -280,6 +281,8 @@ class Node:
 
     # configuration decoder
 
+    # A drop in the cycle of a counter write is lost. Give the model the drops
+    # of a cycle ahead of its write to match.
     def _config(self, flit):
         write = flit.type == CFG_WR
         value = flit.data & MASK64
@@ -310,6 +313,9 @@ class Node:
                 self.errors[address] = 0
             else:
                 answer = self.errors[address]
+        elif address == ERR_CLEAR and write:
+            for counter in ERROR_ADDRESSES:
+                self.errors[counter] = 0
         else:
             done = False
 

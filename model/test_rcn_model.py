@@ -10,8 +10,8 @@ import pytest
 
 import gen_fp_vectors
 from rcn_model import (
-    ALREADY_OPEN, CFG_RD, CFG_RSP, CFG_WR, DATA, DESC_A, DESC_B, DONE, ENTRY_BUSY, ERR_DUP,
-    ERR_GEN, ERR_MEMBER, ERR_OPEN, ERR_RANGE, ERR_TYPE, ERR_UNOPEN, IDLE, OCT_VALID, OPEN,
+    ALREADY_OPEN, CFG_RD, CFG_RSP, CFG_WR, DATA, DESC_A, DESC_B, DONE, ENTRY_BUSY, ERR_CLEAR,
+    ERR_DUP, ERR_GEN, ERR_MEMBER, ERR_OPEN, ERR_RANGE, ERR_TYPE, ERR_UNOPEN, IDLE, OCT_VALID, OPEN,
     OPENED, QNAN16, QNAN32, RESULT, WINDOW_OVERLAP, WINDOW_RANGE, Flit, Node,
     acceptable_results, bf16_to_fp32, descriptor_word, fp32_add, fp32_to_bf16, join_elements,
     reduce_bf16, reduce_flit, split_elements,
@@ -318,6 +318,72 @@ def test_counters_saturate_and_clear():
     assert read(node, 0, ERR_TYPE) == DONE | 0xFFFF
     assert write(node, 0, ERR_TYPE, 0) == DONE
     assert read(node, 0, ERR_TYPE) == DONE
+
+
+COUNTERS = (ERR_UNOPEN, ERR_RANGE, ERR_MEMBER, ERR_DUP, ERR_GEN, ERR_OPEN, ERR_TYPE)
+
+
+def counts(node):
+    return {address: read(node, 0, address) for address in COUNTERS}
+
+
+def fill_counters(node):
+    # every kind of drop, three times each, with collective 3 left open
+    setup(node, 3, member=0b0011, chunks=8, window_log2=0)
+    setup(node, 4, base=4, window_log2=2)
+    assert open_collective(node, 3, 0) == DONE | OPENED
+    assert node.die_in(1, Flit(DATA, 3, 0, payload(1, 0))) == []
+    for _ in range(3):
+        node.die_in(2, Flit(DATA, 9, 0, 0))     # unopened
+        node.die_in(0, Flit(DATA, 3, 8, 0))     # out of range
+        node.die_in(2, Flit(DATA, 3, 0, 0))     # not a member
+        node.die_in(1, Flit(DATA, 3, 0, 0))     # duplicate
+        node.die_in(0, Flit(DATA, 3, 4, 0))     # generation 1 at a slot of generation 0
+        node.up_in(Flit(CFG_RD))
+        assert open_collective(node, 4, 0) == ENTRY_BUSY
+
+
+def test_err_clear_write_clears_every_counter():
+    node = Node()
+    fill_counters(node)
+    assert counts(node) == {address: DONE | 3 for address in COUNTERS}
+    oct_valid = read(node, 0, OCT_VALID)
+    descriptor = read(node, 0, DESC_A, 3)
+    assert write(node, 2, ERR_CLEAR, (1 << 64) - 1, coll=77) == DONE
+    assert counts(node) == {address: DONE for address in COUNTERS}
+    assert read(node, 0, OCT_VALID) == oct_valid
+    assert read(node, 0, DESC_A, 3) == descriptor
+
+    # counting goes on after the clear
+    node.up_in(Flit(DATA))
+    assert read(node, 0, ERR_TYPE) == DONE | 1
+
+
+def test_err_clear_read_changes_nothing():
+    node = Node()
+    fill_counters(node)
+    before = counts(node)
+    assert read(node, 1, ERR_CLEAR, coll=5) == 0
+    assert counts(node) == before
+
+
+def test_err_clear_at_saturation():
+    node = Node()
+    for _ in range(0x10002):
+        node.up_in(Flit(DATA))
+    assert read(node, 0, ERR_TYPE) == DONE | 0xFFFF
+    assert write(node, 0, ERR_CLEAR, 0) == DONE
+    assert read(node, 0, ERR_TYPE) == DONE
+
+
+@pytest.mark.parametrize("address", [ERR_TYPE, ERR_CLEAR])
+def test_drop_in_the_cycle_of_a_clear_is_lost(address):
+    # the drop of the clear's cycle goes in first, the drop of the next cycle after
+    node = Node()
+    node.up_in(Flit(DATA))
+    assert write(node, 0, address, 0) == DONE
+    node.up_in(Flit(DATA))
+    assert read(node, 0, ERR_TYPE) == DONE | 1
 
 
 def test_reset_keeps_descriptors():
