@@ -1,9 +1,10 @@
 # rcn_node layout
 
 NODE := $(BUILD)/rcn_node
-NODE_FINAL := $(NODE)/eco
+NODE_BASE := $(NODE)/eco
+NODE_FINAL := $(NODE)/patch
 NODE_THREADS := 6
-NODE_RTL := rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv)))
+NODE_RTL := $(call base_rtl,rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv))))
 NODE_SDC := flow/constraints/rcn_node_func.sdc
 NODE_MACROS := fakeregfile_128x64 fakeram_256x64
 NODE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
@@ -97,15 +98,15 @@ $(NODE)/final.odb: $(NODE)/9_route.odb $(call src,flow/rcn_node/finish.tcl flow/
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/finish.tcl,final,$(NODE_STAGE_LIBS))
 
 # Timing ECO
-# A scripted stage on the routed database: it mends the upstream input paths and the last setup misses,
-# and its database is the node's final one.
+# A scripted stage on the routed database: it mends the upstream input paths and the last setup misses.
+# Its database is release 1.1's top, which the metal-only patch starts from.
 .PHONY: eco-node
-eco-node: $(NODE_FINAL)/final.odb
+eco-node: $(NODE_BASE)/final.odb
 
-$(NODE_FINAL)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
-$(NODE_FINAL)/final.odb: export ECO_DIR := $(NODE_FINAL)
-$(NODE_FINAL)/final.odb: $(NODE)/final.odb $(call src,flow/rcn_node/eco.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
-	mkdir -p $(NODE_FINAL)
+$(NODE_BASE)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
+$(NODE_BASE)/final.odb: export ECO_DIR := $(NODE_BASE)
+$(NODE_BASE)/final.odb: $(NODE)/final.odb $(call src,flow/rcn_node/eco.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
+	mkdir -p $(NODE_BASE)
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/eco.tcl,eco/eco,$(NODE_STAGE_LIBS))
 
 # GDS
