@@ -42,10 +42,17 @@ include tools/flow.mk
 .PHONY: all ci-flow check-floorplan clean-slice
 all: grt-slice
 
+# Base RTL
+# Release 1.2 changes release 1.1's top in metal alone. Both levels' layouts build from release 1.1's RTL,
+# which keeps each file changed since in rtl/release_1.1 under its own name.
+RELEASE_BASE := rtl/release_1.1
+BASE_CHANGED := $(notdir $(wildcard $(RELEASE_BASE)/*.sv))
+base_rtl = $(foreach file,$(1),$(if $(filter $(notdir $(file)),$(BASE_CHANGED)),$(RELEASE_BASE)/$(notdir $(file)),$(file)))
+
 # Slice
 SLICE := $(BUILD)/rcn_slice
-SLICE_RTL := rtl/rcn_pkg.sv $(sort $(wildcard rtl/rcn_slice*.sv rtl/rcn_fp*.sv)) \
-  rtl/rcn_regfile_128x64.sv rtl/rcn_clock_gate.sv
+SLICE_RTL := $(call base_rtl,rtl/rcn_pkg.sv $(sort $(wildcard rtl/rcn_slice*.sv rtl/rcn_fp*.sv)) \
+  rtl/rcn_regfile_128x64.sv rtl/rcn_clock_gate.sv)
 SLICE_SDC := flow/constraints/rcn_slice_func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
@@ -162,6 +169,7 @@ $(BUILD)/rcn_node/final_spares.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_
 	  openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl > $(NODE)/final_spares_image.log 2>&1
 	convert $(NODE)/final_spares_full.png -resize 1200x -colors 64 $@
 
+include patch.mk
 include handoff.mk
 include clock.mk
 
@@ -187,24 +195,24 @@ ci: model-test ci-signoff ci-flow ci-early
 signoff-slice: gds-slice views-slice
 	signoff run signoff/rcn_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rcn_slice
 
-signoff-node: signoff-slice gds-node power-sources-node
+signoff-node: signoff-slice gds-node synth-node-new power-sources-node
 	signoff run signoff/rcn_node.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rcn_node
 
 # Every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff
 signoff: signoff-node
-	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node own-checks
+	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node patch-report own-checks
 
 # Own checks
 # The targets that the sign-off command does not measure, on the final netlists of both levels. Each check
 # prints its figures and fails on a miss or on a missing input.
 CHECKS := $(BUILD)/checks
 CHECK_NODE := $(BUILD)/rcn_node
-CHECK_NODE_FINAL := $(CHECK_NODE)/eco
+CHECK_NODE_FINAL := $(CHECK_NODE)/patch
 CHECK_CELLS := $(CHECKS)/cells.v
 CHECK_NODE_RTL := $(filter-out rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
 CHECK_SLICE_RTL := $(filter rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
-OWN_CHECKS := slvt-share hold-buffer-area scan-shift reset-xcheck idle-power spare-report
+OWN_CHECKS := check-base slvt-share hold-buffer-area scan-shift reset-xcheck idle-power spare-report
 
 .PHONY: own-checks $(OWN_CHECKS)
 
