@@ -169,6 +169,18 @@ $(BUILD)/rcn_node/final_spares.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_
 	  openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl > $(NODE)/final_spares_image.log 2>&1
 	convert $(NODE)/final_spares_full.png -resize 1200x -colors 64 $@
 
+# Used spares and their nets on the patched top
+.PHONY: image-patch-node
+image-patch-node: runs/rcn_node_patch.png
+
+runs/rcn_node_patch.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_node/image.tcl)
+	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE_FINAL)/final.def IMAGE_WIDTH=2400 \
+	  IMAGE_FILE=$(NODE_FINAL)/final_patch_full.png IMAGE_ZOOM_FILE=$(NODE_FINAL)/final_patch_zoom.png IMAGE_PATCH=1 \
+	  QT_QPA_PLATFORM=offscreen timeout 900 \
+	  openroad -no_splash -threads 2 -gui flow/rcn_node/image.tcl > $(NODE_FINAL)/final_patch_image.log 2>&1
+	convert $(NODE_FINAL)/final_patch_full.png -resize 1200x -colors 64 $@
+	convert $(NODE_FINAL)/final_patch_zoom.png -colors 64 runs/rcn_node_patch_zoom.png
+
 include patch.mk
 include handoff.mk
 include clock.mk
@@ -257,6 +269,7 @@ idle-power: $(CHECK_CELLS)
 
 # Spare cells of both levels on their final layouts
 # Every logic cell must lie within the reach of a spare of each kind, counted along x and y.
+# Logic cells beyond the reach of a free spare are listed, and do not fail the check.
 SPARE_REACH := 20
 SPARE_SHARE := 0.7 1.6
 spare-report:

@@ -22,6 +22,9 @@ KINDS = {
     "tielo": r"^TIELOx",
     "tiehi": r"^TIEHIx",
 }
+# Output pin of each kind
+OUTPUT_PIN = {kind: "Y" for kind in KINDS}
+OUTPUT_PIN.update(flop="QN", tielo="L", tiehi="H")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
@@ -70,16 +73,76 @@ def read_components(path):
     return [(name, master, x / units, y / units) for name, master, x, y in components]
 
 
+def read_spare_pins(path):
+    """Net on each connected pin of every spare, from the NETS section."""
+    pins = {}
+    inside = False
+    ended = False
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                ended = True
+                break
+            words = line.split()
+            if words[:1] == ["-"]:
+                net = words[1].replace("\\", "")
+                words = words[2:]
+            elif net is None:
+                continue
+
+            # Read the connections up to the first property or the end of the net
+            connections = words
+            for mark in ("+", ";"):
+                if mark in connections:
+                    connections = connections[:connections.index(mark)]
+            for index in range(0, len(connections) - 3, 4):
+                if connections[index] != "(" or connections[index + 3] != ")":
+                    break
+                component = connections[index + 1].replace("\\", "")
+                if component.startswith("spare_"):
+                    pins.setdefault(component, {})[connections[index + 2]] = net
+            if len(connections) < len(words):
+                net = None
+    if not ended:
+        raise ValueError(f"{path}: no complete NETS section")
+    return pins
+
+
+def nearest_distances(logic, places, reach):
+    """Distance from each logic cell to the nearest of the places."""
+    # Distance is Manhattan between cell centres, as a wire would run. Places are bucketed by the reach, so
+    # that each cell looks at the places in its own and the neighbouring buckets first.
+    buckets = {}
+    for place in places:
+        buckets.setdefault((int(place[0] // reach), int(place[1] // reach)), []).append(place)
+    distances = []
+    for _, x, y in logic:
+        column, row = int(x // reach), int(y // reach)
+        near = [place for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                for place in buckets.get((column + dx, row + dy), [])]
+        best = min((abs(x - px) + abs(y - py) for px, py in near), default=None)
+        if best is None or best > reach:
+            best = min(abs(x - px) + abs(y - py) for px, py in places)
+        distances.append(best)
+    return distances
+
+
 def measure(level, path, sizes, reach, share_range):
     print(f"spare report: {level}: reading {path}")
     components = read_components(path)
+    spare_pins = read_spare_pins(path)
     logic = []
     spares = {kind: [] for kind in KINDS}
+    used = {kind: [] for kind in KINDS}
     cell_area = 0.0
     spare_area = 0.0
     faults = []
 
-    # Sort the cells into logic and spares
+    # Sort the cells into logic, spares and used spares
     for name, master, x, y in components:
         if not STANDARD_CELL.search(master) or PHYSICAL_CELL.match(master):
             continue
@@ -96,56 +159,55 @@ def measure(level, path, sizes, reach, share_range):
                 continue
             spares[kind].append(centre)
             spare_area += width * height
+            if kind != "tielo" and OUTPUT_PIN[kind] in spare_pins.get(name, {}):
+                used[kind].append((name, *centre))
         elif name.startswith("spare_"):
             faults.append(f"{name} has the spare prefix but no kind and number")
         else:
-            logic.append(centre)
+            logic.append((name, *centre))
             cell_area += width * height
     if not logic:
         faults.append("no logic cell")
 
-    # Find the farthest logic cell from each kind
-    # Distance is Manhattan between cell centres, as a wire would run. Cells are bucketed by the reach, so
-    # that each cell looks at the spares in its own and the neighbouring buckets first.
-    distances = {}
+    # Measure each kind from every spare and from the free ones
+    farthest = {}
+    beyond = {}
     for kind, places in spares.items():
-        if not places:
-            distances[kind] = None
+        if not places or not logic:
+            farthest[kind] = None
             continue
-        buckets = {}
-        for place in places:
-            buckets.setdefault((int(place[0] // reach), int(place[1] // reach)), []).append(place)
-        worst = (0.0, None)
-        for x, y in logic:
-            column, row = int(x // reach), int(y // reach)
-            near = [place for dx in (-1, 0, 1) for dy in (-1, 0, 1)
-                    for place in buckets.get((column + dx, row + dy), [])]
-            best = min((abs(x - px) + abs(y - py) for px, py in near), default=None)
-            if best is None or best > reach:
-                best = min(abs(x - px) + abs(y - py) for px, py in places)
-            if best > worst[0]:
-                worst = (best, (x, y))
-        distances[kind] = worst
+        distances = nearest_distances(logic, places, reach)
+        worst = max(range(len(logic)), key=distances.__getitem__)
+        farthest[kind] = (distances[worst], logic[worst])
+        if used[kind]:
+            taken = {(x, y) for _, x, y in used[kind]}
+            free = [place for place in places if place not in taken]
+            distances = nearest_distances(logic, free, reach) if free else [float("inf")] * len(logic)
+            worst = max(range(len(logic)), key=distances.__getitem__)
+        far = sum(1 for distance in distances if distance > reach)
+        beyond[kind] = (far, distances[worst], logic[worst])
 
-    # Judge each kind
+    # Judge each kind on every spare
     share = 100.0 * spare_area / cell_area if cell_area else 0.0
     print(f"spare report: {level}: {len(logic)} logic cells, {cell_area:.1f} um2")
-    print(f"spare report: {level}: {'kind':6} {'count':>6} {'farthest um':>12} {'from the cell at':>18}  limit {reach:.1f} um")
+    print(f"spare report: {level}: {'kind':6} {'count':>6} {'used':>5} {'farthest um':>12} {'from the cell at':>18} "
+          f"{'free um':>8}  limit {reach:.1f} um")
     for kind in KINDS:
         count = len(spares[kind])
-        if distances[kind] is None:
+        if farthest[kind] is None:
             verdict = "FAIL"
             faults.append(f"no {kind} spare")
-            figure = "-"
-            where = "-"
+            figure = where = free_figure = "-"
         else:
-            worst, cell = distances[kind]
+            worst, (_, x, y) = farthest[kind]
             verdict = "pass" if worst <= reach else "FAIL"
             if verdict == "FAIL":
                 faults.append(f"a logic cell lies {worst:.1f} um from the nearest {kind} spare")
             figure = f"{worst:.1f}"
-            where = f"({cell[0]:.1f}, {cell[1]:.1f})" if cell else "-"
-        print(f"spare report: {level}: {kind:6} {count:6d} {figure:>12} {where:>18}  {verdict}")
+            where = f"({x:.1f}, {y:.1f})"
+            free_figure = f"{beyond[kind][1]:.1f}"
+        print(f"spare report: {level}: {kind:6} {count:6d} {len(used[kind]):5d} {figure:>12} {where:>18} "
+              f"{free_figure:>8}  {verdict}")
     low, high = share_range
     share_verdict = "pass" if low <= share <= high else "FAIL"
     if share_verdict == "FAIL":
@@ -154,8 +216,22 @@ def measure(level, path, sizes, reach, share_range):
           f"(planned {low:.1f} to {high:.1f}%)  {share_verdict}")
     for fault in faults:
         print(f"spare report: {level}: {fault}")
+
+    # Name the kinds whose free spares leave logic cells out of reach
+    # These do not fail the check. The placement promises reach to every spare, and each spare that an ECO
+    # takes leaves its neighbourhood to the next free one, which is recorded as a weakness of the release.
+    stranded = []
+    for kind, (far, worst, (name, x, y)) in beyond.items():
+        if not far:
+            continue
+        stranded.append(kind)
+        taken = ", ".join(f"{spare} at ({px:.1f}, {py:.1f})" for spare, px, py in used[kind]) or "none"
+        nearest = "no free one is left" if worst == float("inf") else f"farthest {name} at ({x:.1f}, {y:.1f}), {worst:.1f} um"
+        print(f"spare-report: beyond reach of a free {kind}: {level}: {far} logic cells over {reach:.1f} um, "
+              f"{nearest}; used {kind} spares: {taken}")
     counts = {kind: len(places) for kind, places in spares.items()}
-    return faults, counts, spare_area, cell_area
+    used_counts = {kind: len(cells) for kind, cells in used.items()}
+    return faults, counts, used_counts, stranded, spare_area, cell_area
 
 
 def main():
@@ -171,29 +247,45 @@ def main():
     sizes = cell_sizes(arguments.lef)
     failed = False
     results = {}
+    stranded = []
     for level, path in (("rcn_slice", arguments.slice), ("rcn_node", arguments.node)):
         if not os.path.exists(path):
             print(f"spare report: {level} has no final layout ({path})  FAIL")
             failed = True
             continue
         try:
-            faults, counts, spare_area, cell_area = measure(level, path, sizes, arguments.reach, arguments.share)
+            faults, counts, used, kinds, spare_area, cell_area = measure(
+                level, path, sizes, arguments.reach, arguments.share)
         except (OSError, ValueError) as error:
             print(f"spare report: {level}: {error}  FAIL")
             failed = True
             continue
         failed |= bool(faults)
-        results[level] = (counts, spare_area, cell_area)
+        stranded += [f"{level} {kind}" for kind in kinds]
+        results[level] = (counts, used, spare_area, cell_area)
 
     # Add the four slices to the top's own spares
     if len(results) == 2:
-        slice_counts, slice_spare, slice_cells = results["rcn_slice"]
-        top_counts, top_spare, top_cells = results["rcn_node"]
+        slice_counts, slice_used, slice_spare, slice_cells = results["rcn_slice"]
+        top_counts, top_used, top_spare, top_cells = results["rcn_node"]
         total = {kind: SLICE_COPIES * slice_counts[kind] + top_counts[kind] for kind in KINDS}
+        taken = {kind: SLICE_COPIES * slice_used[kind] + top_used[kind] for kind in KINDS}
         share = 100.0 * (SLICE_COPIES * slice_spare + top_spare) / (SLICE_COPIES * slice_cells + top_cells)
         print("spare report: whole node: " + ", ".join(f"{count} {kind}" for kind, count in total.items())
               + f", {share:.2f}% of cell area")
-    print(f"spare report: {'FAIL' if failed else 'PASS'}")
+        print("spare report: whole node: used " + (", ".join(f"{count} {kind}" for kind, count in taken.items() if count)
+                                                   or "none"))
+
+    # Sum up
+    unread = [level for level in ("rcn_slice", "rcn_node") if level not in results]
+    notes = []
+    if stranded:
+        kinds = "kind" if len(stranded) == 1 else "kinds"
+        notes.append(f"{len(stranded)} {kinds} with logic cells beyond reach of a free spare ({', '.join(stranded)})")
+    if unread:
+        notes.append(f"reach of the free spares not measured on {' and '.join(unread)}")
+    summary = ", ".join(notes) or "every logic cell within reach of a free spare of each kind"
+    print(f"spare report: {'FAIL' if failed else 'PASS'}, {summary}")
     sys.exit(1 if failed else 0)
 
 
