@@ -10,15 +10,19 @@ top logic. This guide tells you how to place, clock, reset, power, test and
 program a node. The flits, ports and registers are specified in
 ``interface.rst``, and the structure and budgets behind them in ``plan.rst``.
 
-The node is **not signed off yet**. Release 1.1 (``974ddb5``) gives
-``rcn_slice`` SIGNOFF PASS, also under ``--release``, and ``rcn_node``
-SIGNOFF OPEN on its die-area goal alone, from one clean ``make signoff``
-(``runs/release_1.1.rst``). The open items are listed in
-``signoff/pending``. The measured figures below come from the release 1.1
-run, either as ``runs/release_1.1.rst`` gives them or from the reports of
-the same build where the record gives only totals, and each one names its
-source. That run built both levels from the RTL to the GDS, so the outline,
-pins, grid and chains below are all those of ``974ddb5``.
+The node is **not signed off yet**. Release 1.2 (``8900e25``) adds the
+register ERR_CLEAR as a metal-only change of release 1.1's top (see
+Metal-only changes). It gives ``rcn_slice`` SIGNOFF PASS, also under
+``--release``, and ``rcn_node`` SIGNOFF OPEN on its die-area goal alone,
+from one clean ``make signoff`` (``runs/release_1.2.rst``). The open items
+are listed in ``signoff/pending``. Release 1.2 keeps release 1.1's
+outline, pins, grid, placement, clock tree and chains. Its setup slack at
+SS, its least hold slack at each corner, and its clock and IR figures, in
+sign-off and in flat timing, differ from release 1.1's by 0.2 ps at most,
+and its other sign-off slacks by 0.7 ps at most. The measured figures below
+come from the release 1.2 run, either as ``runs/release_1.2.rst`` gives
+them or from the reports of the same build where the record gives only
+totals, and each one names its source.
 
 Outline and pins
 ----------------
@@ -26,7 +30,7 @@ Outline and pins
 The node is a rectangle with its origin at the south-west corner. The four
 slices stand in a row in orientation N, ``u_slice0`` at the west, and the top
 logic fills the strip below them. The sizes and places below are those of the
-final DEF of the release 1.1 build.
+final DEF of the release 1.2 build.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +55,7 @@ between M5 and M7, the upstream ports and ``clk`` are on M7, and the scan
 ports and ``rst_n`` are on M5.
 
 The table below is generated from a final DEF by ``scripts/pin_map.py``. It
-was written from the build of ``abefa0e``, and the final DEF of release 1.1
+was written from the build of ``abefa0e``, and the final DEF of release 1.2
 gives the same table. It lists each port's edge, layers and span along the
 edge (x on the north and south edges). The four die ports stand together
 across the middle of the south edge in port order from the west, with the
@@ -59,7 +63,7 @@ scan ports on both sides of them, and the upstream pair stands on both sides
 of ``clk`` at the middle of the north edge. If you rebuild the node, write
 the table again from its final DEF with::
 
-  python3 scripts/pin_map.py build/rcn_node/eco/final.def doc/pin_map.rst --run <commit>
+  python3 scripts/pin_map.py build/rcn_node/patch/final.def doc/pin_map.rst --run <commit>
 
 .. include:: pin_map.rst
 
@@ -82,12 +86,12 @@ set minimum delays of -25 ps, so that setup and hold are signed off over the
 whole window.
 
 The node's mean arrivals are these, from ``make clock-report`` in the release
-1.1 run. ``runs/release_1.1.rst`` records the latest insertion and skew of
+1.2 run. ``runs/release_1.2.rst`` records the latest insertion and skew of
 that report, and the means are taken from the report itself (the rows of all
 sinks and of the top flops). The node's own sign-off counts from the mean
 over the top's registers, and flat timing from the mean over all registers.
 The clock report does not run at TT. The node's sign-off report of the same
-build gives 371.1 ps at TT for the mean over the top's registers.
+build gives 371.2 ps at TT for the mean over the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +178,7 @@ its rail under it, at three points 5 um apart along the strap.
      - 486
 
 The feed points are written by the power grid stage, whose log in the
-release 1.1 build gives the counts above, and copied into the node's sign-off
+release 1.2 build gives the counts above, and copied into the node's sign-off
 configuration by ``flow/rcn_node/power_sources.py``. If the chip gives a
 coarser pitch or feeds the mesh elsewhere, you must run the IR check again,
 because the top's share of the drop rests on this pitch.
@@ -182,12 +186,13 @@ because the top's share of the drop rests on this pitch.
 The static drop inside the node is at most 3% of the supply for each rail,
 2% at the top and 1% in a slice, because the drops of the two levels add.
 The drop from the package to the bumps is outside this budget. The IR check
-takes each of the 39 memories at 3 mW. In release 1.1 the top drops 1.78% on
+takes each of the 39 memories at 3 mW. In release 1.2 the top drops 1.78% on
 VDD and 1.98% on VSS, and a slice 0.44% and 0.45%, so the two levels add up
 to at most 2.43%. The node draws 425.5 mW at TT on the sustained workload,
-in which each slice counts with the 82.3 mW of its own sign-off run. These
-figures are recorded in ``runs/release_1.1.rst`` and rest on the memory
-estimates (see Estimates).
+in which each slice counts with the 82.3 mW of its own sign-off run. The
+node's figures are recorded in ``runs/release_1.2.rst``, and the slice's
+come from its sign-off report of the same build. All of them rest on the
+memory estimates (see Estimates).
 
 Scan
 ----
@@ -200,9 +205,9 @@ only a QN output, so a chain of an odd number of flops inverts.
 
 Each slice chain runs on through a share of the top's flops to its port, so
 every chain holds about 1,680 flops. The lengths below are those stitched in
-the release 1.1 build, as the global placement logs of both levels and the
+the release 1.2 build, as the global placement logs of both levels and the
 reorder after the clock tree report them, and the scan shift check of the
-release 1.1 run shifted each chain through at that length. The scan shift
+release 1.2 run shifted each chain through at that length. The scan shift
 check (``make scan-shift``) prints each chain's length, parts and polarity.
 
 .. list-table::
@@ -268,13 +273,13 @@ link the slice's final netlist and read its SPEF under each instance, as
 The slice's ports are budgeted from flat timing against the slice's mean
 clock arrival. Its inputs get 690 ps outside, a figure set from flat timing
 of release 1.0 (``plan.rst``, Timing budgets), and its outputs get 575 ps,
-the 25 ps window included. In release 1.1 the latest input, a crossbar input
+the 25 ps window included. In release 1.2 the latest input, a crossbar input
 of ``u_slice0``, arrives 674.7 ps after that slice's mean arrival in the
 flat port report of ``make handoff``, the top's own clock spread included,
 so the input budget holds with 15.3 ps to spare. ``make flat-timing`` puts
 the same input 667.3 ps after the node's mean arrival. The slice budgets
 that ``make handoff`` writes come from its own flat port report, so in
-release 1.1 they give the crossbar inputs 675 ps. Every signal between the
+release 1.2 they give the crossbar inputs 675 ps. Every signal between the
 top and a slice is launched from a register at one level and captured by a
 register at the other.
 
@@ -285,13 +290,14 @@ Take these points into account when you time with the views:
   your uncertainty once, at the top.
 - The views state a clock insertion about 30 ps longer at SS than the
   routed slice has. This figure was measured on the first routed node
-  (``runs/rcn_node_route.rst``), and release 1.1 has no figure for it. The
-  top's tree makes up for it with a delay buffer ahead of each slice's root
-  gate (``plan.rst``, Clock distribution), so a top timed on the views sees
-  the slices' registers about 30 ps later than flat timing does. Flat timing
-  is the reference for paths between the levels.
-- Flat timing in the release 1.1 run (``runs/release_1.1.rst``) meets setup
-  with 37.5 ps to spare at SS and hold with 6.6 ps at FF in functional mode,
+  (``runs/rcn_node_route.rst``). No report of the release 1.2 build gives
+  it, and it was not measured again on that build. The top's tree makes up
+  for it with a delay buffer ahead of each slice's root gate (``plan.rst``,
+  Clock distribution), so a top timed on the views sees the slices'
+  registers about 30 ps later than flat timing does. Flat timing is the
+  reference for paths between the levels.
+- Flat timing in the release 1.2 run (``runs/release_1.2.rst``) meets setup
+  with 37.3 ps to spare at SS and hold with 6.6 ps at FF in functional mode,
   and shift mode passes as well, with the same hold path. Its report puts
   the setup path in the top, from ``u_allocator.lookup_valid[3]`` to the
   enable of the clock gate of entry 4 in ``g_die_ingress[1]`` (the cloned
@@ -307,9 +313,9 @@ Hand-off views
 ``make handoff`` writes the hand-off views under ``build/handoff/`` from the
 final databases of both levels, reads every view back, and compares the
 node's Liberty view with flat timing at its ports. ``make signoff`` rebuilds
-both levels from a clean checkout before the sign-off run. In release 1.1
+both levels from a clean checkout before the sign-off run. In release 1.2
 every view was written and read back, and every read-back check passed, the
-GDS included (``runs/release_1.1.rst``).
+GDS included (the hand-off log of the release 1.2 build).
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +337,7 @@ GDS included (``runs/release_1.1.rst``).
      - constraints of ``rcn_node`` in each mode (func, shift), and the
        budgets of ``rcn_slice`` from flat timing in each mode
 
-The comparison in the hand-off log of the release 1.1 build shows where the
+The comparison in the hand-off log of the release 1.2 build shows where the
 node's views differ from flat timing. They promise up to 17.1 ps more setup
 slack at SS than flat timing gives at an input (``scan_in[11]``, and 16.8 ps
 at ``d1_in_hdr[20]``), and up to 8.7 ps more hold slack at FF at an output.
@@ -369,8 +375,8 @@ builder has clocked them, and no spare flop is on a scan chain. A slice's
 spare flops are on the slice's own clock, which the top's slice gate
 (``u_gate_slice<s>``) enables while the slice has work. A top spare flop is
 joined to the clock leaf of its nearest flop once the tree is built. In
-release 1.1 a query of the final database found that leaf behind a clock
-gate for 125 of the 137 (71 different gates, most of them port, entry and
+release 1.2 an ad hoc query of the final netlist found that leaf behind a
+clock gate for 125 of the 137 (71 different gates, most of them port, entry and
 data gates of the die ports). Such a flop clocks only while its gate is
 enabled, so check the gate's enable against your change, and move CLK to an
 ungated leaf where the change needs a free-running register. The gate of
@@ -405,9 +411,9 @@ nets again. A flop's output pin is ``QN``, and a tie's ``L`` or ``H``.
 ``make spare-report`` counts the spares of each level on its final layout,
 gives their share of the cell area and the farthest any logic cell lies from
 a spare of each kind, and fails where that is over 20 um. The figures below
-come from release 1.1, the clean run of ``974ddb5``
-(``runs/release_1.1.rst``). A slice's row is for one slice, and the whole
-node holds four slices and the top.
+come from release 1.2, the clean run of ``8900e25`` (``runs/release_1.2.rst``,
+and the report in the build's log for the whole node). A slice's row is for
+one slice, and the whole node holds four slices and the top.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +438,109 @@ node holds four slices and the top.
      - 3,357
      - 1.21%
      -
+
+Metal-only changes
+------------------
+
+Release 1.2 is release 1.1's layout with one functional change made in metal
+and via layers alone: the register ERR_CLEAR (``interface.rst``,
+Registers). The top's patch stage (``flow/rcn_node/patch.tcl``, ``make
+patch-node``) joined seven of the top's spare cells to the nets of the change
+on release 1.1's routed and repaired top, and routed again only the nets
+whose pins changed. No cell was added, removed, moved or resized, and the
+slices are those of release 1.1, with the same DEF, LEF and Liberty. The
+figures of this section come from the release 1.2 run
+(``runs/release_1.2.rst``).
+
+A write to ERR_CLEAR is decoded from nets that the base already has: the
+access state, the write flag, the match of address bits 11 to 3 with the
+counters' addresses, and address bits 2 to 0. Each of the seven counters
+returns to zero through one gate that joins its own clear with the reset. The
+patch ORs the decoded write into the reset input of those gates, and into the
+answer's done bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - drives
+     - function
+   * - ``spare_nand2_58``
+     - ``eco_clear_access_n``
+     - low for a write in the access state
+   * - ``spare_nor2_58``
+     - ``eco_clear_low``
+     - high when address bits 2 to 0 are all ones
+   * - ``spare_nand2_59``
+     - ``eco_clear_address_n``
+     - low for address 0x027
+   * - ``spare_oai22_58``
+     - ``eco_clear_or_reset``
+     - reset or a write to ERR_CLEAR, into the B pins of six counters'
+       clear gates
+   * - ``spare_inv_58``
+     - ``eco_dup_keep``
+     - its inverse, into the B pin of ERR_DUP's clear gate
+   * - ``spare_inv_59``
+     - ``eco_done_next_n``
+     - the answer's done bit as the base decodes it, inverted
+   * - ``spare_oai22_59``
+     - ``eco_done_next``
+     - that bit or a write to ERR_CLEAR, into ``u_config.response_done``
+
+The router routed the touched nets and also routed again 57 neighbouring
+nets whose pins did not change, three clock leaf nets among them.
+Shapes therefore changed on M1 to M7 and V1 to V6, which are the 13 masks
+that the change costs. M8, M9, V7, V8 and every base layer are unchanged,
+and the sign-off command's ``frozen`` check proves that against release
+1.1's database, together with the ports, pins, outline, placement and clock
+tree. The changed paths keep at least 74.6 ps of setup slack at SS and 83.4
+ps of hold slack at FF.
+
+After the change the top holds these free spares. Around groups 58 and 59,
+near (132, 39) um, some logic cells now lie up to 21.8 um from a free spare
+of the used kinds. A later change there takes the next groups out
+(``spare_*_57``, ``_60``, ``_30``, ``_31``, ``_87`` and ``_88``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - used
+     - free
+   * - ``nand2``, ``inv``, ``oai22``
+     - 2 each
+     - 135 each
+   * - ``nor2``
+     - 1
+     - 136
+   * - ``buf``, ``aoi22``, ``flop``, ``tiehi``
+     - 0
+     - 137 each
+
+To make the next metal-only change, follow the ERR_CLEAR patch:
+
+#. Change the RTL in ``rtl/``. The layout keeps building from release 1.1's
+   RTL, which ``rtl/release_1.1`` holds for every file changed since. Copy
+   the release 1.1 text of each file that you change there first
+   (``plan.rst``, Base RTL of a metal-only change).
+#. Synthesize the new RTL (``make synth-node-new``) and compare it with the
+   base. Find the registers whose next state changes, and the nets of the
+   base that already carry what the change needs.
+#. Add a stage that reads the patched database, or extend ``patch.tcl``.
+   List each base net that you tap with its driver, so that the stage stops
+   on a different base. Move the loads with ``move_pin``, join spares with
+   ``use_spare``, which takes the nearest free spare of a kind and clears
+   dont_touch on it and on its tie net, and route only the touched nets
+   again. Use a spare flop only after checking the gate of its clock leaf
+   (Spare cells).
+#. Keep ``[frozen] start`` at the base's DEF, list the layers that the
+   change leaves alone, and run ``make signoff``. ``make patch-report``
+   lists the nets and layers that changed, and ``make spare-report`` lists
+   every logic cell left beyond 20 um of a free spare.
+
+A change inside a slice needs a patch stage of its own on the slice's routed
+database, with its views written again. No such stage exists yet.
 
 Estimates
 ---------

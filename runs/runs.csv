@@ -40,3 +40,5 @@ release_1.1_candidate_node,rcn_node,signoff,38.2,0,0.9,0,0,9895.2,698ee07,SIGNOF
 release_1.1_continued_node,rcn_node,signoff,37.9,0,4.7,0,0,9927.3,54c5f36,SIGNOFF OPEN on die area goal; ECO from the 698ee07 build; flat +38.2/0.0 ps PASS; IR 1.98%
 release_1.1_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,974ddb5,SIGNOFF PASS (also --release); one clean make signoff; IR 0.45%
 release_1.1_node,rcn_node,signoff,37.1,0,6.6,0,0,9930.7,974ddb5,SIGNOFF OPEN on die area goal; one clean make signoff; ECO closing round; flat +37.5/+6.6 ps PASS; IR 1.98%
+release_1.2_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,8900e25,SIGNOFF PASS; release 1.1's slice rebuilt; DEF LEF Liberty digests equal to 1.1's; IR 0.45%
+release_1.2_node,rcn_node,signoff,37.2,0,6.6,0,0,9930.7,8900e25,SIGNOFF OPEN on die area goal; ERR_CLEAR metal-only patch of 1.1's top with 7 spares; frozen PASS 75 nets rerouted; flat +37.3/+6.6 ps PASS; IR 1.98%

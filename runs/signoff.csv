@@ -12,11 +12,11 @@ rcn_node,excepted_endpoints,0
 rcn_node,exceptions,2
 rcn_node,hold_slack_ns,0.006583
 rcn_node,period_ns,1
-rcn_node,power_mw,425.468
-rcn_node,setup_slack_ns,0.037144
-rcn_node,synth_cells,38408
+rcn_node,power_mw,425.469
+rcn_node,setup_slack_ns,0.037217
+rcn_node,synth_cells,38535
 rcn_node,timed_endpoints,70692
-rcn_node,wire_length_um,1.23678e+06
+rcn_node,wire_length_um,1.23695e+06
 rcn_slice,bench_idle_from_ns,117
 rcn_slice,bench_idle_to_ns,2117
 rcn_slice,bench_latency_cycles,13

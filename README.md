@@ -12,35 +12,37 @@ SRAM macros in all. The node is 425.1 x 212.2 um (2.00:1), each slice
 
 ![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off**. In release 1.1 `rcn_slice` gives SIGNOFF
-PASS, and `rcn_node` gives SIGNOFF OPEN: all 28 of its checks pass, setup and
-hold, DRC, LVS and IR drop included, and only its die-area goal is open,
+The design is **not signed off**. Release 1.2 adds the register ERR_CLEAR,
+made as a metal-only change of release 1.1's routed top with seven of its
+spare cells. In release 1.2 `rcn_slice` gives SIGNOFF PASS, and `rcn_node`
+gives SIGNOFF OPEN: all 29 of its checks pass, setup and hold, DRC, LVS, IR
+drop and the frozen base layers included, and only its die-area goal is open,
 because the strip of top logic stands at 35% of its own area rather than 54%.
 Flat timing across both levels and every own check pass, the top's
-utilization aside. Both levels carry spare cells for metal-only changes.
+utilization aside.
 
 ## Targets and results
 
-Each figure names the run that produced it. Release 1.1 is commit
-`974ddb5`, built by one `make signoff` from a clean clone into an empty
-build folder (`runs/release_1.1.rst`), and every row below comes from that
+Each figure names the run that produced it. Release 1.2 is commit
+`8900e25`, built by one `make signoff` from a clean clone into an empty
+build folder (`runs/release_1.2.rst`), and every row below comes from that
 run. Memory timing, power and IR drop rest on
 typical-only register-file views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +37.1 ps, hold +6.6 ps | sign-off `slack` |
+| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +37.2 ps, hold +6.6 ps | sign-off `slack` |
 | clock, shift mode | 10 ns | both levels pass | sign-off `slack` |
 | die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
 | slice port budgets | from flat timing | inputs 690 ps, outputs 575 ps outside | `make flat-timing` |
-| setup and hold across both levels | no negative slack | setup +37.5 ps at SS, hold +6.6 ps at FF, both modes | `make flat-timing` |
+| setup and hold across both levels | no negative slack | setup +37.3 ps at SS, hold +6.6 ps at FF, both modes | `make flat-timing` |
 | insertion delay | at most 600 ps | 564.9 ps at SS, 356.5 ps at FF | `make clock-report` |
 | skew across both levels | at most 100 ps | 71.8 ps at SS, 55.7 ps at FF | `make clock-report` |
 | hold buffers | under 10% of cell area | slice 2.18%, top 2.75%, node 2.37% | `make hold-buffer-area` |
 | idle power | at most 15% of full load | slices 0.5%, top 5.2%, node 2.3% | `make idle-power` |
 | SLVT cells | at most 32% | slice 16.0%, top 6.4%, node 13.4% | `make slvt-share` |
-| spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.37% of cell area; farthest logic cell 18.4 um (slice) and 15.7 um (top) | `make spare-report` |
+| spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.37% of cell area; farthest logic cell 18.4 um (slice) and 15.7 um (top); 7 top spares used by the patch, which leaves cells near groups 58 and 59 up to 21.8 um from a free spare of the used kinds (listed) | `make spare-report` |
 | utilization at RTL freeze | 54% in slices and at top | slice 55.6%; top 37.9% (missed) | `make check-floorplan`, `make check-floorplan-node` |
 | outline | 2:1 | 425.1 x 212.2 um, 2.00:1 | `make check-floorplan-node` |
 | die area (goal) | node 80,800 um2, slice 13,400 um2 | node 90,212 um2 (missed), slice 13,212 um2 | sign-off `goals` |
@@ -50,9 +52,24 @@ typical-only register-file views and are estimates.
 | reset | no unknown control output | passes on RTL and both netlists | `make reset-xcheck` |
 | throughput | at least 990 reduced flits per 1,000 cycles | 1000 | bench `+test=workload` |
 | latency | at most 15 cycles | 13 | bench `+test=latency` |
-| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,408 at synthesis | `runs/signoff.csv` |
+| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,535 at synthesis of the current RTL (38,408 for the base) | `runs/signoff.csv` |
+| metal-only change (ERR_CLEAR) | base layers, placement, pins and clock tree of release 1.1, M8 and M9 unchanged | frozen PASS: 0 cells added, removed, resized or moved, 75 nets routed again; shapes changed on M1 to M7 and V1 to V6; 7 spares used | sign-off `frozen`, `make patch-report` |
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- ERR_CLEAR (0x027): one CFG_WR clears all seven error counters. It is in
+  `doc/interface.rst`, the reference model and its tests, the RTL and the
+  bench's errors run, which fails on release 1.1's RTL and passes on the new
+  RTL (`doc/plan.rst`, Changes after freeze).
+- The change is made in metal alone on release 1.1's routed top by a
+  scripted patch stage with seven spare cells (`flow/rcn_node/patch.tcl`,
+  `doc/integration.rst`, Metal-only changes). The base rebuilds from
+  `rtl/release_1.1` and equals release 1.1's layout by digest (`make
+  check-base`). Sign-off proves the patched top equal to the new RTL and its
+  synthesis, and its `frozen` check finds no change in the base layers,
+  placement, pins, clock tree, M8 and M9 (`runs/release_1.2.rst`).
 
 Closed in release 1.1:
 
@@ -92,10 +109,23 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 - The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
   reason.
 
-No margin under 3 ps remains in release 1.1; the least is 6.6 ps, the
+No margin under 3 ps remains in release 1.2; the least is 6.6 ps, the
 node's hold at FF in sign-off and in flat timing.
 
 Weaknesses:
+
+- The patch's router also routed again 57 neighbouring nets whose pins did
+  not change, three clock leaf nets among them, so the change costs the masks
+  of M1 to M7 and V1 to V6. Three trials (dont_touch on every other net,
+  routing without timing, routing the touched nets first) did not keep the
+  neighbours in place. Holding them as special wires was not tried
+  (`runs/release_1.2.rst`).
+- Around spare groups 58 and 59 some logic cells now lie up to 21.8 um from
+  a free spare of the kinds that the patch used. The spare report lists
+  them and does not fail on them.
+- The frozen check keeps no `except` entry: the used spares change no kept
+  item, and listing them fails as names that match no change. Keeping the
+  netlist as well would need the eight patched logic cells listed too.
 
 - Port budgets count from a reference register near the mean clock arrival,
   and each timer picks its own: flat timing among the flops of both levels,
@@ -148,10 +178,12 @@ slice's draw and six in the node's (lines as of `1fcf5dc`):
   (`rcn_slice_accumulate.sv:53`) never brings a completed sum into an
   operand. Each proof has a companion run that must find a counterexample.
 
-The draws of the release 1.1 run were read in full. The slice's caught all
-30 and all 20 control mutants. The node's caught 27 of 30 (one judged equivalent) and 18 of 20, and its
-survivors are 23, 29, 30, 94 and 102, which the proofs above answer, since the sign-off
-command does not read them. No new survivor appeared.
+The draws of the release 1.2 run were read in full. The slice's caught all
+30 and all 20 control mutants. The node's caught 27 of 30 (one judged
+equivalent) and 18 of 20, and its survivors are 23, 29, 30, 94 and 102,
+which the proofs above answer, since the sign-off command does not read
+them. No new survivor appeared, and no mutant of either draw lies in the
+ERR_CLEAR lines; five made by hand there each fail the errors run.
 
 ## Using the repository
 
@@ -169,7 +201,9 @@ Other targets:
 | target | what it builds |
 |---|---|
 | `make grt-slice`, `make final-slice gds-slice views-slice` | the slice through global route, then routed, filled, streamed, and its LEF and Liberty views |
-| `make grt-node`, `make final-node eco-node gds-node` | the top through global route, then routed, repaired by the ECO stage and streamed |
+| `make grt-node`, `make final-node eco-node` | the top through global route, then routed and repaired by the hold ECO stage: release 1.1's top, the base of the patch |
+| `make synth-node-new`, `make patch-node gds-node` | the current RTL's synthesis, and the metal-only patch of the base and its GDS |
+| `make patch-report`, `make check-base`, `make image-patch-node` | the patch's changed nets and layers, the base against release 1.1's digests, and the picture of the used spares |
 | `make signoff-slice`, `make signoff-node` | a whole sign-off run of a level |
 | `make bench-verilator`, `make bench-poppy` | every bench run in either simulator |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then flat timing, the clock report, the floorplan checks and the own checks |
@@ -222,3 +256,4 @@ It also times the node from its own Liberty against flat timing's port paths
 | 1.1 candidate | `698ee07` | no, not released: `rcn_slice` SIGNOFF PASS, `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing fails | [runs/release_1.1_candidate.rst](runs/release_1.1_candidate.rst) |
 | 1.1 continued | `54c5f36` | no, superseded: the candidate's build continued from the ECO stage; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, flat hold 0.0 ps | [runs/release_1.1_continued.rst](runs/release_1.1_continued.rst) |
 | 1.1 | `974ddb5` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.1.rst](runs/release_1.1.rst) |
+| 1.2 | `8900e25` | no: ERR_CLEAR as a metal-only change of 1.1's top; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, frozen PASS, from one clean `make signoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
