@@ -12,7 +12,7 @@ then flat timing, the clock report, both floorplan checks, the change report
 and the own checks. The slice's ``--release`` run, ``make handoff`` and the
 pictures followed in the same clone. No stage was rebuilt by hand. The run
 started at 13:28 and ``make signoff`` ended at 15:28 (UTC, 2026-12-25).
-The commits after ``8900e25`` change documents and records only.
+The commits after ``8900e25`` change documents, records and pictures only.
 
 Verdicts
 --------
@@ -44,9 +44,10 @@ The base
 ``make check-base`` compared the rebuilt base with the digests of the
 release 1.1 build (``runs/release_1.1.sha256``): the top's final DEF
 (``05010d72...``) and the slice's DEF, LEF and three Liberty views are equal,
-bit for bit. The top's synthesis from ``rtl/release_1.1`` was equal to
-release 1.1's before the run (the same SHA-256 from a trial synthesis with
-the files moved), so every stage up to the hold ECO repeated release 1.1.
+bit for bit. The top's synthesis from ``rtl/release_1.1`` in this run has
+the same SHA-256 as release 1.1's (``58dd1da7...``, compared ad hoc), as a
+trial synthesis with the files moved had shown before the run, so every
+stage up to the hold ECO repeated release 1.1.
 The check was seen to fail on a slice DEF with one byte added.
 
 The change
