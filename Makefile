@@ -42,17 +42,10 @@ include tools/flow.mk
 .PHONY: all ci-flow check-floorplan clean-slice
 all: grt-slice
 
-# Base RTL
-# Release 1.2 changes release 1.1's top in metal alone. Both levels' layouts build from release 1.1's RTL,
-# which keeps each file changed since in rtl/release_1.1 under its own name.
-RELEASE_BASE := rtl/release_1.1
-BASE_CHANGED := $(notdir $(wildcard $(RELEASE_BASE)/*.sv))
-base_rtl = $(foreach file,$(1),$(if $(filter $(notdir $(file)),$(BASE_CHANGED)),$(RELEASE_BASE)/$(notdir $(file)),$(file)))
-
 # Slice
 SLICE := $(BUILD)/rcn_slice
-SLICE_RTL := $(call base_rtl,rtl/rcn_pkg.sv $(sort $(wildcard rtl/rcn_slice*.sv rtl/rcn_fp*.sv)) \
-  rtl/rcn_regfile_128x64.sv rtl/rcn_clock_gate.sv)
+SLICE_RTL := rtl/rcn_pkg.sv $(sort $(wildcard rtl/rcn_slice*.sv rtl/rcn_fp*.sv)) \
+  rtl/rcn_regfile_128x64.sv rtl/rcn_clock_gate.sv
 SLICE_SDC := flow/constraints/rcn_slice_func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
@@ -80,8 +73,8 @@ views-slice: $(SLICE_VIEWS)/rcn_slice.lef
 image-routed-slice: $(SLICE)/final.png
 image-slice: $(SLICE)/6_dpl.png
 
-$(SLICE)/1_synth.v: $(call src,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT))
-	$(call synthesize,rcn_slice,$(SLICE),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_MACRO_LIBS))
+$(SLICE)/1_synth.v: $(WORKLOAD_VCD) $(call src,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,rcn_slice,$(SLICE),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_MACRO_LIBS),$(WORKLOAD_SCOPE)/u_slice0)
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(call src,flow/rcn_slice/floorplan.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/rcn_slice/floorplan.tcl,2_floorplan,$(SLICE_MACRO_LIBS))
@@ -108,7 +101,7 @@ $(SLICE)/9_route.odb: $(SLICE)/8_grt.odb $(call src,flow/route_detail.tcl flow/r
 	$(call layout_stage,rcn_slice,$(SLICE),flow/route_detail.tcl,9_route,$(SLICE_MACRO_LIBS))
 
 $(SLICE)/final.odb: export ROUTE_DB := 9_route
-$(SLICE)/final.odb: $(SLICE)/9_route.odb $(call src,flow/finish.tcl flow/reports.tcl $(SLICE_COMMON))
+$(SLICE)/final.odb: $(SLICE)/9_route.odb $(call src,flow/finish.tcl flow/reports.tcl flow/vt_recovery.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/finish.tcl,final,$(SLICE_MACRO_LIBS))
 
 # Slice GDS
@@ -169,19 +162,6 @@ $(BUILD)/rcn_node/final_spares.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_
 	  openroad -no_splash -threads $(THREADS) -gui flow/rcn_node/image.tcl > $(NODE)/final_spares_image.log 2>&1
 	convert $(NODE)/final_spares_full.png -resize 1200x -colors 64 $@
 
-# Used spares and their nets on the patched top
-.PHONY: image-patch-node
-image-patch-node: runs/rcn_node_patch.png
-
-runs/rcn_node_patch.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_node/image.tcl)
-	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE_FINAL)/final.def IMAGE_WIDTH=2400 \
-	  IMAGE_FILE=$(NODE_FINAL)/final_patch_full.png IMAGE_ZOOM_FILE=$(NODE_FINAL)/final_patch_zoom.png IMAGE_PATCH=1 \
-	  QT_QPA_PLATFORM=offscreen timeout 900 \
-	  openroad -no_splash -threads 2 -gui flow/rcn_node/image.tcl > $(NODE_FINAL)/final_patch_image.log 2>&1
-	convert $(NODE_FINAL)/final_patch_full.png -resize 1200x -colors 64 $@
-	convert $(NODE_FINAL)/final_patch_zoom.png -colors 64 runs/rcn_node_patch_zoom.png
-
-include patch.mk
 include handoff.mk
 include clock.mk
 
@@ -207,24 +187,24 @@ ci: model-test ci-signoff ci-flow ci-early
 signoff-slice: gds-slice views-slice
 	signoff run signoff/rcn_slice.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rcn_slice
 
-signoff-node: signoff-slice gds-node synth-node-new power-sources-node
+signoff-node: signoff-slice gds-node power-sources-node
 	signoff run signoff/rcn_node.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rcn_node
 
 # Every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff
 signoff: signoff-node
-	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node patch-report own-checks
+	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node own-checks
 
 # Own checks
 # The targets that the sign-off command does not measure, on the final netlists of both levels. Each check
 # prints its figures and fails on a miss or on a missing input.
 CHECKS := $(BUILD)/checks
 CHECK_NODE := $(BUILD)/rcn_node
-CHECK_NODE_FINAL := $(CHECK_NODE)/patch
+CHECK_NODE_FINAL := $(CHECK_NODE)/eco
 CHECK_CELLS := $(CHECKS)/cells.v
 CHECK_NODE_RTL := $(filter-out rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
 CHECK_SLICE_RTL := $(filter rtl/rcn_slice% rtl/rcn_fp%,$(BENCH_RTL))
-OWN_CHECKS := check-base slvt-share hold-buffer-area scan-shift reset-xcheck idle-power spare-report
+OWN_CHECKS := slvt-share hold-buffer-area scan-shift reset-xcheck idle-power spare-report
 
 .PHONY: own-checks $(OWN_CHECKS)
 

@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/checks.tcl
 source flow/reports.tcl
+source flow/vt_recovery.tcl
 source flow/$::env(DESIGN)/settings.tcl
 set results $::env(RESULTS_DIR)
 set route_db $::env(ROUTE_DB)
@@ -13,6 +14,13 @@ set ::scan_en_free 1
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
+
+# Recover thresholds by slack
+# The route's extracted wires decide which cells keep a lower threshold.
+read_spef $results/$route_db.spef
+report_thresholds
+recover_thresholds {SL-L L-R} $recovery_setup_target
+report_thresholds
 
 # Fill every row
 # Fillers carry only the supply rails, so they go in after routing and leave the wires as they are.

@@ -2,18 +2,10 @@ include = "signoff/rcn_node.limits.toml"
 design = "designs/rcn_node.json"
 patience = 3
 
-# Release 1.2: release 1.1's routed top with ERR_CLEAR made in metal, against the current RTL's synthesis
 [files]
-synth = "build/rcn_node/patch/1_synth.v"
-def = "build/rcn_node/patch/final.def"
-gds = "build/rcn_node/patch/final.gds"
-
-[frozen]
-# The spares that the patch joins neither move nor change their master, so none of the kept items changes
-# for them and frozen.except stays empty: signoff fails an except name that matches no change.
-start = "build/rcn_node/eco/final.def"
-keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
+synth = "build/rcn_node/1_synth.v"
+def = "build/rcn_node/eco/final.def"
+gds = "build/rcn_node/eco/final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,6 +3,7 @@
 source flow/platform.tcl
 source flow/checks.tcl
 source flow/reports.tcl
+source flow/vt_recovery.tcl
 source flow/rcn_node/settings.tcl
 source flow/rcn_node/timing.tcl
 set results $::env(RESULTS_DIR)
@@ -323,6 +324,13 @@ if {[dict size $closing_inputs] || [dict size $closing_registers] || [dict size 
 }
 detailed_route -check_only -output_drc $eco/route_drc.rpt -verbose 0
 puts "router: [count_route_markers $eco/route_drc.rpt] markers left after the repair"
+
+# Recover thresholds by slack
+extract_routed_parasitics $eco/recovery.spef
+file delete $eco/recovery.spef
+report_thresholds
+recover_thresholds {SL-L L-R} $recovery_setup_target
+report_thresholds
 
 # Fill every row
 filler_placement $filler_cells

@@ -156,3 +156,7 @@ set filler_cells {}
 foreach vt {R L SL} {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Threshold recovery
+# Cells go to a higher threshold after routing while their worst path keeps this setup slack in ps at SS.
+set recovery_setup_target 25

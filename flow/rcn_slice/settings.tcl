@@ -82,6 +82,10 @@ set route_top_layer M6
 set route_seed 1
 set antenna_margin 10
 
+# Threshold recovery
+# Cells go to a higher threshold after routing while their worst path keeps this setup slack in ps at SS.
+set recovery_setup_target 25
+
 # Fill
 # The placer fills each gap with cells of its neighbours' threshold implant, so every threshold needs its fillers.
 set filler_cells {}
