@@ -1,10 +1,9 @@
 # rcn_node layout
 
 NODE := $(BUILD)/rcn_node
-NODE_BASE := $(NODE)/eco
-NODE_FINAL := $(NODE)/patch
+NODE_FINAL := $(NODE)/eco
 NODE_THREADS := 6
-NODE_RTL := $(call base_rtl,rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv))))
+NODE_RTL := rtl/rcn_pkg.sv $(filter-out rtl/rcn_pkg.sv rtl/rcn_slice_% rtl/rcn_fp%,$(sort $(wildcard rtl/*.sv)))
 NODE_SDC := flow/constraints/rcn_node_func.sdc
 NODE_MACROS := fakeregfile_128x64 fakeram_256x64
 NODE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
@@ -19,8 +18,8 @@ $(NODE)/%: export EXTRACT_LEFS = $(NODE_LEFS)
 synth-node: $(NODE)/1_synth.v
 
 # Synthesize with the slice as a black box
-$(NODE)/1_synth.v: $(call src,$(NODE_RTL) $(NODE_SDC) $(SYNTH_SCRIPT))
-	$(call synthesize,rcn_node,$(NODE),$(NODE_SDC),$(NODE_RTL),rcn_slice,$(NODE_MACRO_LIBS))
+$(NODE)/1_synth.v: $(WORKLOAD_VCD) $(call src,$(NODE_RTL) $(NODE_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,rcn_node,$(NODE),$(NODE_SDC),$(NODE_RTL),rcn_slice,$(NODE_MACRO_LIBS),$(WORKLOAD_SCOPE))
 
 # Slice abstract
 # The slice's flow writes its LEF and one Liberty view a corner from its routed database. They are copied
@@ -99,14 +98,14 @@ $(NODE)/final.odb: $(NODE)/9_route.odb $(call src,flow/rcn_node/finish.tcl flow/
 
 # Timing ECO
 # A scripted stage on the routed database: it mends the upstream input paths and the last setup misses.
-# Its database is release 1.1's top, which the metal-only patch starts from.
 .PHONY: eco-node
-eco-node: $(NODE_BASE)/final.odb
+eco-node: $(NODE_FINAL)/final.odb
 
-$(NODE_BASE)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
-$(NODE_BASE)/final.odb: export ECO_DIR := $(NODE_BASE)
-$(NODE_BASE)/final.odb: $(NODE)/final.odb $(call src,flow/rcn_node/eco.tcl flow/rcn_node/timing.tcl $(NODE_COMMON))
-	mkdir -p $(NODE_BASE)
+$(NODE_FINAL)/final.odb: export SLICE_VIEWS := $(ABSTRACT)
+$(NODE_FINAL)/final.odb: export ECO_DIR := $(NODE_FINAL)
+$(NODE_FINAL)/final.odb: $(NODE)/final.odb $(call src,flow/rcn_node/eco.tcl flow/rcn_node/timing.tcl flow/vt_recovery.tcl \
+  $(NODE_COMMON))
+	mkdir -p $(NODE_FINAL)
 	$(call layout_stage,rcn_node,$(NODE),flow/rcn_node/eco.tcl,eco/eco,$(NODE_STAGE_LIBS))
 
 # GDS
