@@ -1,10 +1,11 @@
 # Threshold recovery
 
 # Swap cells to their higher-threshold twins where setup slack allows
-# The three thresholds share one footprint and pin layout, so a swap keeps the routed wires. Clock network
-# cells, spares and cells under dont_touch keep their threshold. Candidates go in order of their slack at the slow
-# corner, and a swap that leaves the cell's worst path under the target is taken back at once. Hold can only gain,
-# since every swap slows a data cell.
+# The three thresholds share one footprint and pin layout, so a swap keeps the routed wires. Cells on a clock
+# net, flops among them, spares and cells under dont_touch keep their threshold, since a clock pin's load moves
+# the tree's arrivals. Candidates go in order of their slack at the slow corner, and a swap is taken back at once
+# if it leaves the cell's worst path under the target, or a path through a driver or load of the cell under the
+# target and slower than before. Hold can only gain, since every swap slows a data cell.
 proc vt_twin {master_name from to} {
   if {![regsub "_ASAP7_75t_${from}\$" $master_name "_ASAP7_75t_${to}" twin]} { return "" }
   return $twin
@@ -31,7 +32,7 @@ proc vt_candidates {from} {
     set on_clock 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+      if {$net eq "NULL"} continue
       if {[$net getSigType] eq "CLOCK" || [dict exists $clock_nets [$net getName]]} { set on_clock 1 }
     }
     if {$on_clock} continue
@@ -50,6 +51,52 @@ proc inst_setup_slack {inst} {
     if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
   }
   return $worst
+}
+
+# Slack around a cell
+# A swap changes the load of each driver of the cell, and the slew that its loads take as the worst of their
+# inputs, so it can also slow paths that pass a driver or a load and not the cell. Input ports count as drivers.
+proc neighbour_slacks {inst} {
+  set slacks {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      set port [get_ports -quiet [$bterm getName]]
+      if {![llength $port]} continue
+      set slack [get_property $port slack_max]
+      if {[string is double -strict $slack]} { lappend slacks $port $slack }
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set pin [sta::db_to_sta_pin $driver]
+      if {$pin eq "NULL"} continue
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} { lappend slacks $pin $slack }
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      foreach output [[$load getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set pin [sta::db_to_sta_pin $output]
+        if {$pin eq "NULL"} continue
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack]} { lappend slacks $pin $slack }
+      }
+    }
+  }
+  return $slacks
+}
+
+proc neighbours_lost {slacks target} {
+  foreach {pin before} $slacks {
+    set after [get_property $pin slack_max]
+    if {$after < $target && $after < $before - 0.01} { return 1 }
+  }
+  return 0
 }
 
 proc swap_master {inst master_name} {
@@ -76,8 +123,9 @@ proc recover_thresholds {steps target} {
     foreach entry [lsort -real -decreasing -index 2 $ranked] {
       lassign $entry inst twin
       set name [[$inst getMaster] getName]
+      set neighbours [neighbour_slacks $inst]
       swap_master $inst $twin
-      if {[inst_setup_slack $inst] < $target} {
+      if {[inst_setup_slack $inst] < $target || [neighbours_lost $neighbours $target]} {
         swap_master $inst $name
         incr undone
       } else {
