@@ -43,19 +43,12 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 # that need it. At the default price a third of the slice came out SLVT.
 set_layout_estimate -figures {leak_price 0.15}
 
-# Price switching by the workload
-# The bench's workload run on the RTL gives the level's ports at full load, and a weight of 1 makes 1% of
-# power worth 1% of area. Inferred clock gates stay off: their test enable would be left unjoined, since scan
-# insertion joins only the flops, and the RTL gates its wide registers itself.
-read_activity -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
-set_clock_gating -off
-
 # Synthesize
-synthesize -stages $results/1_stages -power 1
+synthesize -stages $results/1_stages
 
 # Write the netlist and reports
 write_netlist $results/1_synth.v
-report_results -power
+report_results
 report_cell_usage > $results/1_synth_cells.rpt
 report_estimate -path_count 10 > $results/1_synth_estimate.rpt
 report_checks -path_count 5 > $results/1_synth_timing.rpt
