@@ -73,8 +73,8 @@ views-slice: $(SLICE_VIEWS)/rcn_slice.lef
 image-routed-slice: $(SLICE)/final.png
 image-slice: $(SLICE)/6_dpl.png
 
-$(SLICE)/1_synth.v: $(WORKLOAD_VCD) $(call src,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT))
-	$(call synthesize,rcn_slice,$(SLICE),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_MACRO_LIBS),$(WORKLOAD_SCOPE)/u_slice0)
+$(SLICE)/1_synth.v: $(call src,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,rcn_slice,$(SLICE),$(SLICE_SDC),$(SLICE_RTL),,$(SLICE_MACRO_LIBS))
 
 $(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(call src,flow/rcn_slice/floorplan.tcl $(SLICE_COMMON))
 	$(call layout_stage,rcn_slice,$(SLICE),flow/rcn_slice/floorplan.tcl,2_floorplan,$(SLICE_MACRO_LIBS))
@@ -164,6 +164,7 @@ $(BUILD)/rcn_node/final_spares.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_
 
 include handoff.mk
 include clock.mk
+include power.mk
 
 # Sign-off runs
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -193,7 +194,7 @@ signoff-node: signoff-slice gds-node power-sources-node
 # Every level from a clean checkout to GDS, the sign-off command, then the own checks
 .PHONY: signoff
 signoff: signoff-node
-	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node own-checks
+	$(MAKE) -k flat-timing clock-report check-floorplan check-floorplan-node own-checks power-report
 
 # Own checks
 # The targets that the sign-off command does not measure, on the final netlists of both levels. Each check

@@ -5,9 +5,7 @@ set macro_masters {fakeregfile_128x64}
 set sdc_file flow/constraints/rcn_slice_func.sdc
 
 # Floorplan
-# Synthesis priced by power gives about 3% more cell area than at the RTL freeze, and 56% holds the outline
-# at release 1.2's, within the slice's die-area goal of 13,400 um2. At 54% it came to 13,542 um2.
-set core_utilization 0.56
+set core_utilization 0.54
 # Two rows below and above the core. The side margin keeps the core on the site grid and the outline on the
 # top's 0.144 um grid. At 1.08 um all round the outline came to 13,448 um2.
 set core_margin_x 0.648
@@ -71,8 +69,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set macro_clock_pins {rclk wclk}
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-# Setup repair keeps 10 ps in hand, since the slice alone must sign off with 15 ps at SS.
-set setup_margin 10
+set setup_margin 5
 set hold_margin 10
 
 # Global route
