@@ -1117,6 +1117,72 @@ in ``signoff/pending`` (``runs/rcn_node_signoff.rst``). The centre straps as
 built are wider than the kit's 0.64 um limit on M7, which sign-off's drc
 finds, so they must become groups of straps of 0.544 um.
 
+Power at full load
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2's power at full load is taken apart in
+``runs/power_baseline_1.2.rst``. Of the slice's 16.41 mW of standard-cell
+power, the adder lanes take 10.6 mW with the registers that they load, flops
+4.6 mW, the clock tree 2.2 mW and hold cells 0.35 mW. SLVT cells are 16% of
+the slice and give 83% of its standard-cell leakage (0.081 mW). Of the top's
+41.90 mW, repeaters and buffers take 16.8 mW and flops 14.6 mW. Most of the
+repeaters' power is on long data wires, and 2.19 mW of it is in the 1,636
+buffers that carry each die's port register to all five entries of its
+ingress queue, though at full load the flit leaves from the port register and
+no entry loads it.
+
+Each measure was judged on a trial layout with sign-off's power check or with
+the flow's own estimate on release 1.2's workload activity, before release
+1.3 was built. Gains are of standard-cell power at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - gain
+     - cost
+     - decision
+   * - Threshold recovery after routing: each cell whose worst path, and the
+       paths through its drivers and loads, keep 25 ps of setup at SS goes
+       from SLVT to LVT and from LVT to RVT (``flow/vt_recovery.tcl``)
+     - slice 0.40 mW, leakage 0.081 to 0.035 mW, on release 1.2's routed slice
+     - no slack below 25 ps or the level's worst slack, no new routing
+     - both levels
+   * - Hold the ingress queue entries' data inputs still unless the entry is
+       the tail (``rcn_ingress``)
+     - top 2.8 to 4.0 mW, trial to global route against the same trial
+       without it
+     - about 6,400 mux cells (1,280 in each of five ingresses), no change in
+       any cycle
+     - top
+   * - Synthesis priced by the workload's power (weight 1)
+     - slice 1.1 mW by synthesis's estimate
+     - 2.8% more cell area: the slice's outline misses its die-area goal at
+       54%, or fills 57% of release 1.2's outline; the top's trial read
+       1.1 mW more
+     - not taken
+   * - Clock tree leaves at 55 ps slew in place of 37.5 ps
+     - slice 0.29 mW at the tree; top 0.7 mW more
+     - slice insertion 14 ps longer, above release 1.2's flat insertion
+     - not taken
+   * - Sizing recovery before routing (``repair_timing -recover_power``)
+     - slice 0.22 mW at the tree
+     - slice setup 7.4 to 1.8 ps at the tree
+     - not taken
+   * - Hold repaired at the register files' read
+     - none: the slice's hold cells stand on its input register (572) and
+       on scan paths, not on the 512-bit read
+     -
+     - not taken
+
+The slice's hold cells follow its input ports' minimum delay of -25 ps, a
+budget of the slice's interface. Moving it would change the interface's
+timing for 0.35 mW, so it stays. No register of the slice was found that switches at
+full load for a result that nobody reads: the accumulate pipeline's wide
+registers are loaded once a flit, and the queue entries and forwarding
+copies are gated. The threshold recovery and the queue entries' data keep
+every microarchitectural state and cycle, so no review was needed.
+
 Timing budgets
 --------------
 
