@@ -50,7 +50,7 @@ SLICE_SDC := flow/constraints/rcn_slice_func.sdc
 SLICE_MACROS := fakeregfile_128x64
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 SLICE_COMMON := flow/platform.tcl flow/extract.tcl flow/checks.tcl flow/rcn_slice/settings.tcl $(SLICE_SDC)
-SLICE_VIEWS := $(SLICE)/views
+SLICE_VIEW_DIR := $(SLICE)/views
 SLICE_TYPICAL_LIBS := $(strip $(call corner_libs,TT))
 
 # Routed wires are extracted from the slice's DEF with these views
@@ -69,7 +69,7 @@ grt-slice: $(SLICE)/8_grt.odb
 route-slice: $(SLICE)/9_route.odb
 final-slice: $(SLICE)/final.odb
 gds-slice: $(SLICE)/final.gds
-views-slice: $(SLICE_VIEWS)/rcn_slice.lef
+views-slice: $(SLICE_VIEW_DIR)/rcn_slice.lef
 image-routed-slice: $(SLICE)/final.png
 image-slice: $(SLICE)/6_dpl.png
 
@@ -116,9 +116,9 @@ $(SLICE)/final.gds: $(SLICE)/final.odb $(call src,flow/gds_merge.py)
 
 # Slice views for the top
 # Each corner is written in a session of its own, from the slice SDC less its set_driving_cell lines.
-$(SLICE_VIEWS)/rcn_slice.lef: $(SLICE)/final.odb $(call src,flow/write_views.tcl $(SLICE_SDC))
-	mkdir -p $(SLICE_VIEWS)
-	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_VIEWS)/rcn_slice_views.sdc
+$(SLICE_VIEW_DIR)/rcn_slice.lef: $(SLICE)/final.odb $(call src,flow/write_views.tcl $(SLICE_SDC))
+	mkdir -p $(SLICE_VIEW_DIR)
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_VIEW_DIR)/rcn_slice_views.sdc
 	$(call write_view,rcn_slice,$(SLICE),slow,$(SLOW_LIBS),$(SLICE_MACRO_LIBS),VIEW_LEF=1)
 	$(call write_view,rcn_slice,$(SLICE),typical,$(SLICE_TYPICAL_LIBS),$(SLICE_MACRO_LIBS))
 	$(call write_view,rcn_slice,$(SLICE),fast,$(FAST_LIBS),$(SLICE_MACRO_LIBS))
