@@ -442,105 +442,45 @@ one slice, and the whole node holds four slices and the top.
 Metal-only changes
 ------------------
 
-Release 1.2 is release 1.1's layout with one functional change made in metal
-and via layers alone: the register ERR_CLEAR (``interface.rst``,
-Registers). The top's patch stage (``flow/rcn_node/patch.tcl``, ``make
-patch-node``) joined seven of the top's spare cells to the nets of the change
-on release 1.1's routed and repaired top, and routed again only the nets
-whose pins changed. No cell was added, removed, moved or resized, and the
-slices are those of release 1.1, with the same DEF, LEF and Liberty. The
-figures of this section come from the release 1.2 run
-(``runs/release_1.2.rst``).
+Release 1.3 is a full respin: both levels are built from the current RTL,
+ERR_CLEAR included, and every mask changed. Release 1.2 made ERR_CLEAR as a
+metal-only change of release 1.1's top, and its patch stage is the worked
+example for the next such change. It is ``flow/rcn_node/patch.tcl`` with
+``patch.mk`` and ``scripts/patch_report.py`` at commit ``8900e25``, with
+``plan.rst`` (Base RTL of a metal-only change) and ``runs/release_1.2.rst``
+of that commit. That stage took seven spares, moved 14 load pins, routed the
+18 touched nets again and left every cell in place. The router also routed
+57 neighbouring nets again, so the change cost the masks of M1 to M7 and V1
+to V6.
 
-A write to ERR_CLEAR is decoded from nets that the base already has: the
-access state, the write flag, the match of address bits 11 to 3 with the
-counters' addresses, and address bits 2 to 0. Each of the seven counters
-returns to zero through one gate that joins its own clear with the reset. The
-patch ORs the decoded write into the reset input of those gates, and into the
-answer's done bit.
+To make a metal-only change on release 1.3's layout:
 
-.. list-table::
-   :header-rows: 1
-
-   * - spare
-     - drives
-     - function
-   * - ``spare_nand2_58``
-     - ``eco_clear_access_n``
-     - low for a write in the access state
-   * - ``spare_nor2_58``
-     - ``eco_clear_low``
-     - high when address bits 2 to 0 are all ones
-   * - ``spare_nand2_59``
-     - ``eco_clear_address_n``
-     - low for address 0x027
-   * - ``spare_oai22_58``
-     - ``eco_clear_or_reset``
-     - reset or a write to ERR_CLEAR, into the B pins of six counters'
-       clear gates
-   * - ``spare_inv_58``
-     - ``eco_dup_keep``
-     - its inverse, into the B pin of ERR_DUP's clear gate
-   * - ``spare_inv_59``
-     - ``eco_done_next_n``
-     - the answer's done bit as the base decodes it, inverted
-   * - ``spare_oai22_59``
-     - ``eco_done_next``
-     - that bit or a write to ERR_CLEAR, into ``u_config.response_done``
-
-The router routed the touched nets and also routed again 57 neighbouring
-nets whose pins did not change, three clock leaf nets among them.
-Shapes therefore changed on M1 to M7 and V1 to V6, which are the 13 masks
-that the change costs. M8, M9, V7, V8 and every base layer are unchanged,
-and the sign-off command's ``frozen`` check proves that against release
-1.1's database, together with the ports, pins, outline, placement and clock
-tree. The changed paths keep at least 74.6 ps of setup slack at SS and 83.4
-ps of hold slack at FF.
-
-After the change the top holds these free spares. Around groups 58 and 59,
-near (132, 39) um, some logic cells now lie up to 21.8 um from a free spare
-of the used kinds. A later change there takes the next groups out
-(``spare_*_57``, ``_60``, ``_30``, ``_31``, ``_87`` and ``_88``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - used
-     - free
-   * - ``nand2``, ``inv``, ``oai22``
-     - 2 each
-     - 135 each
-   * - ``nor2``
-     - 1
-     - 136
-   * - ``buf``, ``aoi22``, ``flop``, ``tiehi``
-     - 0
-     - 137 each
-
-To make the next metal-only change, follow the ERR_CLEAR patch:
-
-#. Change the RTL in ``rtl/``. The layout keeps building from release 1.1's
-   RTL, which ``rtl/release_1.1`` holds for every file changed since. Copy
-   the release 1.1 text of each file that you change there first
-   (``plan.rst``, Base RTL of a metal-only change).
-#. Synthesize the new RTL (``make synth-node-new``) and compare it with the
-   base. Find the registers whose next state changes, and the nets of the
-   base that already carry what the change needs.
-#. Add a stage that reads the patched database, or extend ``patch.tcl``.
-   List each base net that you tap with its driver, so that the stage stops
-   on a different base. Move the loads with ``move_pin``, join spares with
-   ``use_spare``, which takes the nearest free spare of a kind and clears
-   dont_touch on it and on its tie net, and route only the touched nets
-   again. Use a spare flop only after checking the gate of its clock leaf
-   (Spare cells).
-#. Keep ``[frozen] start`` at the base's DEF, list the layers that the
-   change leaves alone, and run ``make signoff``. ``make patch-report``
-   lists the nets and layers that changed, and ``make spare-report`` lists
-   every logic cell left beyond 20 um of a free spare.
+#. Keep the layout building from release 1.3's RTL. Copy the release 1.3
+   text of each RTL file that you change into ``rtl/release_1.3`` under its
+   own name, and have both levels' layout read those files, as the Makefile
+   of ``8900e25`` does with ``base_rtl``. The bench, the mutants and the RTL
+   check read ``rtl/``.
+#. Check the base. ``runs/release_1.3.sha256`` holds the digests of
+   release 1.3's top DEF (``build/rcn_node/eco/final.def``) and of the
+   slice's DEF, LEF and Liberty views, and ``sha256sum --check`` on it must
+   pass on the rebuilt base, as ``make check-base`` did for release 1.1.
+#. Synthesize the new RTL beside the base, find the registers whose next
+   state changes and the base nets that already carry what the change needs.
+#. Bring back the patch stage of ``8900e25`` with its base set to the ECO
+   stage's folder (``build/rcn_node/eco``), and write the edits: list each
+   base net that you tap with its driver, so that the stage stops on another
+   base, move the loads with ``move_pin``, join spares with ``use_spare``,
+   and route only the touched nets again. Use a spare flop only after
+   checking the gate of its clock leaf (Spare cells).
+#. Give the top's sign-off configuration the new synthesis, the patched DEF
+   and GDS, and a ``[frozen]`` table whose ``start`` is release 1.3's DEF,
+   with the layers that the change leaves alone, then run ``make signoff``.
+   The change report lists the nets and layers that changed, and ``make
+   spare-report`` every logic cell left beyond 20 um of a free spare.
 
 A change inside a slice needs a patch stage of its own on the slice's routed
-database, with its views written again. No such stage exists yet.
+database, with its views written again. No such stage exists yet. All the
+spares of release 1.3 are free (see Spare cells).
 
 Estimates
 ---------
