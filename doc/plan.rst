@@ -1150,11 +1150,11 @@ the flow's own estimate on release 1.2's workload activity, before release
      - both levels
    * - Hold the ingress queue entries' data inputs still unless the entry is
        the tail (``rcn_ingress``)
-     - top 2.8 to 4.0 mW, trial to global route against the same trial
-       without it
+     - top 2.8 to 4.0 mW, routed trial against the same trial without it
      - about 6,400 mux cells (1,280 in each of five ingresses), no change in
-       any cycle
-     - top
+       any cycle; the top's detailed route left 144 and 444 markers at the
+       slices' south edges in the trial and in the first release candidate
+     - not taken
    * - Synthesis priced by the workload's power (weight 1)
      - slice 1.1 mW by synthesis's estimate
      - 2.8% more cell area: the slice's outline misses its die-area goal at
@@ -1181,7 +1181,8 @@ timing for 0.35 mW, so it stays. No register of the slice was found that switche
 full load for a result that nobody reads: the accumulate pipeline's wide
 registers are loaded once a flit, and the queue entries and forwarding
 copies are gated. The threshold recovery and the queue entries' data keep
-every microarchitectural state and cycle, so no review was needed.
+every microarchitectural state and cycle, so no review was needed. The
+trials are recorded in ``runs/power_trials_1.3.rst``.
 
 Timing budgets
 --------------

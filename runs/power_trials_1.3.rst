@@ -130,8 +130,24 @@ recovery.
 
 The repeaters, flops and logic give about 2.9 mW for the change. The clock
 tree of the build without it came out with 1,235 buffers against 758, and
-that part of the difference is the tree builder's and not the change's. The
-change was taken, and every bench run passes on it.
+that part of the difference is the tree builder's and not the change's.
+Every bench run passes on the change.
+
+The change was first taken, and the first release candidate (``d12081d``)
+carried it. Its top's detailed route left 444 markers, and the trial's had
+left 144 that went unread until then, against none without the change and
+none in release 1.2. Every marker lies at y = 75 to 79 um, at the slices'
+south edges, on M5 to M7 and V6: metal and cut spacing against VSS and
+shorts of the upstream data nets with the slices' pins and the supplies::
+
+  190 Metal Spacing, 152 Cut Spacing, 78 Short, 24 end-of-line and corner
+  144 srcs: net:VSS    38 srcs: net:up_in_data[] net:VSS    26 srcs: net:up_in_data[] inst:u_slice1
+
+The candidate's node sign-off found 26 shorts in LVS (``VDD to _016470_ to
+_016506_ to up_in_data[104]``, ``up_in_data[162] to up_in_data[163]`` and
+more), and the run was stopped. Its slice, built as release 1.3's is, gave
+SIGNOFF PASS. Why the mux cells crowd the slices' mouths was not found in
+the time, so the change went out again (``28be862``).
 
 Not checked
 -----------
