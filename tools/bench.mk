@@ -59,6 +59,19 @@ $(BENCH_POPPY_FILES): $(call src,$(BENCH_FILES))
 	printf '%s\n' $(BENCH_FILES) > $@
 
 # Four-state runs in Poppy
+# Workload activity
+# The workload run on the RTL, dumped whole, which synthesis reads at each level's ports.
+WORKLOAD_VCD := $(BUILD)/power/workload.vcd
+WORKLOAD_SCOPE := rcn_tb/dut
+
+$(WORKLOAD_VCD): $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
+	@mkdir -p $(dir $@)
+	@echo "bench: workload run with a dump for synthesis"
+	poppy sim -f $(BENCH_POPPY_FILES) --top rcn_tb --seed 1 --threads $(BENCH_THREADS) \
+	  --build-threads $(BENCH_THREADS) +test=workload +period_ns=1 -vcd $@.partial > $(dir $@)workload.log 2>&1
+	grep -q '^BENCH PASS' $(dir $@)workload.log
+	mv $@.partial $@
+
 bench-poppy: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \

@@ -2,10 +2,12 @@
 
 SYNTH_SCRIPT := tools/synth.tcl
 
-# Synthesize one level: design, results folder, SDC, RTL files, black boxes, macro Liberty
+# Synthesize one level: design, results folder, SDC, RTL files, black boxes, macro Liberty, workload scope
+# A level with a workload scope is synthesized with the workload's power priced.
 define synthesize
 mkdir -p $(2)
 DESIGN=$(1) RESULTS_DIR=$(2) SDC_FILE=$(3) RTL_FILES="$(4)" BLACKBOXES="$(5)" MACRO_LIBS="$(6)" \
+  ACTIVITY_VCD=$(WORKLOAD_VCD) ACTIVITY_SCOPE="$(7)" \
   TECH_LEF=$(TECH_LEF) DONT_USE="$(DONT_USE)" SDC_HELPER_DIR=$(SIGNOFF_DIR) \
   gatesyn $(SYNTH_SCRIPT) 2>&1 | tee $(2)/1_synth.log
 endef

@@ -18,8 +18,8 @@ $(NODE)/%: export EXTRACT_LEFS = $(NODE_LEFS)
 synth-node: $(NODE)/1_synth.v
 
 # Synthesize with the slice as a black box
-$(NODE)/1_synth.v: $(call src,$(NODE_RTL) $(NODE_SDC) $(SYNTH_SCRIPT))
-	$(call synthesize,rcn_node,$(NODE),$(NODE_SDC),$(NODE_RTL),rcn_slice,$(NODE_MACRO_LIBS))
+$(NODE)/1_synth.v: $(WORKLOAD_VCD) $(call src,$(NODE_RTL) $(NODE_SDC) $(SYNTH_SCRIPT))
+	$(call synthesize,rcn_node,$(NODE),$(NODE_SDC),$(NODE_RTL),rcn_slice,$(NODE_MACRO_LIBS),$(WORKLOAD_SCOPE))
 
 # Slice abstract
 # The slice's flow writes its LEF and one Liberty view a corner from its routed database. They are copied

@@ -43,8 +43,18 @@ read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 # that need it. At the default price a third of the slice came out SLVT.
 set_layout_estimate -figures {leak_price 0.15}
 
-# Synthesize
-synthesize -stages $results/1_stages
+# Price switching by the workload
+# The bench's workload run on the RTL gives the top's ports at full load, and a weight of 1 makes 1% of power
+# worth 1% of area. Inferred clock gates stay off: their test enable would be left unjoined, since scan
+# insertion joins only the flops. The slice is synthesized without a weight, since the 2.8% of area that it
+# costs there puts the slice's outline over its die-area goal.
+if {$::env(ACTIVITY_SCOPE) ne ""} {
+  read_activity -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_VCD)
+  set_clock_gating -off
+  synthesize -stages $results/1_stages -power 1
+} else {
+  synthesize -stages $results/1_stages
+}
 
 # Write the netlist and reports
 write_netlist $results/1_synth.v
