@@ -1156,11 +1156,12 @@ the flow's own estimate on release 1.2's workload activity, before release
        slices' south edges in the trial and in the first release candidate
      - not taken
    * - Synthesis priced by the workload's power (weight 1)
-     - slice 1.1 mW by synthesis's estimate
-     - 2.8% more cell area: the slice's outline misses its die-area goal at
-       54%, or fills 57% of release 1.2's outline; the top's trial read
-       1.1 mW more
-     - not taken
+     - slice 1.1 mW by synthesis's estimate; top none seen (its trial read
+       43.01 mW against 41.90 mW)
+     - slice: 2.8% more cell area, so its outline misses its die-area goal at
+       54%, or it fills 57% of release 1.2's outline
+     - top only, because every top synthesized with it routed clean and both
+       release candidates without it did not
    * - Clock tree leaves at 55 ps slew in place of 37.5 ps
      - slice 0.29 mW at the tree; top 0.7 mW more
      - slice insertion 14 ps longer, above release 1.2's flat insertion

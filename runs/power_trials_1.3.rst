@@ -149,6 +149,61 @@ more), and the run was stopped. Its slice, built as release 1.3's is, gave
 SIGNOFF PASS. Why the mux cells crowd the slices' mouths was not found in
 the time, so the change went out again (``28be862``).
 
+Second release candidate
+------------------------
+
+The second release candidate (``28be862``) built both levels as release
+1.3 intends but with both synthesized unpriced, as in release 1.2. Its slice
+gave SIGNOFF PASS again. Its top's detailed route did not converge::
+
+  [INFO DRT-9983] At work: pass 1151 of this start (iteration 12), 1674 violations before it, 63 % done (wall 1860.23 s, ...)
+
+The top's routes of the other builds ended as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - top synthesis
+     - slice views
+     - queue change
+     - markers after detailed route
+   * - release 1.2 (release 1.1's top)
+     - unpriced, release 1.1's RTL
+     - release 1.1
+     - no
+     - 0
+   * - first trial ``1341498``
+     - priced
+     - trial, priced and recovered
+     - no
+     - 0, in 7.6 minutes
+   * - trial on ``a15cd0b``
+     - priced
+     - release 1.2
+     - no
+     - 0, in 6.6 minutes
+   * - trial on ``a15cd0b``
+     - priced
+     - release 1.2
+     - yes
+     - 144
+   * - first candidate ``d12081d``
+     - unpriced
+     - release 1.3
+     - yes
+     - 444
+   * - second candidate ``28be862``
+     - unpriced
+     - release 1.3
+     - no
+     - 1,674 at the 12th iteration, stopped
+
+Every top with the current RTL that was synthesized unpriced or carried the
+queue change failed its route, and every priced top without the change
+routed clean. The cause inside the router was not found. Release 1.3's top
+is therefore synthesized priced (``26156fe``), and its slice unpriced.
+
 Not checked
 -----------
 
