@@ -285,6 +285,26 @@ if {[llength $removed_cells]} {
 puts "eco: [llength [lsort -unique $removed_cells]] buffers removed"
 set edits_pins [dict map {pin edit} $edits { lindex $edit 1 }]
 lappend touched {*}[insert_hold_cells [dict merge $edits_pins $input_edits $register_edits] $port_edits]
+
+# Buffer input ports that reach logic directly
+# The routed repair can join logic to an input port beside the port's buffer, and sign-off wants a buffer
+# between every switching port and its logic. The logic's pins move behind a buffer of their own.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set logic_pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+    lappend logic_pins [sta::db_to_sta_pin $iterm]
+  }
+  if {![llength $logic_pins]} continue
+  lassign [[[sta::sta_to_db_pin [lindex $logic_pins 0]] getInst] getLocation] x y
+  insert_buffer -load_pins $logic_pins -buffer_cell $eco_hold_cell -buffer_name eco_port -net_name eco_port \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend touched [$net getName] [[[sta::sta_to_db_pin [lindex $logic_pins 0]] getNet] getName]
+  puts "eco: [$bterm getName]: [llength $logic_pins] logic pins moved behind a buffer"
+}
 route_touched $touched
 
 # Repair setup on the extracted wires
