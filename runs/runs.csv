@@ -42,3 +42,10 @@ release_1.1_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,974ddb5,SIGNOFF PASS (a
 release_1.1_node,rcn_node,signoff,37.1,0,6.6,0,0,9930.7,974ddb5,SIGNOFF OPEN on die area goal; one clean make signoff; ECO closing round; flat +37.5/+6.6 ps PASS; IR 1.98%
 release_1.2_slice,rcn_slice,signoff,20.7,0,6.3,,0,5112.5,8900e25,SIGNOFF PASS; release 1.1's slice rebuilt; DEF LEF Liberty digests equal to 1.1's; IR 0.45%
 release_1.2_node,rcn_node,signoff,37.2,0,6.6,0,0,9930.7,8900e25,SIGNOFF OPEN on die area goal; ERR_CLEAR metal-only patch of 1.1's top with 7 spares; frozen PASS 75 nets rerouted; flat +37.3/+6.6 ps PASS; IR 1.98%
+power_trial_slice,rcn_slice,signoff,5.3,0,6.8,,0,5267.2,1341498,power-priced synthesis and first threshold recovery; goals FAIL die 13542 um2; standard-cell power 15.27 mW
+power_trial_node,rcn_node,signoff,15.4,0,7.0,,,,1341498,--only power and slack; priced synthesis; standard-cell power 43.01 mW
+queue_trial_node,rcn_node,9_route,,,,1,144,,a15cd0b,ingress queue change on release 1.2 slice views; 144 markers at the slices' south edges; power check 39.69 mW without ECO
+queue_control_node,rcn_node,9_route,,,,10,0,,a15cd0b,no queue change on release 1.2 slice views; 0 markers; power check 43.68 mW without ECO
+candidate_1_node,rcn_node,signoff,,,,36,444,,d12081d,queue change; 444 markers after route; LVS 26 shorts; run stopped
+candidate_2_node,rcn_node,9_route,,,,10,1674,,28be862,unpriced top synthesis; detailed route at 1674 violations in iteration 12; stopped
+candidate_3_node,rcn_node,signoff,,,,,0,,26156fe,electrical FAIL port_buffers d3_in_hdr[21]; run stopped in drc
