@@ -10,19 +10,16 @@ top logic. This guide tells you how to place, clock, reset, power, test and
 program a node. The flits, ports and registers are specified in
 ``interface.rst``, and the structure and budgets behind them in ``plan.rst``.
 
-The node is **not signed off yet**. Release 1.2 (``8900e25``) adds the
-register ERR_CLEAR as a metal-only change of release 1.1's top (see
-Metal-only changes). It gives ``rcn_slice`` SIGNOFF PASS, also under
-``--release``, and ``rcn_node`` SIGNOFF OPEN on its die-area goal alone,
-from one clean ``make signoff`` (``runs/release_1.2.rst``). The open items
-are listed in ``signoff/pending``. Release 1.2 keeps release 1.1's
-outline, pins, grid, placement, clock tree and chains. Its setup slack at
-SS, its least hold slack at each corner, and its clock and IR figures, in
-sign-off and in flat timing, differ from release 1.1's by 0.2 ps at most,
-and its other sign-off slacks by 0.7 ps at most. The measured figures below
-come from the release 1.2 run, either as ``runs/release_1.2.rst`` gives
-them or from the reports of the same build where the record gives only
-totals, and each one names its source.
+The node is **not signed off yet**. Release 1.3 (``4714de1``) is a respin of
+both levels for power, built from the current RTL with ERR_CLEAR. It gives
+``rcn_slice`` SIGNOFF PASS, also under ``--release``, and ``rcn_node`` SIGNOFF
+OPEN on its die-area goal alone, from one clean ``make signoff``
+(``runs/release_1.3.rst``). The open items are listed in ``signoff/pending``.
+Release 1.3 keeps the outline's 2:1 form, the slices' outline and pins, the
+grid and the chains of release 1.2, and its strip is 0.27 um taller. The
+power, IR, timing and clock figures of the Power section and of the
+release record come from the release 1.3 run. Figures of the other sections
+name the run that gave them, release 1.2 where they were not measured again.
 
 Outline and pins
 ----------------
@@ -186,13 +183,20 @@ because the top's share of the drop rests on this pitch.
 The static drop inside the node is at most 3% of the supply for each rail,
 2% at the top and 1% in a slice, because the drops of the two levels add.
 The drop from the package to the bumps is outside this budget. The IR check
-takes each of the 39 memories at 3 mW. In release 1.2 the top drops 1.78% on
-VDD and 1.98% on VSS, and a slice 0.44% and 0.45%, so the two levels add up
-to at most 2.43%. The node draws 425.5 mW at TT on the sustained workload,
-in which each slice counts with the 82.3 mW of its own sign-off run. The
-node's figures are recorded in ``runs/release_1.2.rst``, and the slice's
-come from its sign-off report of the same build. All of them rest on the
-memory estimates (see Estimates).
+takes each of the 39 memories at 3 mW. In release 1.3 the top drops 1.78% on
+VDD and 1.97% on VSS, and a slice 0.44% and 0.45%, so the two levels add up
+to at most 2.42%.
+
+For the chiplet's power budget, take the node at 424.8 mW at TT on the
+sustained workload, 424.8 pJ for each reduced flit at one flit a cycle. Each
+slice counts there with the 81.95 mW of its own sign-off run (327.8 pJ for
+each of its 0.25 reduced flits a cycle), of which 16.09 mW are standard
+cells and 65.86 mW its register files. The top's standard cells draw
+42.64 mW. Standard-cell leakage is 0.043 mW in a slice and 0.035 mW at the
+top at TT, and 0.316 mW and 0.313 mW at SS and 100 C with the same activity.
+With only IDLE flits the node draws 2.1% of its full-load standard-cell
+power. These figures are recorded in ``runs/release_1.3.rst``. All of them
+rest on the memory estimates (see Estimates).
 
 Scan
 ----
@@ -411,9 +415,9 @@ nets again. A flop's output pin is ``QN``, and a tie's ``L`` or ``H``.
 ``make spare-report`` counts the spares of each level on its final layout,
 gives their share of the cell area and the farthest any logic cell lies from
 a spare of each kind, and fails where that is over 20 um. The figures below
-come from release 1.2, the clean run of ``8900e25`` (``runs/release_1.2.rst``,
-and the report in the build's log for the whole node). A slice's row is for
-one slice, and the whole node holds four slices and the top.
+come from release 1.3, the clean run of ``4714de1`` (``runs/release_1.3.rst``).
+A slice's row is for one slice, and the whole node holds four slices and the
+top. No spare is used.
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +435,12 @@ one slice, and the whole node holds four slices and the top.
    * - ``rcn_node`` top
      - 137
      - 1,233
-     - 1.37%
-     - 15.7 um
+     - 1.32%
+     - 16.2 um
    * - whole node
      - 373
      - 3,357
-     - 1.21%
+     - 1.20%
      -
 
 Metal-only changes

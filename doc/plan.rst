@@ -1526,14 +1526,11 @@ Base RTL of a metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A metal-only release keeps the layout of the release before it, so that
-layout must still build from the RTL that it was made from. Each file changed
-since release 1.1 keeps its release 1.1 text in ``rtl/release_1.1`` under its
-own name (``rcn_config.sv`` and ``rcn_pkg.sv``). The layout flow of both
-levels reads ``rtl/`` with those files taken from ``rtl/release_1.1``, and
-the synthesis of the top from these files is equal, bit for bit, to the one
-that built release 1.1. The bench, the mutants, the RTL check and the
-synthesis that the patched top is proved against read ``rtl/`` alone. ``make
-check-base`` compares the digests of the rebuilt top's DEF and of the slice's
-DEF, LEF and Liberty with those of the release 1.1 build
-(``runs/release_1.1.sha256``). The next metal-only release moves the files
-that it changes into a folder of its own in the same way.
+layout must still build from the RTL that it was made from. Release 1.2 did
+this at ``8900e25``: each file changed since release 1.1 kept its release 1.1
+text in ``rtl/release_1.1`` under its own name, the layout flow of both levels
+read ``rtl/`` with those files taken from there, and ``make check-base``
+compared the rebuilt top's DEF and the slice's DEF, LEF and Liberty with the
+digests of the release 1.1 build. Release 1.3 is a full respin, so both levels
+build from ``rtl/`` alone, and ``runs/release_1.3.sha256`` holds its digests
+for the next metal-only release (``integration.rst``, Metal-only changes).

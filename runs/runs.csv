@@ -49,3 +49,5 @@ queue_control_node,rcn_node,9_route,,,,10,0,,a15cd0b,no queue change on release 
 candidate_1_node,rcn_node,signoff,,,,36,444,,d12081d,queue change; 444 markers after route; LVS 26 shorts; run stopped
 candidate_2_node,rcn_node,9_route,,,,10,1674,,28be862,unpriced top synthesis; detailed route at 1674 violations in iteration 12; stopped
 candidate_3_node,rcn_node,signoff,,,,,0,,26156fe,electrical FAIL port_buffers d3_in_hdr[21]; run stopped in drc
+release_1.3_slice,rcn_slice,signoff,20.9,0,7.7,,0,5112.5,4714de1,SIGNOFF PASS; release 1.2's slice with threshold recovery; SLVT 5.3%; standard cells 16.09 mW; IR 0.45%
+release_1.3_node,rcn_node,signoff,25.2,0,6.8,10,0,10266.8,4714de1,SIGNOFF OPEN on die area goal; priced top synthesis; threshold recovery in the ECO; flat +19.8/+6.9 ps PASS; insertion 522.2 ps; standard cells 42.64 mW; IR 1.97%

@@ -5,18 +5,18 @@ rcn_node,bench_latency_cycles,13
 rcn_node,bench_upstream_flits_per_kcycle,1000
 rcn_node,bench_workload_from_ns,411
 rcn_node,bench_workload_to_ns,2411
-rcn_node,cell_area_um2,9930.73
-rcn_node,core_area_um2,30914
-rcn_node,die_area_um2,90212.2
+rcn_node,cell_area_um2,10266.8
+rcn_node,core_area_um2,31028.1
+rcn_node,die_area_um2,90326.9
 rcn_node,excepted_endpoints,0
 rcn_node,exceptions,2
-rcn_node,hold_slack_ns,0.006583
+rcn_node,hold_slack_ns,0.006818
 rcn_node,period_ns,1
-rcn_node,power_mw,425.469
-rcn_node,setup_slack_ns,0.037217
-rcn_node,synth_cells,38535
-rcn_node,timed_endpoints,70692
-rcn_node,wire_length_um,1.23695e+06
+rcn_node,power_mw,424.794
+rcn_node,setup_slack_ns,0.025212
+rcn_node,synth_cells,38997
+rcn_node,timed_endpoints,70652
+rcn_node,wire_length_um,1.22714e+06
 rcn_slice,bench_idle_from_ns,117
 rcn_slice,bench_idle_to_ns,2117
 rcn_slice,bench_latency_cycles,13
@@ -28,10 +28,10 @@ rcn_slice,core_area_um2,12933
 rcn_slice,die_area_um2,13212.2
 rcn_slice,excepted_endpoints,0
 rcn_slice,exceptions,2
-rcn_slice,hold_slack_ns,0.006289
+rcn_slice,hold_slack_ns,0.007717
 rcn_slice,period_ns,1
-rcn_slice,power_mw,82.2711
-rcn_slice,setup_slack_ns,0.020715
+rcn_slice,power_mw,81.9478
+rcn_slice,setup_slack_ns,0.020912
 rcn_slice,synth_cells,34750
 rcn_slice,timed_endpoints,19742
 rcn_slice,wire_length_um,223341

@@ -7,55 +7,82 @@ back to the member dies. It is built in ASAP7 for 1.0 GHz at the SS corner
 allocator, the crossbar, the egress merge and the multicast in a strip along
 the south edge. One hardened partition, `rcn_slice`, with sixteen FP32 adder
 lanes and eight register files, is placed four times above it. There are 39
-SRAM macros in all. The node is 425.1 x 212.2 um (2.00:1), each slice
+SRAM macros in all. The node is 425.1 x 212.5 um (2.00:1), each slice
 98.1 x 134.7 um.
 
 ![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off**. Release 1.2 adds the register ERR_CLEAR,
-made as a metal-only change of release 1.1's routed top with seven of its
-spare cells. In release 1.2 `rcn_slice` gives SIGNOFF PASS, and `rcn_node`
-gives SIGNOFF OPEN: all 29 of its checks pass, setup and hold, DRC, LVS, IR
-drop and the frozen base layers included, and only its die-area goal is open,
-because the strip of top logic stands at 35% of its own area rather than 54%.
-Flat timing across both levels and every own check pass, the top's
-utilization aside.
+The design is **not signed off**. Release 1.3 is a respin of both levels
+for power, built from the current RTL with ERR_CLEAR. Cells go to a higher
+threshold after routing wherever their paths keep 25 ps of setup, and the
+top is synthesized with the workload's switching priced. In release 1.3
+`rcn_slice` gives SIGNOFF PASS, and `rcn_node` gives SIGNOFF OPEN: 28 of
+its checks pass, setup and hold, DRC, LVS and IR drop included, and only its
+die-area goal is open, because the strip stands at 35% of its own area
+rather than 54%. Flat timing across both levels and every own check pass,
+the top's utilization aside. Standard-cell leakage fell by 47% in the slice and
+54% at the top. Standard-cell power at full load fell by 2.0% in the slice
+and rose by 1.8% at the top, against the 10% fall asked for, and both misses
+are listed with three attempts each.
 
 ## Targets and results
 
-Each figure names the run that produced it. Release 1.2 is commit
-`8900e25`, built by one `make signoff` from a clean clone into an empty
-build folder (`runs/release_1.2.rst`), and every row below comes from that
+Each figure names the run that produced it. Release 1.3 is commit
+`4714de1`, built by one `make signoff` from a clean clone into an empty
+build folder (`runs/release_1.3.rst`), and every row below comes from that
 run. Memory timing, power and IR drop rest on
 typical-only register-file views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.7 ps, hold +6.3 ps; top: setup +37.2 ps, hold +6.6 ps | sign-off `slack` |
+| clock, functional mode | 1.0 ns at SS, hold at FF | slice: setup +20.9 ps, hold +7.7 ps; top: setup +25.2 ps, hold +6.8 ps | sign-off `slack` |
 | clock, shift mode | 10 ns | both levels pass | sign-off `slack` |
 | die port budgets | 400 ps outside | held by the SDC (425 ps with the 25 ps neighbour window) | sign-off `sdc`, `clocks` |
 | upstream port budgets | 550 ps outside | held by the SDC (575 ps) | sign-off `sdc`, `clocks` |
 | slice port budgets | from flat timing | inputs 690 ps, outputs 575 ps outside | `make flat-timing` |
-| setup and hold across both levels | no negative slack | setup +37.3 ps at SS, hold +6.6 ps at FF, both modes | `make flat-timing` |
-| insertion delay | at most 600 ps | 564.9 ps at SS, 356.5 ps at FF | `make clock-report` |
-| skew across both levels | at most 100 ps | 71.8 ps at SS, 55.7 ps at FF | `make clock-report` |
-| hold buffers | under 10% of cell area | slice 2.18%, top 2.75%, node 2.37% | `make hold-buffer-area` |
-| idle power | at most 15% of full load | slices 0.5%, top 5.2%, node 2.3% | `make idle-power` |
-| SLVT cells | at most 32% | slice 16.0%, top 6.4%, node 13.4% | `make slvt-share` |
-| spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.37% of cell area; farthest logic cell 18.4 um (slice) and 15.7 um (top); 7 top spares used by the patch, which leaves cells near groups 58 and 59 up to 21.8 um from a free spare of the used kinds (listed) | `make spare-report` |
+| setup and hold across both levels | no negative slack; release 1.3: at least +15 ps setup and +3 ps hold | setup +19.8 ps at SS, hold +6.9 ps at FF, both modes | `make flat-timing` |
+| insertion delay | at most 600 ps, and no more than release 1.2's 564.9 ps | 522.2 ps at SS, 314.4 ps at FF | `make clock-report` |
+| skew across both levels | at most 100 ps | 61.8 ps at SS, 40.0 ps at FF | `make clock-report` |
+| standard-cell power at full load | 10% below release 1.2 (slice 14.77 mW, top 37.71 mW) | slice 16.09 mW (-2.0%, missed); top 42.64 mW (+1.8%) (missed) | sign-off `power`, `power_mw` less `macro_power_mw` |
+| standard-cell leakage | 30% below release 1.2 (slice 0.081 mW, top 0.076 mW) | slice 0.043 mW (-47%); top 0.035 mW (-54%) at TT | `make power-report` |
+| power at full load | (recorded) | slice 81.95 mW, 327.8 pJ a reduced flit (0.25 a cycle); node 424.8 mW, 424.8 pJ a reduced flit (1 a cycle) | sign-off `power` |
+| hold buffers | under 10% of cell area | slice 2.18%, top 4.13%, node 2.83% | `make hold-buffer-area` |
+| idle power | at most 15% of full load | slices 0.3%, top 4.9%, node 2.1% | `make idle-power` |
+| SLVT cells | at most 32% | slice 5.3%, top 0.9%, node 4.0% | `make slvt-share` |
+| spare cells | a spare of every kind within 20 um of any logic cell, about 1% of cell area | 59 groups in each slice and 137 in the top, 1.14% and 1.32% of cell area; farthest logic cell 18.4 um (slice) and 16.2 um (top); none used | `make spare-report` |
 | utilization at RTL freeze | 54% in slices and at top | slice 55.6%; top 37.9% (missed) | `make check-floorplan`, `make check-floorplan-node` |
-| outline | 2:1 | 425.1 x 212.2 um, 2.00:1 | `make check-floorplan-node` |
-| die area (goal) | node 80,800 um2, slice 13,400 um2 | node 90,212 um2 (missed), slice 13,212 um2 | sign-off `goals` |
+| outline | 2:1 | 425.1 x 212.5 um, 2.00:1 | `make check-floorplan-node` |
+| die area (goal) | node 80,800 um2, slice 13,400 um2 | node 90,327 um2 (missed), slice 13,212 um2 | sign-off `goals` |
 | channels between slices | at most 12 um | 10.08 um | `make check-floorplan-node` |
-| static IR drop | 3% (2% top, 1% slice) | top 1.78% VDD, 1.98% VSS; slice 0.44%, 0.45% | sign-off `ir` |
+| static IR drop | 3% (2% top, 1% slice) | top 1.78% VDD, 1.97% VSS; slice 0.44%, 0.45% | sign-off `ir` |
 | scan | every chain shifts | 20 node chains, longest 1,681 flops | `make scan-shift` |
 | reset | no unknown control output | passes on RTL and both netlists | `make reset-xcheck` |
 | throughput | at least 990 reduced flits per 1,000 cycles | 1000 | bench `+test=workload` |
 | latency | at most 15 cycles | 13 | bench `+test=latency` |
-| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,535 at synthesis of the current RTL (38,408 for the base) | `runs/signoff.csv` |
-| metal-only change (ERR_CLEAR) | base layers, placement, pins and clock tree of release 1.1, M8 and M9 unchanged | frozen PASS: 0 cells added, removed, resized or moved, 75 nets routed again; shapes changed on M1 to M7 and V1 to V6; 7 spares used | sign-off `frozen`, `make patch-report` |
+| cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,997 at synthesis | `runs/signoff.csv` |
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- Release 1.2's power is taken apart by unit, cell role and threshold at
+  TT and SS, with the energy per reduced flit (`runs/power_baseline_1.2.rst`,
+  `make power-report`).
+- The slice's SLVT rise from 9.2% to 16.0% and the insertion rise from 513.0
+  to 564.9 ps are explained by measurement, with release 1.0 rebuilt
+  (`runs/power_rises.rst`). The SLVT share follows the clock tree stage's
+  setup repair, and only the 700 ps input budget of release 1.0 kept that
+  repair's logic rebuild. The insertion split into the hold ECO's rerouting
+  of an upstream data net beside the clock trunk (19.9 ps), the vias'
+  resistance in extraction (9.7 ps) and the tree's own build (23.1 ps).
+- Thresholds are recovered after routing on both levels
+  (`flow/vt_recovery.tcl`): the slice's SLVT share falls from 15.8% to
+  5.2% and the top's to 0.9%, with no setup path below 25 ps or the level's
+  worst slack. Standard-cell leakage falls by 47% in the slice and
+  54% at the top.
+- The measures were chosen from the breakdown before the build
+  (`doc/plan.rst`, Power at full load) and judged on trial layouts
+  (`runs/power_trials_1.3.rst`).
 
 Closed in release 1.2:
 
@@ -64,7 +91,7 @@ Closed in release 1.2:
   bench's errors run, which fails on release 1.1's RTL and passes on the new
   RTL (`doc/plan.rst`, Changes after freeze).
 - The change is made in metal alone on release 1.1's routed top by a
-  scripted patch stage with seven spare cells (`flow/rcn_node/patch.tcl`,
+  scripted patch stage with seven spare cells (`flow/rcn_node/patch.tcl` at `8900e25`,
   `doc/integration.rst`, Metal-only changes). The base rebuilds from
   `rtl/release_1.1` and equals release 1.1's layout by digest (`make
   check-base`). Sign-off proves the patched top equal to the new RTL and its
@@ -98,6 +125,14 @@ Closed in release 1.1:
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
+- Standard-cell power at full load falls by 2.0% in the slice (16.09 mW)
+  and rises by 1.8% at the top (42.64 mW), against a 10% fall. Threshold
+  recovery is all that release 1.3 keeps. Power-priced synthesis gave the
+  slice 7.0% but grew it out of its die-area goal, wider clock slews cost
+  insertion above release 1.2's, sizing recovery before routing cost setup,
+  and holding the ingress queue's data inputs still gave the top about
+  2.8 mW but left its detailed route with hundreds of markers at the
+  slices' south edges (`runs/power_trials_1.3.rst`).
 - The strip stands at 35% of the top's own area, not 54%. Three data-flow
   arrangements at 54% and the die ports centred at 54%, 48%, 45% and 40% did
   not route. Passing the far flit picks through the inner slices took them
@@ -106,26 +141,27 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   arrangement failed its gate and is not built (`runs/rcn_node_strip.rst`,
   `doc/plan.rst`, Strip, and its review in `doc/design_review.rst`, P1 to
   P24).
-- The node's die area is 90,212 um2 against its 80,800 um2 goal, for the same
-  reason.
+- The node's die area is 90,327 um2 against its 80,800 um2 goal, for
+  the same reason.
 
-No margin under 3 ps remains in release 1.2; the least is 6.6 ps, the
-node's hold at FF in sign-off and in flat timing.
+No margin under 3 ps remains in release 1.3; the least is 6.8 ps, the
+node's hold at FF in sign-off (6.9 ps in flat timing).
 
 Weaknesses:
 
-- The patch's router also routed again 57 neighbouring nets whose pins did
-  not change, three clock leaf nets among them, so the change costs the masks
-  of M1 to M7 and V1 to V6. Three trials (dont_touch on every other net,
-  routing without timing, routing the touched nets first) did not keep the
-  neighbours in place. Holding them as special wires was not tried
-  (`runs/release_1.2.rst`).
-- Around spare groups 58 and 59 some logic cells now lie up to 21.8 um from
-  a free spare of the kinds that the patch used. The spare report lists
-  them and does not fail on them.
-- The frozen check keeps no `except` entry: the used spares change no kept
-  item, and listing them fails as names that match no change. Keeping the
-  netlist as well would need the eight patched logic cells listed too.
+- The top built from the current RTL routed clean only when synthesized
+  with the workload's power priced. Both release candidates synthesized
+  unpriced, and a trial with the queue change, failed their detailed route
+  at the slices' south edges. The cause inside the router was not found.
+- The hold ECO routed an upstream data net beside the clock trunk in release
+  1.2, which slowed the root buffer and added 19.9 ps to every sink. Nothing
+  keeps data wires off the trunk.
+- The route stage's repair can join logic to an input port beside its
+  buffer. The ECO stage now moves such pins behind a buffer (one port,
+  `d3_in_hdr[21]`, in release 1.3's build).
+- Threshold recovery leaves flops and every cell on a clock net at their
+  threshold, and its target of 25 ps of setup at SS is the flow's view,
+  about 5 to 9 ps below sign-off's.
 
 - Port budgets count from a reference register near the mean clock arrival,
   and each timer picks its own: flat timing among the flops of both levels,
@@ -149,8 +185,7 @@ Weaknesses:
   the router still extracts with its own engine.
 - The top's insertion at SS rose from 513.0 ps to 564.9 ps, against 600 ps,
   and the slice's SLVT share from 9.2% to 16.0%. Extraction now counts the
-  vias' resistance, but how much of either rise that explains was not
-  separated.
+  vias' resistance. Release 1.3 separated both rises (see above).
 
 The sign-off mutation draws of the clean release 1.0 runs, whose RTL and
 bench are those of `1fcf5dc`, left mutants that no test caught, four in the
@@ -201,12 +236,11 @@ Other targets:
 | target | what it builds |
 |---|---|
 | `make grt-slice`, `make final-slice gds-slice views-slice` | the slice through global route, then routed, filled, streamed, and its LEF and Liberty views |
-| `make grt-node`, `make final-node eco-node` | the top through global route, then routed and repaired by the hold ECO stage: release 1.1's top, the base of the patch |
-| `make synth-node-new`, `make patch-node gds-node` | the current RTL's synthesis, and the metal-only patch of the base and its GDS |
-| `make patch-report`, `make check-base`, `make image-patch-node` | the patch's changed nets and layers, the base against release 1.1's digests, and the picture of the used spares |
+| `make grt-node`, `make final-node eco-node gds-node` | the top through global route, then routed, repaired by the ECO stage with its threshold recovery, and streamed |
+| `make power-report` | after sign-off: each level's power by unit, cell role and threshold at TT, and the same at SS with the workload's activity |
 | `make signoff-slice`, `make signoff-node` | a whole sign-off run of a level |
 | `make bench-verilator`, `make bench-poppy` | every bench run in either simulator |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then flat timing, the clock report, the floorplan checks and the own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then flat timing, the clock report, the floorplan checks, the own checks and the power report |
 | `make own-checks`, `make flat-timing`, `make clock-report` | the project's own checks of the targets that sign-off does not measure; the clock report gives insertion and skew by sink group |
 | `make check-floorplan`, `make check-floorplan-node` | each level's floorplan against its utilization, keep-out, pin, macro, scan and layer targets |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
@@ -257,3 +291,11 @@ It also times the node from its own Liberty against flat timing's port paths
 | 1.1 continued | `54c5f36` | no, superseded: the candidate's build continued from the ECO stage; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, flat hold 0.0 ps | [runs/release_1.1_continued.rst](runs/release_1.1_continued.rst) |
 | 1.1 | `974ddb5` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | `8900e25` | no: ERR_CLEAR as a metal-only change of 1.1's top; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, frozen PASS, from one clean `make signoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
+| 1.3 | `4714de1` | no: both levels respun for power; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.3.rst](runs/release_1.3.rst) |
+
+Each release builds from its own commit: clone the repository, check out
+the commit, make `build` an empty folder and run `make signoff`. Release 1.2
+(`8900e25`) builds release 1.1's layout from `rtl/release_1.1` and patches
+its top in metal, and its sign-off compares the patched top with release
+1.1's by its `[frozen]` table. Release 1.3 and later build both levels from
+`rtl/` alone.
