@@ -205,11 +205,11 @@ where fewer than 99% of the connected pins carry the workload's activity.
 Commands
 --------
 
-``power.mk`` is not yet included by the Makefile. The runs used a make file
-outside the repository that includes the Makefile and ``power.mk``, run from
-the repository root. The Makefile of this commit names the top's ECO
-database as its final layout, so the release build's patched top was given
-explicitly, and ``STAMPS`` kept the source stamps out of the release build::
+The runs were made before ``power.mk`` was included by the Makefile, from a
+make file outside the repository that included both, run from the
+repository root. The Makefile of that commit named the top's ECO database as
+its final layout, so the release build's patched top was given explicitly,
+and ``STAMPS`` kept the source stamps out of the release build::
 
   make -f <wrapper> power-report BUILD=<release 1.2 build> \
     POWER_NODE_LAYOUT=<release 1.2 build>/rcn_node/patch \
