@@ -62,6 +62,24 @@ puts [format "area: top cells with scan %.1f um2, top macros %.1f um2" $cell_are
 set slice_obj [[lindex $slices 0] getMaster]
 set slice_width [um [$slice_obj getWidth]]
 set slice_height [um [$slice_obj getHeight]]
+
+# Size the channels
+# A channel is the narrowest width on the placement grid, from the minimum up, at which a slice and a channel
+# span a whole number of M7 strap pitches. Every slice then meets the same phase of the strap pitch, and the
+# power grid lines the strip's M7 straps up with the slices' own.
+set step_nm [expr {round($placement_grid * 1000)}]
+set pitch_nm [expr {round($m7_strap_pitch * 1000)}]
+set slice_nm [expr {round($slice_width * 1000)}]
+set channel_nm [expr {int(ceil($min_channel_width * 1000.0 / $step_nm)) * $step_nm}]
+while {($slice_nm + $channel_nm) % $pitch_nm} {
+  incr channel_nm $step_nm
+  if {$channel_nm > round(($min_channel_width + $m7_strap_pitch) * 1000)} {
+    error "no channel on the $placement_grid um grid makes a slice and a channel a whole number of M7 pitches"
+  }
+}
+set channel_width [expr {$channel_nm / 1000.0}]
+puts [format "channels: %.3f um, slice pitch %.3f um = %d M7 strap pitches" $channel_width \
+  [expr {$slice_width + $channel_width}] [expr {($slice_nm + $channel_nm) / $pitch_nm}]]
 set core_width [expr {4 * $slice_width + 3 * $channel_width}]
 set strip_area [expr {($cell_area + $macro_area) / $strip_utilization}]
 set strip_height [expr {ceil($strip_area / $core_width / 0.27) * 0.27}]

@@ -18,6 +18,40 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Find the slices' south edge and the phase of their M7 pairs
+# Each slice's regular M7 pairs leave a gap of 13.5 um around its centre line for the centre straps (below).
+# The floorplan sets the slices a whole number of M7 pitches apart, so one phase serves all four.
+set core [$block getCoreArea]
+set slice_insts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_master} {
+    lappend slice_insts $inst
+  }
+}
+set slice_centre [expr {[um [[[ord::get_db] findMaster $slice_master] getWidth]] / 2}]
+set slice_pair_offset [expr {fmod($slice_centre - $slice_pair_gap_offset, $m7_strap_pitch)}]
+set pitch_dbu [expr {round($m7_strap_pitch * $dbu)}]
+set phases [lsort -unique [lmap inst $slice_insts {
+  expr {([[$inst getBBox] xMin] - [$core xMin]) % $pitch_dbu}
+}]]
+if {[llength $phases] != 1} {
+  error "the slices stand at M7 strap phases [lmap phase $phases {um $phase}] um: the strip's M7 straps can't\
+    line up with all of them"
+}
+set strip_m7_offset [expr {fmod([um [lindex $phases 0]] + $slice_pair_offset, $m7_strap_pitch)}]
+set strip_top [um [expr {[[[lindex $slice_insts 0] getBBox] yMin] - [$core yMin]}]]
+
+# Set the M6 phase from the slices' edge
+# The strip's M6 pairs count from the slices' south edge down, so the highest pair's upper edge keeps
+# m6_top_clearance below the slices whatever height the strip has. The first strap of a pair is VSS.
+set m6_pair_top [expr {$m6_strap_width * 1.5 + $m6_strap_spacing}]
+set m6_offset [expr {fmod($strip_top - $m6_top_clearance - $m6_pair_top, $m6_strap_pitch)}]
+if {$m6_offset < $m6_strap_width} {
+  set m6_offset [expr {$m6_offset + $m6_strap_pitch}]
+}
+puts [format "grid: strip %.3f um tall, M6 pairs from %.3f um, M7 pairs from %.3f um as over the slices" \
+  $strip_top $m6_offset $strip_m7_offset]
+
 # Build the strip grid and the mesh
 # The strip has the slice's rails and M5 and M6 straps. M7 joins them to the M8 and M9 mesh, which covers the
 # whole die and carries the supply pins. Over the slices only M7 to M9 remain, since the slices close M1 to
@@ -28,9 +62,9 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
-  -pitch $m6_strap_pitch -offset $m6_strap_offset
+  -pitch $m6_strap_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $m7_strap_pitch -offset $m7_strap_offset
+  -pitch $m7_strap_pitch -offset $strip_m7_offset
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
   -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
@@ -47,10 +81,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Each slice's M6 supply pins take vias from M7 straps of the slice's own grid. Sign-off's drop analysis draws
 # a slice's whole current where its supply straps cross its vertical centre line, so a wide VDD strap runs
 # along that line between two VSS straps, and the regular pairs leave room for them.
-set slice_centre [expr {[um [[[ord::get_db] findMaster $slice_master] getWidth]] / 2}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master
 add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $m7_strap_pitch -offset [expr {fmod($slice_centre - $slice_pair_gap_offset, $m7_strap_pitch)}]
+  -pitch $m7_strap_pitch -offset $slice_pair_offset
+# The grid starts its pairs at the offset, so the VDD strap of the pair before it, which stands over the
+# slice's west edge and which the strip's grid has, is added alone.
+set west_vdd [expr {$slice_pair_offset - $m7_strap_pitch + $m7_strap_width + $m7_strap_spacing}]
+if {$west_vdd >= $m7_strap_width / 2} {
+  add_pdn_stripe -grid slices -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $west_vdd \
+    -nets VDD -number_of_straps 1
+}
 # M7 allows straps of 0.64 um at most, so the centre straps are groups of narrow ones: VDD in the middle, VSS
 # on each side.
 set centre_nets [concat [lrepeat $centre_vss_straps VSS] [lrepeat $centre_vdd_straps VDD] [lrepeat $centre_vss_straps VSS]]
@@ -128,6 +168,45 @@ foreach net {VDD VSS} {
   }
 }
 puts "straps: $cut M5 straps cut at [llength $zones] memory pin edges"
+
+# Check the M7 straps at the slices' south edges
+# Every M7 strap of the strip that ends under a slice's south edge must go on over the slice as a strap of
+# the same net on the same line, so that no upstream wire has to leave its M7 track at that edge.
+set edge_y [[[lindex $slice_insts 0] getBBox] yMin]
+set reach [expr {round(3.0 * $dbu)}]
+set ends {}
+set starts {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      if {[$box yMin] < $edge_y - $reach && [$box yMax] > $edge_y - $reach && [$box yMax] < $edge_y + $reach} {
+        lappend ends [list $net [$box xMin] [$box xMax]]
+      }
+      if {[$box yMin] > $edge_y - $reach && [$box yMin] < $edge_y + $reach && [$box yMax] > $edge_y + $reach} {
+        lappend starts [list $net [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set unmatched {}
+foreach end $ends {
+  lassign $end net x0 x1
+  set under 0
+  foreach inst $slice_insts {
+    set box [$inst getBBox]
+    if {$x0 >= [$box xMin] && $x1 <= [$box xMax]} {
+      set under 1
+    }
+  }
+  if {$under && $end ni $starts} {
+    lappend unmatched [format "%s at %.3f um" $net [um $x0]]
+  }
+}
+puts "straps: [llength $ends] strip M7 straps end at the slices' south edge, [llength $unmatched] without a slice strap above"
+if {[llength $unmatched]} {
+  error "strip M7 straps end under a slice without going on over it: [join $unmatched {, }]"
+}
 
 # Check
 check_macros

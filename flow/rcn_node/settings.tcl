@@ -20,7 +20,10 @@ set tap_distance 24
 set placement_grid 0.144
 set core_margin_x 1.296
 set core_margin_y 2.16
-set channel_width 10.08
+# The channels are at least this wide. The floorplan widens them to the next width at which a slice and a
+# channel together span a whole number of M7 strap pitches, so that the strip's M7 straps and each slice's
+# run on the same lines across the slices' south edges (see pdn.tcl).
+set min_channel_width 9.9
 # Rows stop this far from a macro: a pin edge gets room for its M4 pin access, the other edges one row pair.
 set macro_halo_x 2.16
 set macro_halo_y 1.08
@@ -69,12 +72,16 @@ set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
-set m6_strap_offset 0.513
-# Over a slice the M7 straps leave most tracks to the upstream buses, which need every other one.
+# The strip's highest M6 pair keeps this clearance in um below the slices' south edge, wherever the strip's
+# height puts the edge. With the pitch counted from the south core edge, a strip 76.41 um tall left that
+# pair 0.15 um under the slices, and the router could not clear the edge (release 1.3 trials).
+set m6_top_clearance 2.2
+# Over a slice the M7 straps leave most tracks to the upstream buses, which need every other one. The
+# strip's pairs take their offset from the slices' pairs, so that every strap of the strip that meets a
+# slice's south edge goes on over the slice, and every upstream wire keeps its M7 track across that edge.
 set m7_strap_width 0.544
 set m7_strap_spacing 1.6
 set m7_strap_pitch 10.8
-set m7_strap_offset 2.0
 set pin_edge_strap_clearance 1.5
 # Over each slice the regular M7 pairs leave a gap of 13.5 um around its centre line for the centre straps.
 set slice_pair_gap_offset 6.744
