@@ -364,6 +364,9 @@ write_db $eco/final.odb
 write_def $eco/final.def
 write_verilog -remove_cells [concat $filler_cells $tap_cell] $eco/final.v
 
+# Count the wires beside the clock trunk on the final database
+report_trunk_neighbours [clock_trunk_nets $trunk_gates] $trunk_layers
+
 # Report both corners on the routed wires
 extract_routed_parasitics $eco/final.spef
 report_units "timing after the ECO, SS, func:"

@@ -46,6 +46,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_route -check_only -output_drc $results/9_route_drc.rpt -verbose 0
 puts "router: [count_route_markers $results/9_route_drc.rpt] markers left"
 puts "wiring: [check_wiring] faults"
+report_trunk_neighbours [clock_trunk_nets $trunk_gates] $trunk_layers
 
 # Write before extraction, which drops the router's patches
 write_db $results/9_route.odb

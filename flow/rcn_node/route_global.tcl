@@ -33,6 +33,20 @@ set strip_area [expr {double([$core dx]) * ($slice_y0 - [$core yMin])}]
 puts [format "strip: utilization %.1f%% of %.0f um2" [expr {100 * $used / $strip_area}] \
   [expr {$strip_area / $dbu / $dbu}]]
 
+# Keep data wires off the clock trunk
+# The trunk is every clock net from the clock port to the slice and group gates: the port net, the root and
+# branch nets, the delay nets and the tree's nets above those gates. It gets twice the spacing on the clock
+# layers, so that no wire of another net takes a track beside it. In release 1.2 the hold repair's reroute
+# ran an upstream data net beside the trunk and added 19.9 ps to every sink. A rule of twice the width too
+# was written as taper over its whole length, with neither its width nor its spacing (DRT-9973), since the
+# kit's layers have no cut or width entry for such wires.
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2]
+set trunk_nets [clock_trunk_nets $trunk_gates]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "clock trunk: [llength $trunk_nets] nets on the rule clock_trunk: [join [lsort [lmap net $trunk_nets {$net getName}]] { }]"
+
 # Route globally
 # A route with a few edges over is kept, and detailed routing clears it.
 foreach {layer adjustment} $layer_adjustments {

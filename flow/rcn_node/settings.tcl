@@ -146,6 +146,12 @@ set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4x
 set setup_margin 5
 set hold_margin 5
 
+# Clock trunk
+# The trunk runs from the clock port to the clock pins of these gates, and its wires keep twice the spacing
+# on these layers.
+set trunk_gates {u_gate_*.u_gate.u_icg}
+set trunk_layers M4:M7
+
 # Global route
 set layer_adjustments {}
 set route_hold_margin 0

@@ -116,3 +116,139 @@ proc relax_upstream_hold {margin} {
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-25 + $margin}] $ports
   puts "upstream inputs: hold repair before routing sees [expr {-25 + $margin}] ps outside"
 }
+
+# Clock trunk
+# Every net on the way from the clock port to the clock pin of each gate that matches the pattern, through
+# buffers and inverters, with no gate between.
+proc clock_trunk_nets {gate_pattern} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {![string match $gate_pattern [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && $net ni $trunk} {
+      lappend trunk $net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {![llength $trunk]} {
+    error "no clock gate matches $gate_pattern"
+  }
+  return $trunk
+}
+
+# Wires beside the clock trunk
+# Reads the routed wires of the database. A wire of another net runs beside the trunk where it lies on the
+# same layer less than one track pitch from a trunk wire, edge to edge, along a stretch that both share; that
+# is closer than the trunk's rule allows. Ends and corners that come that close without a shared stretch are
+# counted apart, and so are the layers outside the rule's range, where the trunk reaches its pins. Returns
+# the number of data nets that run beside the trunk on the rule's layers.
+proc wire_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $rects
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} continue
+    lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $rects
+}
+proc report_trunk_neighbours {trunk_nets rule_layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [split $rule_layers :] first last
+  set levels [lmap name [list $first $last] {[$tech findLayer $name] getRoutingLevel}]
+  set bucket 2000
+  set trunk_names {}
+  set cells {}
+  foreach net $trunk_nets {
+    dict set trunk_names [$net getName] 1
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      set reach [[$tech findLayer $layer] getPitch]
+      for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
+        for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
+          dict lappend cells "$layer,$i,$j" [list $x0 $y0 $x1 $y1 [$net getName]]
+        }
+      }
+    }
+  }
+  set beside {}
+  set near 0
+  set stubs 0
+  foreach net [$block getNets] {
+    if {[dict exists $trunk_names [$net getName]] || [$net getSigType] in {POWER GROUND}} continue
+    set run 0
+    set close 0
+    set stub 0
+    set where ""
+    foreach rect [wire_rects $net] {
+      lassign $rect layer x0 y0 x1 y1
+      set pitch [[$tech findLayer $layer] getPitch]
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      set ruled [expr {$level >= [lindex $levels 0] && $level <= [lindex $levels 1]}]
+      set seen {}
+      for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+          if {![dict exists $cells "$layer,$i,$j"]} continue
+          foreach box [dict get $cells "$layer,$i,$j"] {
+            if {$box in $seen} continue
+            lappend seen $box
+            lassign $box bx0 by0 bx1 by1 trunk
+            set shared_x [expr {min($x1, $bx1) - max($x0, $bx0)}]
+            set shared_y [expr {min($y1, $by1) - max($y0, $by0)}]
+            if {$shared_x > 0 && -$shared_y < $pitch} {
+              set length $shared_x
+            } elseif {$shared_y > 0 && -$shared_x < $pitch} {
+              set length $shared_y
+            } elseif {-$shared_x < $pitch && -$shared_y < $pitch} {
+              set length 0
+            } else {
+              continue
+            }
+            if {!$ruled} {
+              set stub 1
+            } elseif {$length > 0} {
+              set run [expr {$run + $length}]
+              set where [format "%s beside %s on %s at (%.2f, %.2f)" [$net getName] $trunk $layer \
+                [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
+            } else {
+              set close 1
+            }
+          }
+        }
+      }
+    }
+    if {$run > 0} {
+      lappend beside [list [$net getName] [$net getSigType] [expr {double($run) / $dbu}] $where]
+    } elseif {$close} {
+      incr near
+    }
+    incr stubs $stub
+  }
+  set data [lsearch -all -inline -not -index 1 $beside CLOCK]
+  set length 0.0
+  foreach entry $data {
+    set length [expr {$length + [lindex $entry 2]}]
+  }
+  puts [format "clock trunk: %d nets; on %s %d data nets run beside them for %.1f um, %d clock nets beside them, %d\
+    nets come as close at an end or corner only; on other layers, where the trunk meets its pins, %d nets" \
+    [llength $trunk_nets] $rule_layers [llength $data] $length [expr {[llength $beside] - [llength $data]}] $near $stubs]
+  foreach entry [lrange [lsort -real -decreasing -index 2 $beside] 0 9] {
+    puts [format "  %.2f um: %s" [lindex $entry 2] [lindex $entry 3]]
+  }
+  return [llength $data]
+}
