@@ -20,7 +20,7 @@ bench_args_reset_random := +seed=5 +verilator+rand+reset+2 +verilator+seed+5
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/rcn_tb
 BENCH_POPPY_FILES := $(BENCH_DIR)/poppy/files.f
 
-.PHONY: bench bench-verilator bench-poppy bench-poppy-random
+.PHONY: bench bench-verilator bench-four-state bench-random-start
 
 bench: bench-verilator
 
@@ -72,7 +72,7 @@ $(WORKLOAD_VCD): $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	grep -q '^BENCH PASS' $(dir $@)workload.log
 	mv $@.partial $@
 
-bench-poppy: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
+bench-four-state: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  case $$run in \
@@ -95,7 +95,7 @@ bench-poppy: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	exit $$failed
 
 # Every run again with the node started from random two-state values
-bench-poppy-random: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
+bench-random-start: $(BENCH_POPPY_FILES) $(call src,$(BENCH_DATA))
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  poppy sim -f $(BENCH_POPPY_FILES) --top rcn_tb --seed $(BENCH_SEED) \
