@@ -239,7 +239,7 @@ Other targets:
 | `make grt-node`, `make final-node eco-node gds-node` | the top through global route, then routed, repaired by the ECO stage with its threshold recovery, and streamed |
 | `make power-report` | after sign-off: each level's power by unit, cell role and threshold at TT, and the same at SS with the workload's activity |
 | `make signoff-slice`, `make signoff-node` | a whole sign-off run of a level |
-| `make bench-verilator`, `make bench-poppy` | every bench run in either simulator |
+| `make bench-verilator`, `make bench-four-state`, `make bench-random-start` | every bench run two-state, four-state, or four-state with the node started from random values |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then flat timing, the clock report, the floorplan checks, the own checks and the power report |
 | `make own-checks`, `make flat-timing`, `make clock-report` | the project's own checks of the targets that sign-off does not measure; the clock report gives insertion and skew by sink group |
 | `make check-floorplan`, `make check-floorplan-node` | each level's floorplan against its utilization, keep-out, pin, macro, scan and layer targets |
