@@ -73,9 +73,9 @@ def read_components(path):
     return [(name, master, x / units, y / units) for name, master, x, y in components]
 
 
-def read_spare_pins(path):
-    """Net on each connected pin of every spare, from the NETS section."""
-    pins = {}
+def read_nets(path):
+    """Connections of every net, as (component, pin) pairs, from the NETS section; a port is ("PIN", name)."""
+    nets = {}
     inside = False
     ended = False
     net = None
@@ -90,6 +90,7 @@ def read_spare_pins(path):
             words = line.split()
             if words[:1] == ["-"]:
                 net = words[1].replace("\\", "")
+                nets.setdefault(net, [])
                 words = words[2:]
             elif net is None:
                 continue
@@ -102,14 +103,52 @@ def read_spare_pins(path):
             for index in range(0, len(connections) - 3, 4):
                 if connections[index] != "(" or connections[index + 3] != ")":
                     break
-                component = connections[index + 1].replace("\\", "")
-                if component.startswith("spare_"):
-                    pins.setdefault(component, {})[connections[index + 2]] = net
+                nets[net].append((connections[index + 1].replace("\\", ""), connections[index + 2]))
             if len(connections) < len(words):
                 net = None
     if not ended:
         raise ValueError(f"{path}: no complete NETS section")
+    return nets
+
+
+def spare_pins_of(nets):
+    """Net on each connected pin of every spare."""
+    pins = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            if component.startswith("spare_"):
+                pins.setdefault(component, {})[pin] = net
     return pins
+
+
+# Clock cells that a clock passes: buffers and inverters from A to Y, gates from CLK to GCLK
+CLOCK_PASS = ((re.compile(r"^(BUF|INV)"), "A", "Y"), (re.compile(r"^ICG"), "CLK", "GCLK"))
+
+
+def clock_gates(net, nets, masters, pins_of):
+    """Gates between a clock net and its port, or None when the way up ends elsewhere than at a port."""
+    gates = []
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        connections = nets.get(net, [])
+        if any(component == "PIN" for component, _ in connections):
+            return gates
+        driver = None
+        for component, pin in connections:
+            master = masters.get(component, "")
+            for family, input_pin, output_pin in CLOCK_PASS:
+                if family.match(master) and pin == output_pin:
+                    driver = (component, master, input_pin)
+        if driver is None:
+            return None
+        component, master, input_pin = driver
+        if master.startswith("ICG"):
+            gates.append(component)
+        net = pins_of.get((component, input_pin))
+        if net is None:
+            return None
+    return None
 
 
 def nearest_distances(logic, places, reach):
@@ -134,7 +173,9 @@ def nearest_distances(logic, places, reach):
 def measure(level, path, sizes, reach, share_range):
     print(f"spare report: {level}: reading {path}")
     components = read_components(path)
-    spare_pins = read_spare_pins(path)
+    nets = read_nets(path)
+    spare_pins = spare_pins_of(nets)
+    masters = {name: master for name, master, _, _ in components}
     logic = []
     spares = {kind: [] for kind in KINDS}
     used = {kind: [] for kind in KINDS}
@@ -214,6 +255,24 @@ def measure(level, path, sizes, reach, share_range):
         faults.append(f"spares take {share:.2f}% of cell area, planned {low:.1f} to {high:.1f}%")
     print(f"spare report: {level}: spare area {spare_area:.1f} um2, {share:.2f}% of cell area "
           f"(planned {low:.1f} to {high:.1f}%)  {share_verdict}")
+    # Trace each spare flop's clock up to the port
+    # A spare flop that a metal-only change may use on any path needs a clock that no gate stops.
+    flops = sorted(name for name, master, _, _ in components
+                   if SPARE_NAME.match(name) and SPARE_NAME.match(name).group(1) == "flop")
+    pins_of = {(component, pin): net for net, connections in nets.items() for component, pin in connections}
+    gated = []
+    for name in flops:
+        net = spare_pins.get(name, {}).get("CLK")
+        gates = None if net is None else clock_gates(net, nets, masters, pins_of)
+        if gates is None:
+            faults.append(f"spare flop {name} has no clock from the port ({net or 'no net'})")
+        elif gates:
+            gated.append(f"{name} behind {gates[0]}")
+    free = len(flops) - len(gated)
+    clock_verdict = "pass" if flops and not gated else "FAIL"
+    print(f"spare report: {level}: spare flops on a clock that no gate stops: {free} of {len(flops)}  {clock_verdict}")
+    if gated:
+        faults.append(f"{len(gated)} spare flops clock only behind a gate, such as {gated[0]}")
     for fault in faults:
         print(f"spare report: {level}: {fault}")
 
