@@ -94,6 +94,47 @@ if {[info exists ::env(IMAGE_PATCH)]} {
   }
 }
 
+# Draw a part of the layout with its supply straps and the router's markers
+# IMAGE_AREA gives the part in um. The supply straps are drawn, the wires of every signal net too, and the
+# markers of a detailed route report where MARKER_REPORT names one.
+if {[info exists ::env(IMAGE_AREA)]} {
+  # The word edge stands for the slices' south edge under the upstream pins, 4 um below it and 6 above.
+  if {$::env(IMAGE_AREA) eq "edge"} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+      if {[string match up_* [$bterm getName]]} {
+        lappend pins [expr {double([[[lindex [$bterm getBPins] 0] getBBox] xMin]) / $dbu}]
+      }
+    }
+    set edge [expr {double([[[$block findInst u_slice0] getBBox] yMin]) / $dbu}]
+    set ::env(IMAGE_AREA) [list [tcl::mathfunc::min {*}$pins] [expr {$edge - 4}] [tcl::mathfunc::max {*}$pins] \
+      [expr {$edge + 6}]]
+  }
+  if {[info exists ::env(MARKER_REPORT)]} {
+    set markers [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Route $::env(MARKER_REPORT)]
+    puts "markers: [$markers getMarkerCount] from $::env(MARKER_REPORT)"
+    gui::select_marker_category $markers
+  }
+  # Only the layers where the upstream wires come down from M7 are drawn.
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni {M5 V5 M6 V6 M7}} {
+      lappend layers -display_option [list Layers/[$layer getName] false]
+    }
+  }
+  save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) {*}$layers \
+    -display_option {Nets/Power true} \
+    -display_option {Nets/Ground true} \
+    -display_option {Nets/Signal true} \
+    -display_option {Nets/Clock true} \
+    -display_option {Misc/Instances/Names false} \
+    -display_option {{Misc/Scale bar} true} \
+    $::env(IMAGE_FILE)
+  puts "image: $::env(IMAGE_FILE)"
+  exit
+}
+
 # Draw the layout
 # Cells, macros and pins without the supply grid, and the routed wires where the layout has them
 save_image -area $area -width $::env(IMAGE_WIDTH) \
