@@ -120,9 +120,10 @@ $(NODE_FINAL)/final.gds: $(NODE_FINAL)/final.odb $(SLICE_GDS) $(call src,flow/gd
 # Pictures
 # OpenROAD reads the DEF, since it can't read the router's database. Cells vanish below a pixel, so the
 # layout is drawn at twice the width and scaled down.
-.PHONY: images-node image-routed-node
+.PHONY: images-node image-routed-node image-edge-node
 images-node: $(NODE)/8_grt_placed.png
 image-routed-node: runs/rcn_node_routed.png
+image-edge-node: runs/rcn_node_edge.png
 
 $(NODE)/8_grt_placed.png: $(NODE)/8_grt.odb $(call src,flow/rcn_node/image.tcl)
 	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE)/8_grt.def IMAGE_WIDTH=2400 IMAGE_FILE=$(NODE)/8_grt_full.png \
@@ -138,6 +139,13 @@ runs/rcn_node_routed.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_node/image
 	  IMAGE_ROUTED=1 QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads 2 -gui \
 	  flow/rcn_node/image.tcl > $(NODE)/final_image.log 2>&1
 	convert $(NODE)/final_full.png -resize 1000x -colors 32 $@
+
+# The slices' south edge under the upstream pins, with the supply straps and every signal wire on M5 to M7
+runs/rcn_node_edge.png: $(NODE_FINAL)/final.odb $(call src,flow/rcn_node/image.tcl)
+	SLICE_LEF=$(ABSTRACT)/rcn_slice.lef IMAGE_DEF=$(NODE_FINAL)/final.def IMAGE_WIDTH=2400 IMAGE_AREA=edge \
+	  IMAGE_FILE=$(NODE)/final_edge.png QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_splash -threads 2 -gui \
+	  flow/rcn_node/image.tcl > $(NODE)/final_edge_image.log 2>&1
+	convert $(NODE)/final_edge.png -resize 1600x -colors 64 $@
 
 # Flat timing
 # Both levels' final netlists and parasitics, one session for each mode. A missed target fails the target.
