@@ -276,21 +276,10 @@ set_dont_touch [get_cells upstream_input*]
 detailed_placement
 
 # Clock the spare flops
-# Each spare flop takes its clock from the leaf net of the nearest top flop whose clock no gate stops, so
-# that a metal-only change can use it on any path, and the tree builder neither stretched the root net
-# across the strip for them nor balanced them. Such leaves drive about 700 flops, mostly in the middle of
-# the strip. A spare within the reach joins the leaf net. A farther one gets a buffer of its own beside
-# that flop, fed from the net above the leaf's buffer, so that the leaf's flops don't wait for its long wire
-# and the spare arrives about when they do. Joined directly, stubs of up to 91 um moved the latest top flop
-# from 476 to 505 ps at SS, and buffers fed from the leaf nets clocked the farthest spares at 528 ps.
-proc clock_parent_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  return $net
-}
+# Each spare flop joins the leaf net of the nearest top flop whose clock no gate stops, so that a metal-only
+# change can use it on any path, and the tree builder neither stretched the root net across the strip for
+# them nor balanced them. Such leaves drive about 700 flops, mostly in the middle of the strip, so a spare at
+# the strip's ends takes a stub of up to about 90 um on its leaf.
 proc clock_free_running {net} {
   global free_running
   set name [$net getName]
@@ -301,9 +290,7 @@ proc clock_free_running {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     set master [[[$iterm getInst] getMaster] getName]
-    if {[string match ICG* $master]} {
-      set free 0
-    } elseif {[regexp {^(BUF|INV)} $master]} {
+    if {[string match BUF* $master]} {
       set free [clock_free_running [[[$iterm getInst] findITerm A] getNet]]
     } else {
       set free 0
@@ -323,8 +310,6 @@ if {![llength $leaf_flops]} {
   error "no top flop has a clock that no gate stops"
 }
 set spare_flops 0
-set buffered 0
-set reach [expr {round($spare_clock_reach * $dbu)}]
 set stubs {}
 foreach inst [$block getInsts] {
   if {![string match spare_flop_* [$inst getName]]} continue
@@ -336,29 +321,15 @@ foreach inst [$block getInsts] {
     if {$nearest eq "" || $distance < $nearest_distance} {
       set nearest $net
       set nearest_distance $distance
-      set nearest_place [list $flop_x $flop_y]
     }
-  }
-  if {$nearest_distance > $reach} {
-    regexp {[0-9]+$} [$inst getName] number
-    set spare_net [new_clock_net clk_spare_$number]
-    set buffer [new_buffer clk_spare_buffer_$number $spare_clock_buffer]
-    [$buffer findITerm A] connect [clock_parent_net $nearest]
-    [$buffer findITerm Y] connect $spare_net
-    place_in_row $buffer {*}$nearest_place
-    set nearest $spare_net
-    incr buffered
   }
   [$inst findITerm CLK] connect $nearest
   lappend stubs [expr {double($nearest_distance) / $dbu}]
   incr spare_flops
 }
 set stubs [lsort -real $stubs]
-puts [format "spare flops: %d on the free-running leaf nets of %d flops, %d of them through a buffer; nearest such\
-  flop %.1f um away at the median, %.1f at most" $spare_flops [llength $leaf_flops] $buffered \
-  [lindex $stubs [expr {[llength $stubs] / 2}]] [lindex $stubs end]]
-detailed_placement
-set_dont_touch [get_cells clk_spare_buffer_*]
+puts [format "spare flops: %d joined to the free-running leaf nets of %d flops, %.1f um away at the median, %.1f at most" \
+  $spare_flops [llength $leaf_flops] [lindex $stubs [expr {[llength $stubs] / 2}]] [lindex $stubs end]]
 
 # Time against the built tree
 # The constraints are read again, so that the port budgets count from the mean register clock arrival.

@@ -24,6 +24,7 @@ set core_margin_y 2.16
 # channel together span a whole number of M7 strap pitches, so that the strip's M7 straps and each slice's
 # run on the same lines across the slices' south edges (see pdn.tcl).
 set min_channel_width 9.9
+set max_channel_width 12.0
 # Rows stop this far from a macro: a pin edge gets room for its M4 pin access, the other edges one row pair.
 set macro_halo_x 2.16
 set macro_halo_y 1.08
@@ -121,14 +122,11 @@ set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_area_share 0.01
 set spare_reach 20.0
 set spare_clock_port clk
-# Each spare flop joins the leaf net of its nearest flop whose clock no gate stops, after the tree is built,
-# through a buffer of its own beside that flop when it lies farther than the reach in um.
+# Each spare flop joins the leaf net of its nearest flop whose clock no gate stops, after the tree is built.
 # With all 137 on the clk net across the strip before the tree, the tree's spread over the top's flops grew
 # from 37 to 68 ps, and their flat skew to 119 ps. On the nets of their nearest flops before the tree, the
 # detailed route kept about 1,000 markers (release 1.1 trials, before the strip's M7 straps met the slices').
 set spare_clock leaf
-set spare_clock_reach 20.0
-set spare_clock_buffer BUFx4_ASAP7_75t_L
 
 # Floorplan check
 set core_utilization $strip_utilization
@@ -151,9 +149,9 @@ set setup_margin 5
 set hold_margin 5
 
 # Clock trunk
-# The trunk runs from the clock port to the clock pins of these gates, and its wires keep twice the spacing
-# on these layers.
-set trunk_gates {u_gate_*.u_gate.u_icg}
+# The trunk runs from the clock port to the clock pins of these gates and of the tree builder's copies of
+# them, and its wires keep twice the spacing on these layers.
+set trunk_gates {u_gate_*.u_gate.u_icg clone_*_u_gate_*_u_gate_u_icg}
 set trunk_layers M4:M7
 
 # Global route
