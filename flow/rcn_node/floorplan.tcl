@@ -78,6 +78,10 @@ while {($slice_nm + $channel_nm) % $pitch_nm} {
   }
 }
 set channel_width [expr {$channel_nm / 1000.0}]
+if {$channel_width > $max_channel_width} {
+  error "a slice $slice_width um wide needs channels of $channel_width um to meet the M7 strap phase, over\
+    $max_channel_width um"
+}
 puts [format "channels: %.3f um, slice pitch %.3f um = %d M7 strap pitches" $channel_width \
   [expr {$slice_width + $channel_width}] [expr {($slice_nm + $channel_nm) / $pitch_nm}]]
 set core_width [expr {4 * $slice_width + 3 * $channel_width}]

@@ -118,13 +118,19 @@ proc relax_upstream_hold {margin} {
 }
 
 # Clock trunk
-# Every net on the way from the clock port to the clock pin of each gate that matches the pattern, through
+# Every net on the way from the clock port to the clock pin of each gate that matches a pattern, through
 # buffers and inverters, with no gate between.
-proc clock_trunk_nets {gate_pattern} {
+proc clock_trunk_nets {gate_patterns} {
   set block [ord::get_db_block]
   set trunk {}
   foreach inst [$block getInsts] {
-    if {![string match $gate_pattern [$inst getName]]} continue
+    set matched 0
+    foreach pattern $gate_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
     set net [[$inst findITerm CLK] getNet]
     while {$net ne "NULL" && $net ni $trunk} {
       lappend trunk $net
@@ -139,7 +145,7 @@ proc clock_trunk_nets {gate_pattern} {
     }
   }
   if {![llength $trunk]} {
-    error "no clock gate matches $gate_pattern"
+    error "no clock gate matches $gate_patterns"
   }
   return $trunk
 }
