@@ -125,15 +125,16 @@ def spare_pins_of(nets):
 CLOCK_PASS = ((re.compile(r"^(BUF|INV)"), "A", "Y"), (re.compile(r"^ICG"), "CLK", "GCLK"))
 
 
-def clock_gates(net, nets, masters, pins_of):
-    """Gates between a clock net and its port, or None when the way up ends elsewhere than at a port."""
+def clock_gates(net, nets, masters, pins_of, clock_port):
+    """Gates between a clock net and the clock port, or None when the way up ends elsewhere or inverts."""
     gates = []
+    inverters = 0
     seen = set()
     while net not in seen:
         seen.add(net)
         connections = nets.get(net, [])
-        if any(component == "PIN" for component, _ in connections):
-            return gates
+        if ("PIN", clock_port) in connections:
+            return gates if inverters % 2 == 0 else None
         driver = None
         for component, pin in connections:
             master = masters.get(component, "")
@@ -145,6 +146,8 @@ def clock_gates(net, nets, masters, pins_of):
         component, master, input_pin = driver
         if master.startswith("ICG"):
             gates.append(component)
+        elif master.startswith("INV"):
+            inverters += 1
         net = pins_of.get((component, input_pin))
         if net is None:
             return None
@@ -170,7 +173,7 @@ def nearest_distances(logic, places, reach):
     return distances
 
 
-def measure(level, path, sizes, reach, share_range):
+def measure(level, path, sizes, reach, share_range, clock_port):
     print(f"spare report: {level}: reading {path}")
     components = read_components(path)
     nets = read_nets(path)
@@ -263,14 +266,15 @@ def measure(level, path, sizes, reach, share_range):
     gated = []
     for name in flops:
         net = spare_pins.get(name, {}).get("CLK")
-        gates = None if net is None else clock_gates(net, nets, masters, pins_of)
+        gates = None if net is None else clock_gates(net, nets, masters, pins_of, clock_port)
         if gates is None:
-            faults.append(f"spare flop {name} has no clock from the port ({net or 'no net'})")
+            faults.append(f"spare flop {name} has no clock of its own polarity from {clock_port} ({net or 'no net'})")
         elif gates:
             gated.append(f"{name} behind {gates[0]}")
     free = len(flops) - len(gated)
     clock_verdict = "pass" if flops and not gated else "FAIL"
-    print(f"spare report: {level}: spare flops on a clock that no gate stops: {free} of {len(flops)}  {clock_verdict}")
+    print(f"spare report: {level}: spare flops on a clock that no gate stops from its port {clock_port}: "
+          f"{free} of {len(flops)}  {clock_verdict}")
     if gated:
         faults.append(f"{len(gated)} spare flops clock only behind a gate, such as {gated[0]}")
     for fault in faults:
@@ -301,6 +305,8 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="farthest a logic cell may lie from a spare of each kind, um")
     parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
                         help="planned spare share of cell area, percent")
+    parser.add_argument("--clock-port", default="clk",
+                        help="clock port of each level; a slice's own is its clk pin, behind its root gate at the node")
     arguments = parser.parse_args()
 
     sizes = cell_sizes(arguments.lef)
@@ -314,7 +320,7 @@ def main():
             continue
         try:
             faults, counts, used, kinds, spare_area, cell_area = measure(
-                level, path, sizes, arguments.reach, arguments.share)
+                level, path, sizes, arguments.reach, arguments.share, arguments.clock_port)
         except (OSError, ValueError) as error:
             print(f"spare report: {level}: {error}  FAIL")
             failed = True
