@@ -196,12 +196,18 @@ module rcn_ingress
     logic [7:0]        stored_coll;
     logic [11:0]       stored_chunk;
     logic [DATA_W-1:0] stored_data;
+    logic [DATA_W-1:0] write_data;
+
+    // Hold the data input still unless this entry is the tail. At full load
+    // the head leaves from the port register, and each flit would otherwise
+    // reach every entry's data input.
+    assign write_data = write_select[entry] ? port_data : '0;
 
     always_ff @(posedge entry_clk[entry]) begin
       stored_class <= port_class;
       stored_coll <= port_coll;
       stored_chunk <= port_chunk;
-      stored_data <= port_data;
+      stored_data <= write_data;
     end
 
     assign queue_class[entry] = stored_class;
