@@ -107,6 +107,13 @@ add_pdn_connect -grid slices -layers {M7 M8}
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_masters \
   -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
 add_pdn_connect -grid memories -layers {M4 M5}
+# The register files draw a third of the top's power, and the strip's M7 pairs, on the slices' phase, left
+# one of them without a VSS strap: the trial top read 2.29% of drop on VSS against 2% there. So each memory
+# gets M7 pairs of its own at a quarter of the strip's pitch.
+add_pdn_stripe -grid memories -layer M7 -width $m7_strap_width -spacing $memory_m7_spacing \
+  -pitch $memory_m7_pitch -offset $memory_m7_offset
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M7 M8}
 
 pdngen
 

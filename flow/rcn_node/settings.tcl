@@ -84,6 +84,9 @@ set m7_strap_width 0.544
 set m7_strap_spacing 1.6
 set m7_strap_pitch 10.8
 set pin_edge_strap_clearance 1.5
+set memory_m7_pitch 2.7
+set memory_m7_spacing 0.3
+set memory_m7_offset 0.5
 # Over each slice the regular M7 pairs leave a gap of 13.5 um around its centre line for the centre straps.
 set slice_pair_gap_offset 6.744
 # The centre groups carry 1.09 um of VDD between 1.63 um of VSS on each side.
