@@ -476,3 +476,95 @@ a finding that only a routed layout could settle stays unchecked.
      - medium
      - Not analysed, since no layout with passes was routed.
      - none
+
+Floorplan and clock change of release 1.4
+-----------------------------------------
+
+The change that lines the strip's M7 straps up with the slices', sets the
+channels from the strap pitch, gives the clock trunk a spacing rule and
+clocks the top's spare flops from free-running leaves was reviewed before its
+release build. The review had the requirements, the plan and the change, and
+worked the channel sizing, the straps at each slice edge, the trunk's nets,
+the spare flops' clock arrivals and the supply drop through the trial
+builds' files. Rows C1 to C8 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The slice width is a multiple of 0.432 um. Only 5 of its 25 residues
+       modulo 10.8 um give a channel of 12 um or less. One step wider than
+       today's 98.064 um needs 20.304 um channels, and the floorplan built
+       such a die, which only the floorplan check failed later.
+     - medium
+     - The floorplan stops when the channel would exceed 12 um and names the
+       width. A slice that changes width must keep a legal residue. The
+       slice's own report of the 2:1 shape still assumes 10.08 um channels,
+       which moves its figure by 0.2 um and nothing else.
+     - floorplan log of the release build (channels 9.936 um), ``make
+       check-floorplan-node``
+   * - C2
+     - The trunk rule matched the group gates by name, not the tree builder's
+       13 copies of them, so 17 of the 43 nets above those gates had no
+       rule. On trial e's final database 190 data nets ran beside the 43
+       nets for 314 um, all but 1 um of it beside those 17.
+     - medium
+     - The rule covers the copies too. The upstream port gates are not
+       group gates and stay outside it.
+     - trunk report of the release build's ECO stage
+   * - C3
+     - The trunk report's count is not acted on, and it counts only wires
+       closer than the rule allows, so it shows that the rule held rather
+       than what coupling is left. On M2 and M3, where the trunk reaches its
+       pins, it counts nets without their length.
+     - low
+     - None in the flow. The release record gives the report's line and the
+       clock report's insertion, which is what a neighbour on the trunk
+       moved in release 1.2.
+     - ``runs/release_1.4.rst``
+   * - C4
+     - Spare flops that took a buffer of their own became the latest sinks:
+       528 ps at SS at placement, and one at 578 ps after global route,
+       where the top's flops ended at 533 ps.
+     - high
+     - The buffers were dropped and each spare joins its free-running leaf
+       directly. Routed, trial e clocked the spares at 425.5 to 478.1 ps and
+       the top's flops at 423.7 to 496.1 ps.
+     - ``make clock-report`` on the release build
+   * - C5
+     - In the buffered trial the buffers' inputs ended on upper tree nets, 26
+       of them on one net whose leaves also clock a descriptor macro.
+     - medium
+     - Gone with the buffers (C4).
+     - as C4
+   * - C6
+     - The strip's M7 pairs moved at the node's worst drop. The register file
+       ``g_bank[2]`` lost its only VSS strap, where release 1.3 read 1.97% on
+       VSS against the 2% limit. Trial e then read 2.29%.
+     - medium
+     - Each memory has M7 pairs of its own at 2.7 um, two or three of each
+       supply over every register file.
+     - sign-off's ir item on the release build
+   * - C7
+     - The spare report's clock trace ended at any port and passed inverters,
+       so a spare on an input buffer's net would read as free-running. At the
+       node a slice's spares clock behind that slice's root gate.
+     - low
+     - The trace ends at ``clk`` with an even count of inverters. The
+       slice's spares are judged at the slice's clock pin, and their root
+       gate is listed among the weaknesses.
+     - spare report on release 1.3 (fails, 11 of 137) and on the release
+       build
+   * - C8
+     - The always-on spare clocks cost power in idle and at full load, about
+       0.27 mW with the buffers.
+     - low
+     - The buffers were dropped. The direct stubs, about 785 um of leaf wire,
+       stay and are counted in sign-off's power check.
+     - sign-off's power item on the release build
