@@ -51,3 +51,10 @@ candidate_2_node,rcn_node,9_route,,,,10,1674,,28be862,unpriced top synthesis; de
 candidate_3_node,rcn_node,signoff,,,,,0,,26156fe,electrical FAIL port_buffers d3_in_hdr[21]; run stopped in drc
 release_1.3_slice,rcn_slice,signoff,20.9,0,7.7,,0,5112.5,4714de1,SIGNOFF PASS; release 1.2's slice with threshold recovery; SLVT 5.3%; standard cells 16.09 mW; IR 0.45%
 release_1.3_node,rcn_node,signoff,25.2,0,6.8,10,0,10266.8,4714de1,SIGNOFF OPEN on die area goal; priced top synthesis; threshold recovery in the ECO; flat +19.8/+6.9 ps PASS; insertion 522.2 ps; standard cells 42.64 mW; IR 1.97%
+route_trial_a,rcn_node,eco,16.7,0,7.0,0,0,10481.2,4a555e1,priced top with the queue change; straps lined up with the slices'; power check 41.67 mW of standard cells
+route_trial_b,rcn_node,9_route,,,,0,0,9824.4,4a555e1,unpriced top as 28be862; straps lined up; 0 markers in 227 s
+route_trial_c,rcn_node,eco,6.0,0,6.7,0,0,9872.4,4a555e1,priced top as release 1.3; straps lined up; power check 42.84 mW of standard cells; 1243 tree buffers
+route_trial_d,rcn_node,9_route,,,,0,0,10508.5,4a555e1,unpriced top with the queue change as d12081d; 76.41 um strip; 0 markers in 1005 s
+route_trial_e,rcn_node,eco,24.1,0,7.1,0,0,10413.2,b4e1428,as a with the trunk spacing rule and spares on free-running leaves; ir 1.92% VDD 2.29% VSS FAIL
+route_trial_h,rcn_node,eco,5.5,0,7.0,0,0,10321.8,221ac33,as e with far spares through buffers; not kept
+route_trial_f,rcn_node,9_route,,,,9,0,9912.4,97a9461,no strap fix; spares on their nearest flop's net before the tree; 0 markers
