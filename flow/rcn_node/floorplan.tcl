@@ -85,10 +85,23 @@ if {$channel_width > $max_channel_width} {
 puts [format "channels: %.3f um, slice pitch %.3f um = %d M7 strap pitches" $channel_width \
   [expr {$slice_width + $channel_width}] [expr {($slice_nm + $channel_nm) / $pitch_nm}]]
 set core_width [expr {4 * $slice_width + 3 * $channel_width}]
-set strip_area [expr {($cell_area + $macro_area) / $strip_utilization}]
-set strip_height [expr {ceil($strip_area / $core_width / 0.27) * 0.27}]
-set core_height [expr {$strip_height + $slice_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+
+# Size the strip for a 2:1 outline
+# The strip takes the rows that leave the die at least twice as wide as tall. Its cells must then fill no
+# more than strip_utilization of it; where they would, the strip grows to that density and the outline
+# falls short of 2:1.
+set strip_area [expr {($cell_area + $macro_area) / $strip_utilization}]
+set strip_height [expr {floor(($die_width / 2 - $slice_height - 2 * $core_margin_y) / 0.27 + 1e-6) * 0.27}]
+set utilization [expr {($cell_area + $macro_area) / ($strip_height * $core_width)}]
+if {$utilization > $strip_utilization} {
+  set strip_height [expr {ceil($strip_area / $core_width / 0.27) * 0.27}]
+  puts [format "strip: a 2:1 outline would fill it to %.1f%%, over %.1f%%, so it is sized at that density" \
+    [expr {100 * $utilization}] [expr {100 * $strip_utilization}]]
+  set utilization [expr {($cell_area + $macro_area) / ($strip_height * $core_width)}]
+}
+puts [format "strip: %.1f%% of its area" [expr {100 * $utilization}]]
+set core_height [expr {$strip_height + $slice_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "slice %.3f x %.3f um, strip %.2f um tall, die %.3f x %.3f um (%.2f:1)" \
   $slice_width $slice_height $strip_height $die_width $die_height [expr {$die_width / $die_height}]]

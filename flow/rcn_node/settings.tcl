@@ -6,12 +6,12 @@ set slice_master rcn_slice
 set sdc_file flow/constraints/rcn_node_func.sdc
 
 # Floorplan
-# The strip is sized at 35% of the top's own area, about 73 um tall, not the 54% target. At 54% it is 50.5 um
-# tall and global route left 70,732 tracks over capacity on M2, M4 and M6, where about 2,600 nets cross the
-# centre cut, and with each die's pins and port logic under its own slice 136,810 to 348,153. At 45% global
-# route left 619 and the detailed route did not converge (133,000 markers after six passes, mostly shorts on
-# M2, M4 and M6), at 40% it stopped near 1,000 markers, and at 37% it closed.
-set strip_utilization 0.35
+# The strip is sized for a 2:1 outline, about 73 um tall, and its cells fill at most 37% of it, not the 54%
+# target. At 54% it is 50.5 um tall and global route left 70,732 tracks over capacity on M2, M4 and M6, where
+# about 2,600 nets cross the centre cut, and with each die's pins and port logic under its own slice 136,810
+# to 348,153. At 45% global route left 619 and the detailed route did not converge (133,000 markers after six
+# passes, mostly shorts on M2, M4 and M6), at 40% it stopped near 1,000 markers, and at 37% it closed.
+set strip_utilization 0.37
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 24
