@@ -446,6 +446,16 @@ three delay cells of about 0.08 um2 each come to about 0.2 um2 an input,
 about 650 um2 in all, against hold-buffer limits of about 360 um2 in a slice
 and 570 um2 at the top at the cell areas of the floorplan estimate.
 
+The trunk, every clock net from ``clk`` to the slice gates, the group gates
+and the tree builder's copies of the group gates, has a routing rule of twice
+the spacing on M4 to M7, so that no data wire takes the track beside it. In
+release 1.2 the hold repair's reroute ran an upstream data net beside the
+trunk and moved every sink 19.9 ps later. A rule of twice the width as well
+is written by the router as taper over its whole length, so it is not used.
+Where the trunk meets a pin the router writes about a micron of it as taper,
+without the rule. The ECO stage reports the wires of other nets that run
+beside the trunk, closer than the rule allows, on its final database.
+
 The top's sinks are balanced to the mean arrival at the slices' sinks. This
 matters most for the crossbar output registers, which launch into the slice
 input registers, and for the merge's queue registers, which capture the
@@ -642,6 +652,13 @@ channel between ``u_slice1`` and ``u_slice2`` carries the clock trunk and its
 buffers, and the others keep the slices on one pitch. At the 12 um limit the
 channels would add 6 um to the die width.
 
+As built, a channel is the narrowest width on the 0.144 um placement grid,
+from 9.9 um up, at which a slice and a channel span a whole number of the
+10.8 um M7 strap pitch: 9.936 um for the 98.064 um slice, a slice pitch of
+108.0 um. Every slice then stands at the same phase of the strap pitch, so
+the strip's M7 straps line up with the slices' own (see Power). A slice whose
+width needs more than 12 um of channel stops the floorplan.
+
 Slice
 ~~~~~
 
@@ -683,8 +700,12 @@ The strip is sized at 35% of the top's own area, 72.9 um tall, not at 54%
 (50.5 um). Its height is set by the horizontal tracks that the flit buses
 need across the strip's vertical cuts, on M2, M4 and M6, and the top's own
 area leaves too few of them. The slice is shaped to 98.1 x 134.7 um, so that
-four slices and this strip still make a 2:1 outline of 425.1 x 212.0 um. The
-layouts that decided the height, all with the die ports centred:
+four slices and this strip still make a 2:1 outline of 425.1 x 212.0 um.
+Since release 1.4 the strip takes the rows that keep the outline at 2:1, and
+its cells may fill up to 37% of it, the highest density that closed below. The
+ingress queue's muxes of release 1.4 would have made a strip at 35% 3.2 um
+taller and the outline 1.97:1. The layouts that decided the height, all with
+the die ports centred:
 
 .. list-table::
    :header-rows: 1
@@ -1063,15 +1084,30 @@ registers of their level for insertion and skew.
 In the slice every spare flop hangs on the ``clk`` net before the tree is
 built, which the slice's ungated flops share, and the tree builder clocks it
 like any other register. The top's spare flops are placed with their clock
-pins open, and the clock tree stage joins each to the leaf net of its nearest
-top flop once the tree stands. A first trial put all 137 top spare flops on
-``clk`` before the tree. Across the strip they changed the top's tree, whose
-spread over the top's flops grew from 37 ps (the same build without top
-spares) to 68 ps, and the flat skew of the top's flops reached 118.7 ps at SS
-against the 100 ps limit (57.7 ps in release 1.0). A second trial gave each
-the clock net of its nearest flop before the tree, and its detailed route
-kept about 1,000 markers, 957 of them shorts on M7, for 44 minutes, so it was
-stopped. The cause of those shorts was not found.
+pins open, and the clock tree stage joins each to the leaf net of the
+nearest top flop whose clock passes no gate, once the tree stands. A spare
+flop behind a gate would clock only while that gate is open, so a metal-only
+change could not use it on every path. About 670 of the top's flops clock
+free-running, mostly in the middle of the strip, so a spare at the strip's
+ends takes a stub of up to about 90 um on its leaf. Routed, the spares of
+the trial top arrive at 425.5 to 478.1 ps at SS and the top's flops at 423.7
+to 496.1 ps. A buffer of its own for each spare farther than 20 um made the
+farthest spares the latest sinks at global route (578 ps) and was dropped.
+Until release 1.4 the nearest flop's leaf was taken whatever gated it, which
+left 126 of 137 top spares behind an entry or port gate. The spare report
+traces each spare flop's clock up the final layout to ``clk`` and fails on
+one behind a gate. A slice's spares hang on the slice's ``clk``, which its
+root gate at the top drives.
+
+A first trial put all 137 top spare flops on ``clk`` before the tree. Across
+the strip they changed the top's tree, whose spread over the top's flops grew
+from 37 ps (the same build without top spares) to 68 ps, and the flat skew of
+the top's flops reached 118.7 ps at SS against the 100 ps limit (57.7 ps in
+release 1.0). A second trial gave each the clock net of its nearest flop
+before the tree, and its detailed route kept about 1,000 markers, 957 of them
+shorts on M7, for 44 minutes, so it was stopped. Built again on the flow of
+release 1.3, without the strap fix, that arrangement routed clean, so the
+cause of those shorts is not known (``runs/top_route_1.4.rst``).
 
 Power
 -----
@@ -1116,6 +1152,28 @@ M5 straps stop short of their pin edge for the router. That miss is listed
 in ``signoff/pending`` (``runs/rcn_node_signoff.rst``). The centre straps as
 built are wider than the kit's 0.64 um limit on M7, which sign-off's drc
 finds, so they must become groups of straps of 0.544 um.
+
+Straps at the slices' edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only M7 crosses a slice, since the slice's abstract closes M1 to M6 over its
+outline, so each upstream wire that comes down over a slice needs its M7
+track free below the slice's south edge too. The strip's M7 pairs therefore
+take their phase from the slices' pairs, each slice gets the lone VDD strap
+over its west edge that the strip has below it, and the power grid stage
+stops if any strip strap ends under a slice without a slice strap above it.
+The strip's M6 pairs count from the slices' edge down, so that the highest
+pair's upper edge stands 2.2 um below the slices whatever the strip's height.
+Before release 1.4 neither held. Every strip strap under a slice ended without
+one above it, and a strip 76.41 um tall put an M6 pair 0.15 um under the
+slices. The top then routed clean or not by the placement of the upstream
+wires' ends (``runs/top_route_1.4.rst``).
+
+With the strip's pairs on the slices' phase, the egress buffer's register
+files ``g_bank[1]`` and ``g_bank[2]`` lost their only VDD and VSS straps, and a
+trial read 2.29% of drop on VSS. Each memory therefore has M7 pairs of its own
+at 2.7 um over it and its halo, which puts two or three straps of each supply
+over every register file.
 
 Power at full load
 ~~~~~~~~~~~~~~~~~~
