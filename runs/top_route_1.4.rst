@@ -232,6 +232,16 @@ stage's own repair.
      - 192 s
      - 0
      - 766
+   * - n
+     - priced
+     - yes
+     - as e with the copies of the group gates in the trunk; memory M7 pairs; strip for a 2:1 outline (36.6%)
+     - 73.17 um
+     - 0
+     - 27,120
+     - 327 s
+     - 0
+     - 805
    * - f
      - priced
      - no
@@ -246,7 +256,10 @@ stage's own repair.
 Trials a to d had a trunk rule of twice the width and spacing, which the
 router wrote as taper over its whole length and so did not apply. Every
 variant routed to 0 markers, and none left an edge over capacity at global
-route, against 9 in release 1.3 and in trial f. Trial d, built as
+route, against 9 in release 1.3 and in trial f. Trial n is the release's
+arrangement. Sign-off's power, slack, electrical and ir items passed on it,
+with 1.55% of drop on VDD and 1.64% on VSS, where trial e, before the memory
+straps, read 1.92% and 2.29%. Trial d, built as
 ``d12081d`` was and with the same 76.41 um strip, took 17 minutes to route,
 the longest of the trials.
 
