@@ -58,4 +58,4 @@ route_trial_d,rcn_node,9_route,,,,0,0,10508.5,4a555e1,unpriced top with the queu
 route_trial_e,rcn_node,eco,24.1,0,7.1,0,0,10413.2,b4e1428,as a with the trunk spacing rule and spares on free-running leaves; ir 1.92% VDD 2.29% VSS FAIL
 route_trial_h,rcn_node,eco,5.5,0,7.0,0,0,10321.8,221ac33,as e with far spares through buffers; not kept
 route_trial_f,rcn_node,9_route,,,,9,0,9912.4,97a9461,no strap fix; spares on their nearest flop's net before the tree; 0 markers
-route_trial_n,rcn_node,eco,25.0,0,7.0,0,0,10790.8,5575eee,release arrangement: queue change; strip for a 2:1 outline at 36.6%; memory M7 pairs; ir 1.55% VDD 1.64% VSS; power check 42.94 mW of standard cells
+route_trial_n,rcn_node,eco,25.0,0,7.1,0,0,10790.8,5575eee,release arrangement: queue change; strip for a 2:1 outline at 36.6%; memory M7 pairs; ir 1.55% VDD 1.64% VSS; power check 42.94 mW of standard cells
