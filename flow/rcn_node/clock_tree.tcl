@@ -277,9 +277,11 @@ detailed_placement
 
 # Clock the spare flops
 # Each spare flop joins the leaf net of the nearest top flop whose clock no gate stops, so that a metal-only
-# change can use it on any path, and the tree builder neither stretched the root net across the strip for
-# them nor balanced them. Such leaves drive about 700 flops, mostly in the middle of the strip, so a spare at
-# the strip's ends takes a stub of up to about 90 um on its leaf.
+# change can use it on any path, where such a flop lies within the reach. Those flops, about 700, lie mostly
+# in the middle of the strip, and stubs of up to 90 um to the rest took 68 spares and 28 flops on their
+# leaves over sign-off's 60 ps clock slew at TT. A spare beyond the reach joins the leaf of its nearest top
+# flop, whatever gates it. The tree builder neither stretched the root net across the strip for the spares
+# nor balanced them.
 proc clock_free_running {net} {
   global free_running
   set name [$net getName]
@@ -299,37 +301,45 @@ proc clock_free_running {net} {
   set free_running($name) $free
   return $free
 }
+proc nearest_leaf {flops x y} {
+  set nearest ""
+  foreach entry $flops {
+    lassign $entry flop_x flop_y net
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $net $distance]
+    }
+  }
+  return $nearest
+}
 set leaf_flops {}
+set free_flops {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || ![clock_free_running $net]} continue
+  if {$net eq "NULL"} continue
   lappend leaf_flops [concat [$inst getLocation] [list $net]]
+  if {[clock_free_running $net]} {
+    lappend free_flops [concat [$inst getLocation] [list $net]]
+  }
 }
-if {![llength $leaf_flops]} {
-  error "no top flop has a clock that no gate stops"
-}
+set reach [expr {round($spare_clock_reach * $dbu)}]
 set spare_flops 0
-set stubs {}
+set free_spares 0
 foreach inst [$block getInsts] {
   if {![string match spare_flop_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
-  set nearest ""
-  foreach entry $leaf_flops {
-    lassign $entry flop_x flop_y net
-    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
+  lassign [nearest_leaf $free_flops $x $y] net distance
+  if {$net eq "" || $distance > $reach} {
+    lassign [nearest_leaf $leaf_flops $x $y] net distance
+  } else {
+    incr free_spares
   }
-  [$inst findITerm CLK] connect $nearest
-  lappend stubs [expr {double($nearest_distance) / $dbu}]
+  [$inst findITerm CLK] connect $net
   incr spare_flops
 }
-set stubs [lsort -real $stubs]
-puts [format "spare flops: %d joined to the free-running leaf nets of %d flops, %.1f um away at the median, %.1f at most" \
-  $spare_flops [llength $leaf_flops] [lindex $stubs [expr {[llength $stubs] / 2}]] [lindex $stubs end]]
+puts "spare flops: $spare_flops joined to leaf nets, $free_spares of them to free-running leaves within\
+  $spare_clock_reach um"
 
 # Time against the built tree
 # The constraints are read again, so that the port budgets count from the mean register clock arrival.

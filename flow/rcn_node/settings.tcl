@@ -125,11 +125,13 @@ set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_area_share 0.01
 set spare_reach 20.0
 set spare_clock_port clk
-# Each spare flop joins the leaf net of its nearest flop whose clock no gate stops, after the tree is built.
+# Each spare flop joins the leaf net of its nearest flop whose clock no gate stops, after the tree is built,
+# where that flop lies within the reach in um, and else the leaf of its nearest flop.
 # With all 137 on the clk net across the strip before the tree, the tree's spread over the top's flops grew
 # from 37 to 68 ps, and their flat skew to 119 ps. On the nets of their nearest flops before the tree, the
 # detailed route kept about 1,000 markers (release 1.1 trials, before the strip's M7 straps met the slices').
 set spare_clock leaf
+set spare_clock_reach 12.0
 
 # Floorplan check
 set core_utilization $strip_utilization
