@@ -533,10 +533,14 @@ builds' files. Rows C1 to C8 are its findings.
        528 ps at SS at placement, and one at 578 ps after global route,
        where the top's flops ended at 533 ps.
      - high
-     - The buffers were dropped and each spare joins its free-running leaf
-       directly. Routed, trial e clocked the spares at 425.5 to 478.1 ps and
-       the top's flops at 423.7 to 496.1 ps.
-     - ``make clock-report`` on the release build
+     - The buffers were dropped. Joined directly, trial e clocked the spares
+       at 425.5 to 478.1 ps and the top's flops at 423.7 to 496.1 ps, but the
+       first release candidate (``5575eee``) then failed sign-off's clock
+       slew on 68 spares and 28 flops of their leaves, up to 101 ps against
+       60 ps. A spare now takes a free-running leaf only within 12 um, and
+       else its nearest flop's leaf, so 91 of 141 stay behind a gate
+       (listed).
+     - sign-off's clocks item and ``make clock-report`` on the release build
    * - C5
      - In the buffered trial the buffers' inputs ended on upper tree nets, 26
        of them on one net whose leaves also clock a descriptor macro.
@@ -565,6 +569,6 @@ builds' files. Rows C1 to C8 are its findings.
      - The always-on spare clocks cost power in idle and at full load, about
        0.27 mW with the buffers.
      - low
-     - The buffers were dropped. The direct stubs, about 785 um of leaf wire,
-       stay and are counted in sign-off's power check.
+     - The buffers were dropped, and free-running stubs are at most 12 um.
+       What remains is counted in sign-off's power check.
      - sign-off's power item on the release build

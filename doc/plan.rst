@@ -1085,19 +1085,22 @@ In the slice every spare flop hangs on the ``clk`` net before the tree is
 built, which the slice's ungated flops share, and the tree builder clocks it
 like any other register. The top's spare flops are placed with their clock
 pins open, and the clock tree stage joins each to the leaf net of the
-nearest top flop whose clock passes no gate, once the tree stands. A spare
-flop behind a gate would clock only while that gate is open, so a metal-only
-change could not use it on every path. About 670 of the top's flops clock
-free-running, mostly in the middle of the strip, so a spare at the strip's
-ends takes a stub of up to about 90 um on its leaf. Routed, the spares of
-the trial top arrive at 425.5 to 478.1 ps at SS and the top's flops at 423.7
-to 496.1 ps. A buffer of its own for each spare farther than 20 um made the
-farthest spares the latest sinks at global route (578 ps) and was dropped.
-Until release 1.4 the nearest flop's leaf was taken whatever gated it, which
-left 126 of 137 top spares behind an entry or port gate. The spare report
-traces each spare flop's clock up the final layout to ``clk`` and fails on
-one behind a gate. A slice's spares hang on the slice's ``clk``, which its
-root gate at the top drives.
+nearest top flop whose clock passes no gate, once the tree stands, where
+such a flop lies within 12 um, and else to the leaf of its nearest top flop.
+A spare flop behind a gate clocks only while that gate is open, so a
+metal-only change cannot use it on every path. About 670 of the top's flops
+clock free-running, mostly in the middle of the strip. Joining every spare
+to one of them left stubs of up to 90 um at the strip's ends, and sign-off
+then read 68 spare flops and 28 flops on the same leaves over its 60 ps clock
+slew at TT, up to 101 ps. A buffer of its own for each far spare kept the
+slew on the leaves but made the farthest spares the latest sinks at global
+route (578 ps), and its long wire stays slow. Within 12 um, 50 of the 141
+top spares find a free-running leaf, and the other 91 clock behind a gate.
+A free-running clock at the strip's ends would need branches of the tree of
+their own. The spare report traces each spare flop's clock up the final
+layout to ``clk`` and fails on one behind a gate, and that miss is listed.
+A slice's spares hang on the slice's ``clk``, which its root gate at the top
+drives.
 
 A first trial put all 137 top spare flops on ``clk`` before the tree. Across
 the strip they changed the top's tree, whose spread over the top's flops grew
@@ -1208,11 +1211,16 @@ the flow's own estimate on release 1.2's workload activity, before release
      - both levels
    * - Hold the ingress queue entries' data inputs still unless the entry is
        the tail (``rcn_ingress``)
-     - top 2.8 to 4.0 mW, routed trial against the same trial without it
-     - about 6,400 mux cells (1,280 in each of five ingresses), no change in
-       any cycle; the top's detailed route left 144 and 444 markers at the
-       slices' south edges in the trial and in the first release candidate
-     - not taken
+     - top 2.8 to 4.0 mW, routed trial against the same trial without it;
+       with threshold recovery and the ECO, 1.17 mW on a strip at 35%
+       (41.67 against 42.84 mW) and 0.5 mW in the flow's estimate at
+       placement; none at the 2:1 outline
+     - about 6,400 mux cells, 6% of the top's cell area, no change in any
+       cycle; at 35% the strip grows 3.2 um and the outline to 1.97:1; at
+       the 2:1 outline the strip fills 36.6% and takes 1.5 mW more in
+       repeaters and 0.5 mW more in hold cells
+     - taken in release 1.4, at the 2:1 outline, once the strip's straps
+       lined up with the slices' (``runs/top_route_1.4.rst``)
    * - Synthesis priced by the workload's power (weight 1)
      - slice 1.1 mW by synthesis's estimate; top none seen (its trial read
        43.01 mW against 41.90 mW)
