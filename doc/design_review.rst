@@ -477,8 +477,8 @@ a finding that only a routed layout could settle stays unchecked.
      - Not analysed, since no layout with passes was routed.
      - none
 
-Floorplan and clock change of release 1.4
------------------------------------------
+Floorplan and clock change of release candidate 1.4
+-------------------------------------------------------
 
 The change that lines the strip's M7 straps up with the slices', sets the
 channels from the strap pitch, gives the clock trunk a spacing rule and
@@ -507,7 +507,7 @@ builds' files. Rows C1 to C8 are its findings.
        width. A slice that changes width must keep a legal residue. The
        slice's own report of the 2:1 shape still assumes 10.08 um channels,
        which moves its figure by 0.2 um and nothing else.
-     - floorplan log of the release build (channels 9.936 um), ``make
+     - floorplan log of release candidate 1.4 (channels 9.936 um), ``make
        check-floorplan-node``
    * - C2
      - The trunk rule matched the group gates by name, not the tree builder's
@@ -517,7 +517,7 @@ builds' files. Rows C1 to C8 are its findings.
      - medium
      - The rule covers the copies too. The upstream port gates are not
        group gates and stay outside it.
-     - trunk report of the release build's ECO stage
+     - trunk report of release candidate 1.4's ECO stage
    * - C3
      - The trunk report's count is not acted on, and it counts only wires
        closer than the rule allows, so it shows that the rule held rather
@@ -527,7 +527,7 @@ builds' files. Rows C1 to C8 are its findings.
      - None in the flow. The release record gives the report's line and the
        clock report's insertion, which is what a neighbour on the trunk
        moved in release 1.2.
-     - ``runs/release_1.4.rst``
+     - ``runs/release_1.4_candidate.rst``
    * - C4
      - Spare flops that took a buffer of their own became the latest sinks:
        528 ps at SS at placement, and one at 578 ps after global route,
@@ -540,7 +540,7 @@ builds' files. Rows C1 to C8 are its findings.
        60 ps. A spare now takes a free-running leaf only within 12 um, and
        else its nearest flop's leaf, so 91 of 141 stay behind a gate
        (listed).
-     - sign-off's clocks item and ``make clock-report`` on the release build
+     - sign-off's clocks item and ``make clock-report`` on release candidate 1.4
    * - C5
      - In the buffered trial the buffers' inputs ended on upper tree nets, 26
        of them on one net whose leaves also clock a descriptor macro.
@@ -554,7 +554,7 @@ builds' files. Rows C1 to C8 are its findings.
      - medium
      - Each memory has M7 pairs of its own at 2.7 um, two or three of each
        supply over every register file.
-     - sign-off's ir item on the release build
+     - sign-off's ir item on release candidate 1.4
    * - C7
      - The spare report's clock trace ended at any port and passed inverters,
        so a spare on an input buffer's net would read as free-running. At the
@@ -571,4 +571,4 @@ builds' files. Rows C1 to C8 are its findings.
      - low
      - The buffers were dropped, and free-running stubs are at most 12 um.
        What remains is counted in sign-off's power check.
-     - sign-off's power item on the release build
+     - sign-off's power item on release candidate 1.4

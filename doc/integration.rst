@@ -15,6 +15,12 @@ both levels for power, built from the current RTL with ERR_CLEAR. It gives
 ``rcn_slice`` SIGNOFF PASS, also under ``--release``, and ``rcn_node`` SIGNOFF
 OPEN on its die-area goal alone, from one clean ``make signoff``
 (``runs/release_1.3.rst``). The open items are listed in ``signoff/pending``.
+Main builds release candidate 1.4 (``e092575``, ``runs/release_1.4_candidate.rst``),
+which is not released: its top respins the strip's straps, the clock trunk's
+routing rule, the ingress queue and the spare flops' clocks, but flat timing
+and the clock report read 103.2 ps of skew at SS against 100 ps. Its die is
+424.656 x 212.220 um with 9.936 um channels, so every pin lies 0.24 to
+0.26 um west of release 1.3's. This guide stays with release 1.3.
 Release 1.3 keeps the outline's 2:1 form, the slices' outline and pins, the
 grid and the chains of release 1.2, and its strip is 0.27 um taller. The
 power, IR, timing and clock figures of the Power section and of the

@@ -701,9 +701,9 @@ The strip is sized at 35% of the top's own area, 72.9 um tall, not at 54%
 need across the strip's vertical cuts, on M2, M4 and M6, and the top's own
 area leaves too few of them. The slice is shaped to 98.1 x 134.7 um, so that
 four slices and this strip still make a 2:1 outline of 425.1 x 212.0 um.
-Since release 1.4 the strip takes the rows that keep the outline at 2:1, and
+Since release candidate 1.4 the strip takes the rows that keep the outline at 2:1, and
 its cells may fill up to 37% of it, the highest density that closed below. The
-ingress queue's muxes of release 1.4 would have made a strip at 35% 3.2 um
+ingress queue's muxes of release candidate 1.4 would have made a strip at 35% 3.2 um
 taller and the outline 1.97:1. The layouts that decided the height, all with
 the die ports centred:
 
@@ -1167,7 +1167,7 @@ over its west edge that the strip has below it, and the power grid stage
 stops if any strip strap ends under a slice without a slice strap above it.
 The strip's M6 pairs count from the slices' edge down, so that the highest
 pair's upper edge stands 2.2 um below the slices whatever the strip's height.
-Before release 1.4 neither held. Every strip strap under a slice ended without
+Before release candidate 1.4 neither held. Every strip strap under a slice ended without
 one above it, and a strip 76.41 um tall put an M6 pair 0.15 um under the
 slices. The top then routed clean or not by the placement of the upstream
 wires' ends (``runs/top_route_1.4.rst``).
@@ -1219,7 +1219,7 @@ the flow's own estimate on release 1.2's workload activity, before release
        cycle; at 35% the strip grows 3.2 um and the outline to 1.97:1; at
        the 2:1 outline the strip fills 36.6% and takes 1.5 mW more in
        repeaters and 0.5 mW more in hold cells
-     - taken in release 1.4, at the 2:1 outline, once the strip's straps
+     - taken in release candidate 1.4, at the 2:1 outline, once the strip's straps
        lined up with the slices' (``runs/top_route_1.4.rst``)
    * - Synthesis priced by the workload's power (weight 1)
      - slice 1.1 mW by synthesis's estimate; top none seen (its trial read

@@ -59,3 +59,6 @@ route_trial_e,rcn_node,eco,24.1,0,7.1,0,0,10413.2,b4e1428,as a with the trunk sp
 route_trial_h,rcn_node,eco,5.5,0,7.0,0,0,10321.8,221ac33,as e with far spares through buffers; not kept
 route_trial_f,rcn_node,9_route,,,,9,0,9912.4,97a9461,no strap fix; spares on their nearest flop's net before the tree; 0 markers
 route_trial_n,rcn_node,eco,25.0,0,7.1,0,0,10790.8,5575eee,release arrangement: queue change; strip for a 2:1 outline at 36.6%; memory M7 pairs; ir 1.55% VDD 1.64% VSS; power check 42.94 mW of standard cells
+release_1.4_candidate_slice,rcn_slice,signoff,20.9,0,7.7,,0,5112.5,e092575,SIGNOFF PASS (also --release); release 1.3's slice bit for bit
+release_1.4_candidate_node,rcn_node,signoff,23.4,0,7.3,0,0,10870.9,e092575,SIGNOFF OPEN on die area goal; flat +21.4/+5.5 ps but skew 103.2 ps FAIL; insertion 537.7 ps; standard cells 42.63 mW; IR 1.65/1.68%; not released
+release_1.4_candidate_1_node,rcn_node,signoff,,,,0,0,,5575eee,clocks FAIL: clock slew 101.4 ps at TT on spare flops joined 90 um away; stopped

@@ -5,18 +5,18 @@ rcn_node,bench_latency_cycles,13
 rcn_node,bench_upstream_flits_per_kcycle,1000
 rcn_node,bench_workload_from_ns,411
 rcn_node,bench_workload_to_ns,2411
-rcn_node,cell_area_um2,10266.8
-rcn_node,core_area_um2,31028.1
-rcn_node,die_area_um2,90326.9
+rcn_node,cell_area_um2,10870.9
+rcn_node,core_area_um2,30882.4
+rcn_node,die_area_um2,90120.5
 rcn_node,excepted_endpoints,0
 rcn_node,exceptions,2
-rcn_node,hold_slack_ns,0.006818
+rcn_node,hold_slack_ns,0.007347
 rcn_node,period_ns,1
-rcn_node,power_mw,424.794
-rcn_node,setup_slack_ns,0.025212
-rcn_node,synth_cells,38997
-rcn_node,timed_endpoints,70652
-rcn_node,wire_length_um,1.22714e+06
+rcn_node,power_mw,424.82
+rcn_node,setup_slack_ns,0.023435
+rcn_node,synth_cells,42927
+rcn_node,timed_endpoints,70670
+rcn_node,wire_length_um,1.2677e+06
 rcn_slice,bench_idle_from_ns,117
 rcn_slice,bench_idle_to_ns,2117
 rcn_slice,bench_latency_cycles,13

@@ -7,23 +7,24 @@ back to the member dies. It is built in ASAP7 for 1.0 GHz at the SS corner
 allocator, the crossbar, the egress merge and the multicast in a strip along
 the south edge. One hardened partition, `rcn_slice`, with sixteen FP32 adder
 lanes and eight register files, is placed four times above it. There are 39
-SRAM macros in all. The node is 425.1 x 212.5 um (2.00:1), each slice
-98.1 x 134.7 um.
+SRAM macros in all. In release 1.3 the node is 425.1 x 212.5 um (2.00:1), each slice
+98.1 x 134.7 um, and in release candidate 1.4 424.7 x 212.2 um (2.00:1).
 
 ![Routed node: four slices above the top's strip](runs/rcn_node_routed.png)
 
-The design is **not signed off**. Release 1.3 is a respin of both levels
-for power, built from the current RTL with ERR_CLEAR. Cells go to a higher
-threshold after routing wherever their paths keep 25 ps of setup, and the
-top is synthesized with the workload's switching priced. In release 1.3
-`rcn_slice` gives SIGNOFF PASS, and `rcn_node` gives SIGNOFF OPEN: 28 of
-its checks pass, setup and hold, DRC, LVS and IR drop included, and only its
-die-area goal is open, because the strip stands at 35% of its own area
-rather than 54%. Flat timing across both levels and every own check pass,
-the top's utilization aside. Standard-cell leakage fell by 47% in the slice and
-54% at the top. Standard-cell power at full load fell by 2.0% in the slice
-and rose by 1.8% at the top, against the 10% fall asked for, and both misses
-are listed with three attempts each.
+The design is **not signed off**, and release 1.3 is the current hand-off.
+Main builds release candidate 1.4, which respins the top. Its strip's
+supply straps now line up with the slices' at their south edge, where every
+failed route of the top had stopped, so the top routes clean whether it is
+synthesized with the workload priced or not and with or without the ingress
+queue change. The clock trunk keeps data wires off its tracks, the ingress
+queue holds its entries' data inputs still, and the strip is sized to keep
+the outline at 2:1. In release candidate 1.4 `rcn_slice`, release 1.3's slice
+bit for bit, gives SIGNOFF PASS, and `rcn_node` gives SIGNOFF OPEN on its
+die-area goal alone, but flat timing and the clock report read 103.2 ps of
+skew at SS against 100 ps, so it is not released. Standard-cell power at full
+load is 2.0% below release 1.2 in the slice and 1.7% above it at the top,
+against the 10% fall asked for, and both misses are listed.
 
 ## Targets and results
 
@@ -62,6 +63,40 @@ typical-only register-file views and are estimates.
 | cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,997 at synthesis | `runs/signoff.csv` |
 
 ## Closed and open
+
+Closed on main since release 1.3, in release candidate 1.4 (`runs/release_1.4_candidate.rst`):
+
+- The cause of the top's route failures at the slices' south edge
+  (`runs/top_route_1.4.rst`). Every strip M7 strap that ended under a slice
+  met no slice strap above it, so an upstream wire on a free track over a
+  slice could meet a strap end at the edge, where only M7 is open, and the
+  strip's M6 pitch, counted from the south edge, put an M6 pair 0.15 um under
+  the slices in the taller strip of the queue change. The channels are now
+  9.936 um, so that the slices stand a whole number of strap pitches apart,
+  the strip's pairs take the slices' phase, the M6 pairs count from the
+  slices' edge, and the power grid stage stops on any strap end that a slice
+  strap does not continue. Seven trial tops with the fix, priced and
+  unpriced, with and without the queue change, routed to 0 markers with no
+  global route edge over capacity.
+- The clock trunk, from `clk` to the slice and group gates and the tree
+  builder's copies of them, has twice the spacing on M4 to M7. On the final
+  database 3 data nets run beside it for 1.0 um, where the router wrote it
+  as taper at a pin, against 280 nets for 602 um in release 1.3; the ECO
+  stage reports this on every build.
+- The ingress queue's data inputs are held still unless the entry is the
+  tail. Judged at placement and after routing, it gives 1.17 mW on a strip
+  at 35%, and none at the 2:1 outline, where the strip must be denser
+  (`doc/plan.rst`, Power at full load).
+- The strip is sized for the 2:1 outline, with its cells at 36.6%. At 35%
+  the queue change would have made the outline 1.97:1.
+- Each memory has M7 pairs of its own, and the top's drop fell to 1.65% on
+  VDD and 1.68% on VSS (1.78% and 1.97% in release 1.3).
+- The spare report traces each spare flop's clock to `clk`, and the tree
+  builder's buffer count is explained: it takes one of two modes, about 750
+  or about 1,245 buffers, which do not follow the queue change
+  (`runs/top_route_1.4.rst`).
+- The floorplan and clock change was reviewed (`doc/design_review.rst`, C1
+  to C8).
 
 Closed in release 1.3:
 
@@ -125,15 +160,24 @@ Closed in release 1.1:
 
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
-- Standard-cell power at full load falls by 2.0% in the slice (16.09 mW)
-  and rises by 1.8% at the top (42.64 mW), against a 10% fall. Threshold
-  recovery is all that release 1.3 keeps. Power-priced synthesis gave the
-  slice 7.0% but grew it out of its die-area goal, wider clock slews cost
-  insertion above release 1.2's, sizing recovery before routing cost setup,
-  and holding the ingress queue's data inputs still gave the top about
-  2.8 mW but left its detailed route with hundreds of markers at the
-  slices' south edges (`runs/power_trials_1.3.rst`).
-- The strip stands at 35% of the top's own area, not 54%. Three data-flow
+- In release candidate 1.4 the top's flops arrive at 400.8 to 504.0 ps at SS,
+  103.2 ps of skew across both levels against 100 ps, and the latest
+  insertion is 537.7 ps against release 1.3's 522.2 ps. The latest sinks are
+  the upstream queue's entry 1, the earliest die 3's port registers. The tree
+  stage read 406 to 469 ps before routing. The cause of the wider spread
+  after routing is not yet found, so the candidate is not released.
+
+- Standard-cell power at full load is 2.0% below release 1.2 in the slice
+  (16.09 mW) and 1.7% above it at the top (42.63 mW), against a 10% fall.
+  Threshold recovery and the ingress queue change are kept. Power-priced
+  synthesis gave the slice 7.0% but grew it out of its die-area goal, wider
+  clock slews cost insertion, sizing recovery before routing cost setup, and
+  the queue change's 1.17 mW is lost to the denser strip that the 2:1
+  outline needs (`runs/power_trials_1.3.rst`, `runs/release_1.4_candidate.rst`).
+- 91 of the top's 141 spare flops clock behind a gate. Free-running leaves
+  lie mostly in the middle of the strip, and stubs to them of up to 90 um
+  failed sign-off's clock slew in the first release candidate.
+- The strip stands at 36.6% of the top's own area, not 54%. Three data-flow
   arrangements at 54% and the die ports centred at 54%, 48%, 45% and 40% did
   not route. Passing the far flit picks through the inner slices took them
   off the strip's centre, but at 54% global route still left 98,363 tracks
@@ -141,28 +185,31 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   arrangement failed its gate and is not built (`runs/rcn_node_strip.rst`,
   `doc/plan.rst`, Strip, and its review in `doc/design_review.rst`, P1 to
   P24).
-- The node's die area is 90,327 um2 against its 80,800 um2 goal, for
+- The node's die area is 90,121 um2 against its 80,800 um2 goal, for
   the same reason.
 
-No margin under 3 ps remains in release 1.3; the least is 6.8 ps, the
-node's hold at FF in sign-off (6.9 ps in flat timing).
+No margin under 3 ps remains in release candidate 1.4; the least is 5.5 ps,
+flat timing's hold at FF (7.3 ps in the top's sign-off).
 
 Weaknesses:
 
-- The top built from the current RTL routed clean only when synthesized
-  with the workload's power priced. Both release candidates synthesized
-  unpriced, and a trial with the queue change, failed their detailed route
-  at the slices' south edges. The cause inside the router was not found.
-- The hold ECO routed an upstream data net beside the clock trunk in release
-  1.2, which slowed the root buffer and added 19.9 ps to every sink. Nothing
-  keeps data wires off the trunk.
+- The top's standard-cell leakage is 0.037 mW at TT against release 1.3's
+  0.035 mW, from the queue change's 6,200 mux cells.
+- The trunk's rule is not kept where the router writes it as taper at a pin,
+  about a micron each, and there 3 data nets run beside it for 1.0 um. The
+  sign-off command's routing check holds the trunk to the LEF's spacing only.
+- The tree builder's buffer count is not held: with the same flow it came out
+  near 750 or near 1,245, about 1 mW apart at the tree.
+- A slice's spare flops clock behind the slice's root gate at the top, which
+  opens while the slice has work.
+- At the 2:1 outline the strip's detailed route starts from about 31,000
+  violations, against about 13,000 at 35%, and took 12.7 minutes.
 - The route stage's repair can join logic to an input port beside its
   buffer. The ECO stage now moves such pins behind a buffer (one port,
   `d3_in_hdr[21]`, in release 1.3's build).
 - Threshold recovery leaves flops and every cell on a clock net at their
   threshold, and its target of 25 ps of setup at SS is the flow's view,
   about 5 to 9 ps below sign-off's.
-
 - Port budgets count from a reference register near the mean clock arrival,
   and each timer picks its own: flat timing among the flops of both levels,
   the node's sign-off and the flow among the top's flops. In release 1.1 they
@@ -173,13 +220,6 @@ Weaknesses:
   slot before any DATA reaches it) instead of proving it at the top, and the
   test that catches survivor 22 checks the planned 10-cycle latency, which is
   stricter than the 15 cycles of the interface.
-- A top spare flop is joined to the clock leaf of its nearest flop. A query
-  of the release 1.1 database, not part of any check, found that leaf behind
-  a clock gate for 125 of the 137 (71 gates), so most top spare flops clock
-  only while a port or entry gate is enabled (`doc/integration.rst`, Spare
-  cells). A trial that put each spare flop on its nearest flop's clock net
-  before the tree left about 1,000 router markers, 957 of them shorts on M7,
-  and its cause was not found.
 - The ECO's port allowances (15 ps at FF, 30 ps at SS, 45 ps on the upstream
   outputs) were set from two runs. Between the rounds of the routed repair,
   the router still extracts with its own engine.
@@ -292,10 +332,13 @@ It also times the node from its own Liberty against flat timing's port paths
 | 1.1 | `974ddb5` | no: `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.1.rst](runs/release_1.1.rst) |
 | 1.2 | `8900e25` | no: ERR_CLEAR as a metal-only change of 1.1's top; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, frozen PASS, from one clean `make signoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
 | 1.3 | `4714de1` | no: both levels respun for power; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.3.rst](runs/release_1.3.rst) |
+| 1.4 candidate | `e092575` | no, not released: the top respun with its straps lined up with the slices'; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing and the clock report fail on 103.2 ps of skew | [runs/release_1.4_candidate.rst](runs/release_1.4_candidate.rst) |
 
 Each release builds from its own commit: clone the repository, check out
 the commit, make `build` an empty folder and run `make signoff`. Release 1.2
 (`8900e25`) builds release 1.1's layout from `rtl/release_1.1` and patches
 its top in metal, and its sign-off compares the patched top with release
 1.1's by its `[frozen]` table. Release 1.3 and later build both levels from
-`rtl/` alone.
+`rtl/` alone. To build release 1.3 again, check out `4714de1` in a clean
+clone, link `build` to an empty folder and run `make signoff`, then `make
+handoff`.
