@@ -68,15 +68,16 @@ port registers (400.8 ps). At the tree stage the top's flops lay at 406.1 to
 468.6 ps, so the spread grew after the tree, in routing or the ECO, in a
 strip that is denser than release 1.3's. The latest registers sit behind two
 gates in series, the multicast's group gate and their entry gate, each with
-its leaf buffer after it (OpenROAD on the final database and SPEF, SS)::
+its leaf buffer after it (OpenROAD on the final database and SPEF, SS, the
+capture clock's arrival in ps from its edge)::
 
-  clk (in)                                               32.4
-  clk_root_buffer, clkbuf_1_0_0, clkbuf_2_0_0, clkbuf_3_1__f, clkbuf_leaf_7   237.7
-  u_gate_multicast.u_gate.u_icg/GCLK (ICGx5 SLVT)          48.2   305.8
-  clkbuf_leaf_1__017645_ (BUFx12f)                          52.9   358.8
-  u_up_ingress.g_entry[1].u_entry_gate.u_icg/GCLK           51.8   410.5
-  clkbuf_leaf_2__017638_ (BUFx12f)                          57.4   468.0
-  u_up_ingress.g_entry[1].stored_data[16]/CLK               2.2    470.1   (clock edge at 1000 ps added)
+  clk (in)                                                  32.4
+  clk_root_buffer to clkbuf_leaf_7_clk_root (5 buffers)     257.7
+  u_gate_multicast.u_gate.u_icg/GCLK (ICGx5, SLVT)          305.8
+  clkbuf_leaf_1__017645_/Y (BUFx12f)                        358.8
+  u_up_ingress.g_entry[1].u_entry_gate.u_icg/GCLK           410.5
+  clkbuf_leaf_2__017638_/Y (BUFx12f)                        468.0
+  u_up_ingress.g_entry[1].stored_data[16]/CLK               470.1
 
 The repair of that branch, by a stronger or nearer gate and leaf or by
 delaying the early port registers, was not made in this session. The skew
