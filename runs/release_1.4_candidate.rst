@@ -43,8 +43,8 @@ Verdicts
 The node was not run under ``--release``: nothing may be open there, so its
 listed die-area goal (90,121 um2 against 80,800 um2) fails it, as in release
 1.3. Each level's figures are in ``runs/signoff.csv``, written by these runs.
-The own checks, the power report and ``make handoff`` had not finished when
-this record was written, so their figures are not given here.
+The power report at SS and ``make handoff`` had not finished when this
+record was written, so their figures are not given here.
 
 Clock
 -----
@@ -200,6 +200,12 @@ Own checks and flat timing
   reset xcheck: PASS
   PASS utilization 55.6% (target 54% +/- 2), spare cells 0.45 points of it          (slice)
   MISS utilization 39.9% (target 54% +/- 2), spare cells 0.45 points of it          (top)
+  idle power: four slices          0.188       68.594    0.3%  pass
+  idle power: rcn_node top         2.279       43.984    5.2%  pass
+  idle power: whole node           2.468      112.578    2.2%  pass
+  spare report: rcn_node: spare flops on a clock that no gate stops from its port clk: 50 of 141  FAIL
+  spare report: FAIL, every logic cell within reach of a free spare of each kind
+  own checks: FAIL: spare-report                       (listed as spare_flop_clocks)
   flat timing: setup at SS: WNS 21.4 ps, TNS 0.0 ps; hold: 5.5 ps at FF, 8.4 ps at SS
   flat timing: FAIL on skew 103.2 ps at slow, both modes
 
