@@ -40,7 +40,7 @@ module rcn_slice #(
   assign scan_out = 4'd0;
 
   // Move the whole pipeline together. It stops while a flit waits for a
-  // merge credit.
+  // merge credit, and with 8 lanes while the lanes add an operand's low half.
   logic ready;
   logic held;
   logic held_next;
@@ -126,6 +126,7 @@ module rcn_slice #(
   logic [511:0] sum;
   logic         accumulate_pending_next;
   logic         write_pending_next;
+  logic         ready_next;
 
   rcn_slice_accumulate #(
     .LANES(LANES)
@@ -147,6 +148,7 @@ module rcn_slice #(
     .sum_complete(sum_complete),
     .sum_meta(sum_meta),
     .sum(sum),
+    .ready_next(ready_next),
     .pending_next(accumulate_pending_next),
     .write_pending_next(write_pending_next)
   );
@@ -172,14 +174,7 @@ module rcn_slice #(
   // Busy looks one cycle ahead. It is set when the next state holds a flit
   // that will still be in the slice, or will raise a pulse, a cycle later.
   // A write that waits for the pipeline to move counts as well.
-  logic ready_next;
   logic advance_next;
-
-  if (LANES == rcn_pkg::ELEMENTS) begin : g_ready_full
-    assign ready_next = 1'b1;
-  end else begin : g_ready_half
-    assign ready_next = !ready;
-  end
 
   assign advance_next = ready_next && !held_next;
 

@@ -24,6 +24,7 @@ module rcn_slice_accumulate #(
   output logic [22:0]  sum_meta,
   output logic [511:0] sum,
 
+  output logic         ready_next,
   output logic         pending_next,
   output logic         write_pending_next
 );
@@ -95,6 +96,10 @@ module rcn_slice_accumulate #(
   logic [511:0] captured;
   logic         loop_hit;
   logic         sum_hit;
+  logic         check_valid_next;
+  logic         operand_valid_next;
+  logic         sum_valid_next;
+  logic         sum_complete_next;
 
   assign loop_hit = operand_valid && (operand_slot == check_slot);
   assign sum_hit = sum_write && (sum_slot == check_slot);
@@ -159,12 +164,14 @@ module rcn_slice_accumulate #(
 
   if (LANES == ELEMENTS) begin : g_full
     assign ready = 1'b1;
+    assign ready_next = 1'b1;
     assign lane_operand = operand;
     assign lane_addend = operand_addend;
     assign lane_result = lane_sum;
   end else begin : g_half
-    // Half the lanes take two cycles a flit. The low half is kept in the
-    // first cycle and the pipeline moves only after the second.
+    // Half the lanes take two cycles a flit. The operand stage keeps the low
+    // half in its first cycle and holds the pipeline for that cycle only, so
+    // a flit finds the pipeline moving whenever the lanes are empty.
     logic         phase;
     logic [255:0] low_sum;
     logic         low_clk;
@@ -173,7 +180,7 @@ module rcn_slice_accumulate #(
       if (!rst_n) begin
         phase <= 1'b0;
       end else begin
-        phase <= !phase;
+        phase <= operand_valid && !advance;
       end
     end
 
@@ -188,7 +195,8 @@ module rcn_slice_accumulate #(
       low_sum <= lane_sum;
     end
 
-    assign ready = phase;
+    assign ready = !operand_valid || phase;
+    assign ready_next = !operand_valid_next || (operand_valid && !advance);
     assign lane_operand = phase ? operand[511:256] : operand[255:0];
     assign lane_addend = phase ? operand_addend[255:128] : operand_addend[127:0];
     assign lane_result = {lane_sum, low_sum};
@@ -223,11 +231,6 @@ module rcn_slice_accumulate #(
   );
 
   // update the stage valid bits
-  logic check_valid_next;
-  logic operand_valid_next;
-  logic sum_valid_next;
-  logic sum_complete_next;
-
   assign check_valid_next = advance ? accept : check_valid;
   assign operand_valid_next = advance ? check_valid : operand_valid;
   assign sum_valid_next = advance ? operand_valid : sum_valid;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Slice unit tests: lint, FP32 adder and BF16 rounding, slice smoke test
+# Slice unit tests: lint, FP32 adder and BF16 rounding, slice smoke and latency tests
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -70,6 +70,17 @@ for lanes in 16 8; do
     step "smoke_lanes${lanes}_seed$seed" "$build/smoke$lanes/slice_smoke_test" +seed=$seed \
       +verilator+rand+reset+2 +verilator+seed+$seed
   done
+done
+
+# build and run the latency test at both lane counts
+for lanes in 16 8; do
+  step "latency_build_lanes$lanes" "${verilator[@]}" --cc --exe --build -j "$jobs" -O2 --assert \
+    --x-assign unique --x-initial unique \
+    --Mdir "$build/latency$lanes" --top-module rcn_slice -GLANES=$lanes \
+    -CFLAGS "-O2 -I$root/tests/unit -DSLICE_LANES=$lanes" \
+    "${slice_files[@]}" tests/unit/slice_latency_test.cpp -o slice_latency_test
+  step "latency_lanes$lanes" "$build/latency$lanes/slice_latency_test" \
+    +verilator+rand+reset+2 +verilator+seed+1
 done
 
 echo "slice unit tests: $passed passed, $failed failed"
