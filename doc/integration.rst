@@ -66,7 +66,7 @@ scan ports on both sides of them, and the upstream pair stands on both sides
 of ``clk`` at the middle of the north edge. If you rebuild the node, write
 the table again from its final DEF with::
 
-  python3 scripts/pin_map.py build/rcn_node/patch/final.def doc/pin_map.rst --run <commit>
+  python3 scripts/pin_map.py build/rcn_node/eco/final.def doc/pin_map.rst --run <commit>
 
 .. include:: pin_map.rst
 
@@ -121,7 +121,10 @@ Reset
 ``rst_n`` is synchronous and active low, and the node has no reset
 synchronizer. Deliver it synchronous to ``clk`` at the node's pin, and hold
 it low for at least 8 cycles, which clears the node's reset pipeline and
-leaves every register at least three edges in reset.
+leaves every register at least three edges in reset. Its budget is that of
+a die input, 400 ps outside the node and 425 ps with the 25 ps window (see
+Clock). It feeds the ingress capture terms ahead of any register, so you
+must not give it a false or multicycle path.
 
 Data registers, the memories and the descriptor table are not reset, so
 software must write the descriptors again after every reset (see
@@ -150,10 +153,11 @@ initial credits on each of ``d<d>_in_credit`` and ``up_in_credit``. A peer
 that answers a credit pulse in cycle ``t`` with a flit on the node's pins by
 cycle ``t + 3`` gets the full rate of one flit a cycle. A slower peer loses
 throughput and nothing else. On its egress ports the node sends only with
-the peer's credits, and a credit pulse sampled at one edge can carry a flit
-onto the egress pins in the next cycle. Size each adapter's ingress queue
-for that turnaround of one cycle. The parent is another node, whose ingress
-queues hold six flits.
+the peer's credits. A credit pulse on the pin in cycle ``t`` can bring a
+flit onto the egress pins in cycle ``t + 2``, so size each adapter's ingress
+queue for that turnaround. The node counts up to 255 credits on each egress,
+so an adapter's ingress queue holds at most 255 flits. The parent is another
+node, whose ingress queues hold six flits.
 
 Power
 -----
@@ -258,13 +262,16 @@ collective with an OPEN write, and then sends DATA. It must keep four rules
 4. A collective's slot count at a node (``4*window``) is at most its slot
    count at the parent.
 
-The hardware catches a break of rule 2 or 3 by its generation and duplicate
-checks and counts it in ERR_GEN or ERR_DUP. No hardware checks rule 4,
-which spans two nodes, and a break of it hangs the reduction at the parent.
+The generation and duplicate checks drop a flit whose slot holds another
+generation or already has its die's bit, and count it in ERR_GEN or ERR_DUP.
+Any other break of rule 2 or 3 is taken into the slot that its chunk maps
+to. No hardware checks rule 4, which spans two nodes, and a break of it
+hangs the reduction at the parent.
 Descriptor half B must name every member, or a member that receives no
 RESULT flits waits for ever under rule 3. An open collective closes itself
 once ``chunks`` reduced flits have left the slices, and its OCT entry and
-window may be opened again once every member has received the last RESULT.
+window may be opened again once every member has received every RESULT
+flit of the collective.
 
 Read the error counters (``interface.rst``, Registers) to find breaks of the
 rules and every flit that the node dropped. After a reset, write both

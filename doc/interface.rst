@@ -41,7 +41,7 @@ data. Data element ``i`` (0 to 15) of a flit is the BF16 value in bits
    * - 0
      - IDLE
      - every link
-     - no flit; data is don't-care and uses no credit
+     - no flit; coll, chunk and data are don't-care, and it uses no credit
    * - 1
      - DATA
      - die ingress, upstream egress
@@ -93,9 +93,10 @@ slower peer loses throughput and nothing else.
 
 On its egress side the node sends a flit only while it holds a credit from the
 peer. It counts every credit pulse that it samples high after reset, from the
-point stated under Reset. A credit pulse sampled at one edge can carry a flit
-onto the egress pins in the next cycle, so a peer sizes its ingress queue for
-a node turnaround of one cycle.
+point stated under Reset. A credit pulse on the pin in cycle ``t`` can bring a
+flit onto the egress pins in cycle ``t + 2``, and a peer sizes its ingress
+queue for that turnaround. The node counts up to 255 credits on each egress,
+so a peer's ingress queue holds at most 255 flits.
 
 Ports of ``rcn_node``
 ---------------------
@@ -180,8 +181,8 @@ the pin and that register.
      - 20
      - scan chain outputs, numbered as ``scan_in``
 
-While no flit is sent, an egress header's type is IDLE and its data holds its
-last value.
+While no flit is sent, an egress header's type is IDLE, its coll and chunk are
+don't-care and its data holds its last value.
 
 Descriptor table
 ----------------
@@ -260,31 +261,31 @@ access was carried out, and all other bits are 0.
    * - 0x020
      - ERR_UNOPEN
      - R, W clears
-     - DATA flits dropped because their collective is not open
+     - DATA flits dropped because their collective is not open; write answer data is 0
    * - 0x021
      - ERR_RANGE
      - R, W clears
-     - DATA flits dropped because their chunk is not below the chunk count
+     - DATA flits dropped because their chunk is not below the chunk count; write answer data is 0
    * - 0x022
      - ERR_MEMBER
      - R, W clears
-     - DATA flits dropped because their die is not in the member mask
+     - DATA flits dropped because their die is not in the member mask; write answer data is 0
    * - 0x023
      - ERR_DUP
      - R, W clears
-     - DATA flits dropped in a slice because their die's bit was already set
+     - DATA flits dropped in a slice because their die's bit was already set; write answer data is 0
    * - 0x024
      - ERR_GEN
      - R, W clears
-     - DATA flits dropped in a slice because their generation differs from the slot's
+     - DATA flits dropped in a slice because their generation differs from the slot's; write answer data is 0
    * - 0x025
      - ERR_OPEN
      - R, W clears
-     - OPEN requests refused
+     - OPEN requests refused; write answer data is 0
    * - 0x026
      - ERR_TYPE
      - R, W clears
-     - flits dropped for a type that their port does not carry
+     - flits dropped for a type that their port does not carry; write answer data is 0
    * - 0x027
      - ERR_CLEAR
      - W
@@ -316,7 +317,7 @@ answered with data 0 and bit 64 clear.
      - the collective is already open in another entry
    * - 3
      - 0
-     - the window overlaps the window of an open collective
+     - the window overlaps the window of an open collective, counting slots ``base`` to ``base + window - 1``, without wrap past 127
    * - 4
      - 0
      - ``base + window`` is over 128
@@ -337,7 +338,7 @@ clears their arrival bits, and only then answers. The entry closes itself when
 ``chunks`` reduced flits of the collective have left the slices, which is
 counted when the egress merge takes each of them. From then on its DATA flits
 are dropped as unopened, and the entry and window can be opened again once
-every member has received the last RESULT.
+every member has received every RESULT flit of the collective.
 
 The entry becomes valid in the cycle in which its initialization flits are
 sent to the slices. A DATA flit of the collective looked up before that cycle
@@ -355,10 +356,11 @@ Software keeps four rules, which the testbench obeys:
 4. A collective's slot count at a node (``4*window``) is at most its slot count
    at the parent.
 
-The hardware catches a break of rule 2 or 3 by the generation and duplicate
-checks. No hardware can check rule 4, which spans two nodes. Rule 3 also
-needs descriptor half B to name every member, or a member that receives no
-RESULT flits waits for ever.
+The generation and duplicate checks drop a flit whose slot holds another
+generation or already has its die's bit. Any other break of rule 2 or 3 is
+taken into the slot that its chunk maps to. No hardware can check rule 4,
+which spans two nodes. Rule 3 also needs descriptor half B to name every
+member, or a member that receives no RESULT flits waits for ever.
 
 Reduction
 ---------
@@ -447,9 +449,11 @@ Where requests meet
    * - CFG_WR to a descriptor while it is read
      - accesses to one half are carried out one at a time. A RESULT flit sees half B either before or after a write; which one is free. An open collective keeps the half A that it was opened with
    * - CFG_WR to DESC_A while an OPEN of that collective is pending
-     - the configuration requests are carried out one at a time in arrival order; the OPEN copies half A as it stands when it is carried out
+     - the configuration requests are carried out one at a time, in round robin among the dies and in arrival order from one die; the OPEN copies half A as it stands when it is carried out
    * - configuration requests from several dies
      - carried out one at a time, in round robin among the dies
+   * - a CFG_RSP waits for its die's egress credit
+     - the configuration requests of every die wait until that die returns a credit
    * - an OPEN's initialization flit and DATA flits want one slice
      - the order between them is free; an initialization takes no egress buffer reservation and does not wait for one
    * - DATA for a collective that is not open
@@ -459,7 +463,7 @@ Where requests meet
    * - a duplicate arrival
      - dropped in the slice, counted in ERR_DUP; the slot is not touched
    * - a window overrun (chunk ``k`` sent before the RESULT of ``k - 4*window``)
-     - dropped in the slice as a generation mismatch (ERR_GEN) or duplicate (ERR_DUP)
+     - dropped in the slice as a generation mismatch (ERR_GEN) while its slot still holds chunk ``k - 4*window``, and taken as chunk ``k`` once chunk ``k - 4*window`` has completed
 
 Reset
 -----
@@ -636,9 +640,11 @@ The top holds four slice input credits for each slice after reset and sends a
 flit only with a credit. The slice takes a flit into its input queue (four
 entries, the input register first) in the cycle that ``xin_valid`` is high, and
 pulses ``xin_credit`` once when the flit leaves the queue for the arrival
-check. The slice holds two merge credits after reset, sends a reduced flit
-only with a credit, and the merge pulses ``red_credit`` once when it takes the
-flit from its two-entry queue for that slice. These internal credits start
+check. The slice takes a flit from the cycle that ends at the first edge at
+which it samples ``rst_n`` high. The slice holds two merge credits after
+reset, sends a reduced flit only with a credit, and the merge pulses
+``red_credit`` once when it takes the flit from its two-entry queue for that
+slice. These internal credits start
 full, so neither side returns initial credits.
 
 An initialization flit (``xin_init`` high) uses a slice input credit and is
