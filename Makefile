@@ -182,7 +182,7 @@ ci-early: $(SLICE)/5_gpl.odb $(BUILD)/rcn_node/1_synth.v
 	signoff run signoff/rcn_node.toml --early $(BUILD)/rcn_node/1_synth.v -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci_node_early
 
 # Continuous integration, the README's test command
-ci: model-test ci-signoff ci-flow ci-early
+ci: model-test unit-slice ci-signoff ci-flow ci-early
 
 # A whole run writes its figures to runs/signoff.csv, so the record of a release is the release run's own.
 signoff-slice: gds-slice views-slice

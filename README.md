@@ -266,7 +266,9 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the sign-off checks `lock`, `design`,
+It runs the reference model's tests, the slice's unit tests at 16 and 8
+lanes (lint, FP32 adder and rounding, smoke, and a lone flit's latency), the
+sign-off checks `lock`, `design`,
 `bench`, `mutants` and `coverage` of both levels, the slice flow through
 global placement with its floorplan check and equivalence proof, and the
 early constraint runs of both levels. `.ci/run` installs pytest and calls it.
@@ -285,6 +287,7 @@ Other targets:
 | `make check-floorplan`, `make check-floorplan-node` | each level's floorplan against its utilization, keep-out, pin, macro, scan and layer targets |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make model-test` | the reference model's tests |
+| `make unit-slice` | the slice's unit tests at both lane counts |
 
 Everything is built under `build/`. The tools that run each step, with their
 versions, are listed in [tools/README.rst](tools/README.rst).
