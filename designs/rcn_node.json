@@ -73,7 +73,8 @@
       "+test=reset_traffic",
       "+test=reset_edges",
       "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=egress_fill"
     ]
   },
   "spec": "doc/interface.rst",

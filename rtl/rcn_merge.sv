@@ -230,4 +230,8 @@ module rcn_merge
 
   assign work_next = slice_busy != '0 || queue_count_next != '0 || buffer_active || pick_valid;
 
+  // The egress reservations keep the buffer within its depth.
+  buffer_depth : assert property (@(posedge clk) disable iff (!reset_n)
+    buffer_count <= 8'(EGRESS_DEPTH));
+
 endmodule
