@@ -341,7 +341,11 @@ Each release builds from its own commit: clone the repository, check out
 the commit, make `build` an empty folder and run `make signoff`. Release 1.2
 (`8900e25`) builds release 1.1's layout from `rtl/release_1.1` and patches
 its top in metal, and its sign-off compares the patched top with release
-1.1's by its `[frozen]` table. Release 1.3 and later build both levels from
-`rtl/` alone. To build release 1.3 again, check out `4714de1` in a clean
+1.1's by its `[frozen]` table. That patch stage, its change report and the
+base RTL (`patch.mk`, `flow/rcn_node/patch.tcl`, `scripts/patch_report.py`
+and `rtl/release_1.1/`) are kept as they stood under `eco/release_1.2/`.
+Neither the build nor CI reads them. They run at `8900e25`, from a checkout
+of that commit, where they stand at those paths. Release 1.3 and later build
+both levels from `rtl/` alone. To build release 1.3 again, check out `4714de1` in a clean
 clone, link `build` to an empty folder and run `make signoff`, then `make
 handoff`.
