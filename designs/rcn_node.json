@@ -73,8 +73,7 @@
       "+test=reset_traffic",
       "+test=reset_edges",
       "+test=reset_random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=vectors",
-      "+test=egress_fill"
+      "+test=vectors"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,16 +1,18 @@
-Egress buffer fill run
-======================
+Egress buffer fill
+==================
 
-The testbench run ``egress_fill`` fills the egress buffer as far as the
-reservation rule lets it while the parent holds its credits, and so checks the
-assertion ``buffer_depth`` in ``rtl/rcn_merge.sv`` (the buffer never holds more
-than 128 flits) at the worst case. It passes on the RTL as it stands, in
-Verilator and in the four-state simulator. In a copy of the RTL whose
-reservation limit is raised from 120 to 128, the same run makes the assertion
-fire in both.
+The errors run begins by filling the egress buffer as far as the reservation
+rule lets it while the parent holds its credits, and so checks the assertion
+``buffer_depth`` in ``rtl/rcn_merge.sv`` (the buffer never holds more than
+128 flits) at the worst case. The fill is a phase of the errors run and not
+a run of its own, because the sign-off command takes at most twelve bench
+runs and the bench has twelve. The errors run's own stalls send from die 0
+alone. The run passes on the RTL as it stands, in Verilator and in the
+four-state simulator. In a copy of the RTL whose reservation limit is raised
+from 120 to 128, the assertion fires in both, during the fill.
 
-The run
--------
+The fill
+--------
 
 Four collectives, 24 to 27, are opened with all four dies as members, 64 chunks
 each and a window of 16 slots in every slice, so their chunks reach every slot
@@ -37,7 +39,8 @@ credits, every chunk drains, and each reduced flit and each RESULT is checked
 against the reference model as in the other runs. The error counters read
 back 0 and the open-collective table is empty at the end.
 
-The run reports what it sees at the ports:
+The errors run then goes on with its own stalls and drops. The fill reports
+what it sees at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -98,11 +101,11 @@ simulator. That copy is kept outside the repository.
      - BENCH PASS in both simulators
      - fails in both simulators
 
-The passing run takes 960 cycles. Its Verilator binary runs in 0.07 s of wall
-time, and ``make bench`` reports it as 0.06 s. Every other run of
-``BENCH_RUNS`` passed in the same ``make bench`` and ``make bench-four-state``.
-``egress_fill`` also passed in ``make bench-random-start``, with the node
-started from random values.
+The fill takes 960 cycles. With it, ``make bench`` reports the errors run
+at 0.28 s, and every run of ``BENCH_RUNS`` passed, in Verilator and in the
+four-state simulator. As a run of its own, before it became the errors run's
+first phase, the fill also passed in ``make bench-random-start``, with the
+node started from random values.
 
 With the limit at 128, the Verilator build stops at the first failure. It
 gives the time in ps, so 557000 is the edge of 557 ns, 192 cycles into the
@@ -124,7 +127,7 @@ tail of the 128-entry buffer has wrapped onto entries not yet sent::
   [756] ERROR up_out: coll 25 chunk 32 reduced a second time
   [757] ERROR up_out: coll 24 chunk 33 reduced a second time
   [2626] ERROR coll 24: 62 of 64 chunks reduced, 62 delivered
-  [2626] egress_fill: 9 errors
+  [2626] errors: 9 errors
   BENCH FAIL
 
 The patch ``tests/egress_limit/limit128.patch`` changes one line of
@@ -140,23 +143,23 @@ From the repository root::
 
   make bench
   make bench-four-state
-  make BENCH_RUNS=egress_fill bench-random-start
-  build/tb/verilator/rcn_tb +test=egress_fill +period_ns=1
+  make BENCH_RUNS=errors bench-random-start
+  build/tb/verilator/rcn_tb +test=errors +period_ns=1
 
-``tests/egress_limit/run.sh [WORK]`` runs ``egress_fill`` with the bench's
+``tests/egress_limit/run.sh [WORK]`` runs the errors run with the bench's
 Verilator and four-state targets on the RTL as it stands. It then copies
 ``rtl/`` to ``WORK/limit128``, applies the patch and runs both again.
 ``WORK`` is ``build/egress_limit`` by default. The script exits 0 only if
 both unpatched runs pass without a ``buffer_depth`` report and both patched
-runs report ``u_merge.buffer_depth``. It took 86 s and 105 s in two runs,
-most of it in the two Verilator builds. It exits 1 when it is given a patch
+runs report ``u_merge.buffer_depth``. It took 96 s, most of it in the two
+Verilator builds. It exits 1 when it is given a patch
 that sets the limit to 112, and when the unpatched RTL has the limit at 128.
 It is not part of CI.
 
 What was not run
 ----------------
 
-Sign-off was not run, so its bench, mutant and coverage checks have not seen
-the new run. Only seed 1 was run, which sets the data values but not the
+Sign-off's bench, mutant and coverage checks see the fill in the build of
+main recorded in ``runs/main_1.4_candidate_rebuild.rst``. Only seed 1 was run, which sets the data values but not the
 timing of the run. The node was only simulated as RTL with its 16-lane
 slices, and no netlist was simulated.

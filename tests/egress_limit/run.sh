@@ -9,7 +9,7 @@ patch_file=$root/tests/egress_limit/limit128.patch
 copy=$work/limit128
 failed=0
 
-# Run egress_fill in both simulators with the bench's own targets. The
+# Run the errors run, which fills the egress buffer first, in both simulators with the bench's own targets. The
 # optional second argument replaces the repository's RTL.
 bench_run() {
   local name=$1
@@ -24,7 +24,7 @@ bench_run() {
   for target in bench-verilator bench-four-state; do
     echo "egress_limit: $name, make $target"
     if make -C "$root" --no-print-directory BUILD="$work/build" BENCH_DIR="$work/bench_$name" \
-         BENCH_RUNS=egress_fill "${files[@]}" "$target" > "$work/bench_$name/$target.log" 2>&1; then
+         BENCH_RUNS=errors "${files[@]}" "$target" > "$work/bench_$name/$target.log" 2>&1; then
       echo "egress_limit: $name, $target exited 0"
     else
       echo "egress_limit: $name, $target exited non-zero"
@@ -32,9 +32,9 @@ bench_run() {
   done
 }
 
-# Every log of the egress_fill run under a folder, one for each simulator
+# Every log of the errors run under a folder, one for each simulator
 run_logs() {
-  find "$1" -name egress_fill.log | sort
+  find "$1" -name errors.log | sort
 }
 
 # As the RTL stands: every simulator passes, and the assertion stays quiet
