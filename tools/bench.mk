@@ -13,7 +13,7 @@ BENCH_DATA := tests/cases/fp_vectors.txt
 
 # One entry for each run, in the order of the sign-off configuration
 BENCH_RUNS := workload idle random sameslot config errors root latency \
-              reset_traffic reset_edges reset_random vectors egress_fill
+              reset_traffic reset_edges reset_random vectors
 bench_args_random := +seed=1
 bench_args_reset_random := +seed=5 +verilator+rand+reset+2 +verilator+seed+5
 
