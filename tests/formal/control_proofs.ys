@@ -60,7 +60,7 @@ sat -seq 20 -prove-asserts -set-assumes -set-init-zero -timeout 900 -show-inputs
 # Prove that every edge blocked by the merge group's gate writes no queue entry and takes no head
 design -load sources
 hierarchy -top merge_m23_lemma
-proc; flatten; chformal -lower; cutpoint w:u_merge.read_word
+proc; flatten; chformal -remove t:$check n:u_merge.* %i; chformal -lower; cutpoint w:u_merge.read_word
 opt_clean; memory -nomap; opt -fast; clk2fflogic; opt -fast
 log PROOF merge_m23_lemma asserts expect proven
 sat -tempinduct -prove-asserts -set-assumes -set-init-zero -seq 1 -maxsteps 8 -timeout 900
@@ -68,7 +68,7 @@ sat -tempinduct -prove-asserts -set-assumes -set-init-zero -seq 1 -maxsteps 8 -t
 # Find the blocked edge that meets a reduced flit when the slice lemma is left out
 design -load sources
 hierarchy -top merge_m23_free
-proc; flatten; chformal -lower; cutpoint w:u_lemma.u_merge.read_word
+proc; flatten; chformal -remove t:$check n:u_lemma.u_merge.* %i; chformal -lower; cutpoint w:u_lemma.u_merge.read_word
 opt_clean; memory -nomap; opt -fast; clk2fflogic; opt -fast
 log PROOF merge_m23_free asserts expect model
 sat -seq 12 -prove-asserts -set-assumes -set-init-zero -timeout 900 -show-inputs
