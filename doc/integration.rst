@@ -88,13 +88,14 @@ constraints widen each budget by the 25 ps window (425 ps and 575 ps) and
 set minimum delays of -25 ps, so that setup and hold are signed off over the
 whole window.
 
-The node's mean arrivals are these, from ``make clock-report`` in the release
-1.2 run. ``runs/release_1.2.rst`` records the latest insertion and skew of
-that report, and the means are taken from the report itself (the rows of all
-sinks and of the top flops). The node's own sign-off counts from the mean
-over the top's registers, and flat timing from the mean over all registers.
-The clock report does not run at TT. The node's sign-off report of the same
-build gives 371.2 ps at TT for the mean over the top's registers.
+The node's mean arrivals are these, from ``make clock-report`` of release
+1.3 (``4714de1``), in mode func. ``runs/release_1.3.rst`` records the latest
+insertion and skew of that report, and the means are taken from the report
+itself (the rows of all sinks and of the top flops). The node's own sign-off
+counts from the mean over the top's registers, and flat timing from the mean
+over all registers. The clock report does not run at TT. The clocks check of
+the node's sign-off on the same layout gives 336.1 ps at TT for the mean over
+the top's registers.
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +105,16 @@ build gives 371.2 ps at TT for the mean over the top's registers.
      - mean over the top's registers
      - latest insertion
    * - SS (0.63 V, 100 C)
-     - 491.0 ps
-     - 495.8 ps
-     - 564.9 ps
+     - 454.9 ps
+     - 453.4 ps
+     - 522.2 ps
    * - FF
-     - 300.5 ps
-     - 303.7 ps
-     - 356.5 ps
+     - 273.0 ps
+     - 272.7 ps
+     - 314.4 ps
 
-These arrivals are 39 to 52 ps later than those of release 1.0, so take the
-means from the clock report of the build that you integrate.
+The means move with every respin of the tree (release 1.2's lay 27 to 42 ps
+later), so take them from the clock report of the build that you integrate.
 
 Reset
 -----
@@ -273,8 +274,9 @@ once ``chunks`` reduced flits have left the slices, and its OCT entry and
 window may be opened again once every member has received every RESULT
 flit of the collective.
 
-Read the error counters (``interface.rst``, Registers) to find breaks of the
-rules and every flit that the node dropped. After a reset, write both
+Read the error counters (``interface.rst``, Registers) to find every flit
+that the node dropped, and with them the breaks of the rules that its checks
+catch. After a reset, write both
 descriptor halves of every collective again before its OPEN.
 
 Slice abstracts and budgets

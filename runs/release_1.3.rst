@@ -319,6 +319,35 @@ The routed top (``runs/rcn_node_routed.png``) and slice
 (``runs/rcn_node_spares.png``, ``runs/rcn_slice_spares.png``), come from this
 build.
 
+Mean arrivals
+-------------
+
+Release 1.3's mean clock arrivals, which ``doc/integration.rst`` gives to
+the adapters, were read from a rebuild of ``4714de1`` on 2026-12-26: a clean
+clone into an empty build folder, ``make -j 2 eco-node views-slice
+final-slice`` and then ``make clock-report``. Its final DEFs and the slice's
+views have the SHA-256 of ``runs/release_1.3.sha256``, so it is release
+1.3's layout. The clock report, mode func (ps)::
+
+  clock sinks at slow, mode func (ps)
+  group                      pins      min      max     from       to    skew     mean    slew
+  top flops                 15984    397.8    522.2    427.7    489.5    61.8    453.4    63.9
+  all sinks                 34041    397.8    522.2    427.7    489.5    61.8    454.9    63.9
+  clock sinks at fast, mode func (ps)
+  top flops                 15984    239.2    314.4    255.5    295.5    40.0    272.7    36.9
+  all sinks                 34041    239.2    314.4    255.5    295.5    40.0    273.0    36.9
+
+Sign-off's ``clocks`` check of the node on the same layout (``--only
+clocks``) gives the mean over the top's registers at each corner, from its
+port-skew items::
+
+  port_skew func SS: 0.025778 ns, g_die_ingress[3].u_ingress.port_data[182]$_DFF_P_/CLK at 0.4276, mean 0.4534
+  port_skew func TT: 0.019674 ns, g_die_ingress[3].u_ingress.port_data[182]$_DFF_P_/CLK at 0.3165, mean 0.3361
+  port_skew func FF: 0.01723 ns, g_die_ingress[3].u_ingress.port_data[182]$_DFF_P_/CLK at 0.2555, mean 0.2727
+
+Its ``slack`` check on the same layout read setup +25.2 ps and hold +6.8
+ps, as the release run did. No other check was run on the rebuild.
+
 What was not checked
 --------------------
 
