@@ -62,3 +62,5 @@ route_trial_n,rcn_node,eco,25.0,0,7.1,0,0,10790.8,5575eee,release arrangement: q
 release_1.4_candidate_slice,rcn_slice,signoff,20.9,0,7.7,,0,5112.5,e092575,SIGNOFF PASS (also --release); release 1.3's slice bit for bit
 release_1.4_candidate_node,rcn_node,signoff,23.4,0,7.3,0,0,10870.9,e092575,SIGNOFF OPEN on die area goal; flat +21.4/+5.5 ps but skew 103.2 ps FAIL; insertion 537.7 ps; standard cells 42.63 mW; IR 1.65/1.68%; not released
 release_1.4_candidate_1_node,rcn_node,signoff,,,,0,0,,5575eee,clocks FAIL: clock slew 101.4 ps at TT on spare flops joined 90 um away; stopped
+main_6ca6ac6_slice,rcn_slice,signoff,20.9,0,7.7,,0,5112.5,6ca6ac6,SIGNOFF PASS; netlist and layout the candidate's bit for bit (8-lane fix and buffer-depth assertion reach no netlist)
+main_6ca6ac6_node,rcn_node,signoff,23.4,0,7.3,0,0,10870.9,6ca6ac6,SIGNOFF OPEN on die area goal; netlist the candidate's; final DEF SHA-256 differs from the candidate's record with every figure equal; flat +21.4/+5.5 ps; skew 103.2 ps FAIL

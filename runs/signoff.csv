@@ -1,4 +1,7 @@
 name,figure,value
+rcn_node,bench_egress_fill_flits_kept,131
+rcn_node,bench_egress_fill_flits_taken,137
+rcn_node,bench_egress_fill_stop_cycles,182
 rcn_node,bench_idle_from_ns,117
 rcn_node,bench_idle_to_ns,2117
 rcn_node,bench_latency_cycles,13
@@ -17,6 +20,9 @@ rcn_node,setup_slack_ns,0.023435
 rcn_node,synth_cells,42927
 rcn_node,timed_endpoints,70670
 rcn_node,wire_length_um,1.2677e+06
+rcn_slice,bench_egress_fill_flits_kept,131
+rcn_slice,bench_egress_fill_flits_taken,137
+rcn_slice,bench_egress_fill_stop_cycles,182
 rcn_slice,bench_idle_from_ns,117
 rcn_slice,bench_idle_to_ns,2117
 rcn_slice,bench_latency_cycles,13

@@ -22,7 +22,10 @@ queue holds its entries' data inputs still, and the strip is sized to keep
 the outline at 2:1. In release candidate 1.4 `rcn_slice`, release 1.3's slice
 bit for bit, gives SIGNOFF PASS, and `rcn_node` gives SIGNOFF OPEN on its
 die-area goal alone, but flat timing and the clock report read 103.2 ps of
-skew at SS against 100 ps, so it is not released. Standard-cell power at full
+skew at SS against 100 ps, so it is not released. Main has since taken
+the 8-lane slice's pipeline fix and the egress buffer's depth assertion,
+which change neither netlist, and its build (`6ca6ac6`) gives the
+candidate's verdicts and figures. Standard-cell power at full
 load is 2.0% below release 1.2 in the slice and 1.7% above it at the top,
 against the 10% fall asked for, and both misses are listed.
 
@@ -63,6 +66,32 @@ typical-only register-file views and are estimates.
 | cells | 28,000 a slice, 15,000 at top (plan) | slice 34,750, top 38,997 at synthesis | `runs/signoff.csv` |
 
 ## Closed and open
+
+Closed on main since release candidate 1.4, in the build of `6ca6ac6`
+(`runs/main_1.4_candidate_rebuild.rst`):
+
+- With 8 lanes the slice held every stage on alternate cycles, so a lone
+  flit took 8 or 9 cycles from `xin` to `red`. It now holds the pipeline
+  only while the lanes add an operand's low half, and a lone flit takes 6
+  (5 with 16 lanes). A slice unit test at both lane counts checks eight
+  arrivals in both phases, and fails on the old RTL. The slice's unit tests
+  now run in `make ci`.
+- The egress buffer's depth assertion (`buffer_depth` in `rtl/rcn_merge.sv`)
+  is back. The errors run first fills the buffer from all four dies while
+  the parent holds its credits, to 127 flits, and with the reservation limit
+  raised to 128 the assertion fires (`runs/egress_fill.rst`,
+  `tests/egress_limit/run.sh`). The fill is a phase of the errors run,
+  because sign-off takes at most twelve bench runs.
+- A fresh synthesis of both levels is byte-identical to that of the
+  candidate's RTL, so neither change reaches a layout. Sign-off ran again on
+  both levels with the same verdicts.
+- The interface and integration notes: configuration order, what the
+  generation and duplicate checks drop, the egress turnaround and credit
+  count, `rst_n`'s budget, and the mean arrivals of release 1.3, read from a
+  rebuild of `4714de1` that matches its SHA-256 (`runs/release_1.3.rst`,
+  Mean arrivals).
+- Release 1.2's metal-only patch stage is kept under `eco/release_1.2/`
+  (see Releases).
 
 Closed on main since release 1.3, in release candidate 1.4 (`runs/release_1.4_candidate.rst`):
 
@@ -165,7 +194,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure and cause:
   insertion is 537.7 ps against release 1.3's 522.2 ps. The latest sinks are
   the upstream queue's entry 1, the earliest die 3's port registers. The tree
   stage read 406 to 469 ps before routing. The cause of the wider spread
-  after routing is not yet found, so the candidate is not released.
+  after routing is not yet found, so the candidate is not released. The
+  build of `6ca6ac6` reads the same figures.
 
 - Standard-cell power at full load is 2.0% below release 1.2 in the slice
   (16.09 mW) and 1.7% above it at the top (42.63 mW), against a 10% fall.
@@ -193,6 +223,11 @@ flat timing's hold at FF (7.3 ps in the top's sign-off).
 
 Weaknesses:
 
+- The top's final DEF of the build of `6ca6ac6` has another SHA-256 than
+  the one recorded for the candidate, from the same synthesized netlist,
+  although every figure of sign-off, flat timing and the clock report is the
+  same. A second build repeated this build's DEF at every stage. The
+  candidate's build folder was not kept, so the difference was not located.
 - The top's standard-cell leakage is 0.037 mW at TT against release 1.3's
   0.035 mW, from the queue change's 6,200 mux cells.
 - The trunk's rule is not kept where the router writes it as taper at a pin,
@@ -336,6 +371,7 @@ It also times the node from its own Liberty against flat timing's port paths
 | 1.2 | `8900e25` | no: ERR_CLEAR as a metal-only change of 1.1's top; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, frozen PASS, from one clean `make signoff` | [runs/release_1.2.rst](runs/release_1.2.rst) |
 | 1.3 | `4714de1` | no: both levels respun for power; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, from one clean `make signoff` | [runs/release_1.3.rst](runs/release_1.3.rst) |
 | 1.4 candidate | `e092575` | no, not released: the top respun with its straps lined up with the slices'; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing and the clock report fail on 103.2 ps of skew | [runs/release_1.4_candidate.rst](runs/release_1.4_candidate.rst) |
+| main | `6ca6ac6` | no, not a release: the candidate with the 8-lane fix and the buffer-depth assertion, which reach neither netlist; `rcn_slice` SIGNOFF PASS (also under `--release`), `rcn_node` SIGNOFF OPEN on its die-area goal, flat timing and the clock report fail on 103.2 ps of skew | [runs/main_1.4_candidate_rebuild.rst](runs/main_1.4_candidate_rebuild.rst) |
 
 Each release builds from its own commit: clone the repository, check out
 the commit, make `build` an empty folder and run `make signoff`. Release 1.2
